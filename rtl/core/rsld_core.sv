@@ -41,10 +41,22 @@ module rsld_core #(
 
   localparam int L = lanes(VARIANT);
 
+  // local resets, one register per unit
+  logic core_rst_n_capture, core_rst_n_scene, core_rst_n_refstream;
+  logic core_rst_n_correlator, core_rst_n_peak, core_rst_n_output, core_rst_n_local;
+
+  rsld_reset_local u_rst_capture    (.clk(core_clk), .arst_n(core_rst_n), .rst_n(core_rst_n_capture));
+  rsld_reset_local u_rst_scene      (.clk(core_clk), .arst_n(core_rst_n), .rst_n(core_rst_n_scene));
+  rsld_reset_local u_rst_refstream  (.clk(core_clk), .arst_n(core_rst_n), .rst_n(core_rst_n_refstream));
+  rsld_reset_local u_rst_correlator (.clk(core_clk), .arst_n(core_rst_n), .rst_n(core_rst_n_correlator));
+  rsld_reset_local u_rst_peak       (.clk(core_clk), .arst_n(core_rst_n), .rst_n(core_rst_n_peak));
+  rsld_reset_local u_rst_output     (.clk(core_clk), .arst_n(core_rst_n), .rst_n(core_rst_n_output));
+  rsld_reset_local u_rst_local      (.clk(core_clk), .arst_n(core_rst_n), .rst_n(core_rst_n_local));
+
   // register the variant so the shell never sees a constant from the core,
   // which would make its netlist differ between the variants
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) core_variant <= 8'hFF;
+  always_ff @(posedge core_clk or negedge core_rst_n_local) begin
+    if (!core_rst_n_local) core_variant <= 8'hFF;
     else             core_variant <= 8'(VARIANT);
   end
 
@@ -121,8 +133,8 @@ module rsld_core #(
   logic [3:0] frames_replaced;
   logic [3:0][9:0] frames_ir_lost;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n_local) begin
+    if (!core_rst_n_local) begin
       frames_replaced <= '0;
     end else if (bin_valid) begin
       if (bin_sof)           frames_replaced[bin_frame[1:0]] <= bin_replaced;
@@ -132,7 +144,7 @@ module rsld_core #(
 
   rsld_capture #(.VARIANT(VARIANT)) u_capture (
     .pclk, .pclk_rst_n, .sensor_data, .sensor_hsync, .sensor_vsync,
-    .core_clk, .core_rst_n, .cfg,
+    .core_clk, .core_rst_n(core_rst_n_capture), .cfg,
     .bin_valid, .bin_pixel, .bin_col, .bin_row, .bin_frame, .bin_sof,
     .bin_replaced, .bin_abort,
     .usb_clk, .usb_rst_n,
@@ -141,7 +153,7 @@ module rsld_core #(
   );
 
   rsld_scene #(.VARIANT(VARIANT)) u_scene (
-    .clk(core_clk), .rst_n(core_rst_n), .cfg,
+    .clk(core_clk), .rst_n(core_rst_n_scene), .cfg,
     .bin_valid, .bin_pixel, .bin_col, .bin_row, .bin_frame, .bin_sof,
     .bin_replaced, .bin_abort,
     .next_pass, .next_group, .group_load, .seq_frame_start,
@@ -150,7 +162,7 @@ module rsld_core #(
   );
 
   rsld_refstream #(.VARIANT(VARIANT)) u_refstream (
-    .clk(core_clk), .rst_n(core_rst_n), .cfg,
+    .clk(core_clk), .rst_n(core_rst_n_refstream), .cfg,
     .next_pass, .next_group, .group_load, .seq_frame_start,
     .ref_ready, .r_enter, .r_leave, .r_sum, .r_recip, .ref_missing,
     .ref_req_valid, .ref_req_ready, .ref_req_row,
@@ -158,7 +170,7 @@ module rsld_core #(
   );
 
   rsld_correlator #(.VARIANT(VARIANT)) u_correlator (
-    .clk(core_clk), .rst_n(core_rst_n), .cfg,
+    .clk(core_clk), .rst_n(core_rst_n_correlator), .cfg,
     .next_pass, .next_group, .group_load, .seq_frame_start,
     .scene_ready, .scene_frame, .scene_new_frame, .scene_abort,
     .s_enter, .s_leave, .s_sum, .s_dev,
@@ -170,7 +182,7 @@ module rsld_core #(
   );
 
   rsld_peak #(.VARIANT(VARIANT)) u_peak (
-    .clk(core_clk), .rst_n(core_rst_n), .cfg,
+    .clk(core_clk), .rst_n(core_rst_n_peak), .cfg,
     .res_valid, .res_row, .res_col, .res_best,
     .res_kb, .res_kl, .res_kr, .res_k2, .res_dev,
     .res_frame_start, .res_frame, .res_frame_end, .res_frame_abort,
@@ -179,7 +191,7 @@ module rsld_core #(
   );
 
   rsld_output #(.VARIANT(VARIANT)) u_output (
-    .clk(core_clk), .rst_n(core_rst_n), .cfg,
+    .clk(core_clk), .rst_n(core_rst_n_output), .cfg,
     .pk_valid, .pk_row, .pk_col, .pk_dsub, .pk_best, .pk_conf, .pk_reason,
     .pk_frame_start, .pk_frame, .pk_frame_end, .pk_frame_abort, .frames_replaced, .frames_ir_lost,
     .depth_row_toggle, .frame_count, .frames_discarded,
@@ -189,8 +201,8 @@ module rsld_core #(
   );
 
   // status
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n_local) begin
+    if (!core_rst_n_local) begin
       status <= '0;
     end else begin
       status.frame_count      <= frame_count;

@@ -681,7 +681,26 @@ module rsld_refstream #(
     end
   end
 
-  assign ref_ready = filled && !filling && !target_moved && !load_seen;
+  // Register the ready flag, which otherwise reaches every lane through the
+  // sequencer's load. It drops a cycle early on a load, an abort or a change of
+  // depth_enable. After a load or a frame start the target moves and the flag is
+  // stale for one cycle, while group_load or seq_frame_start holds the sequencer.
+  logic ready_now;
+
+  assign ready_now = filled && !filling && !target_moved && !load_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) ref_ready <= 1'b0;
+    else        ref_ready <= ready_now && !group_load && !abort && (fill_disabled != cfg.depth_enable);
+  end
+
+`ifndef SYNTHESIS
+  // check that the registered flag never runs ahead of the state
+  always_ff @(posedge clk) begin
+    if (ref_ready && !ready_now && !group_load && !seq_frame_start)
+      $fatal(1, "refstream: registered ready set while the group is not ready");
+  end
+`endif
 
   // Late reference row
   logic [MW-1:0] wait_count;
@@ -692,7 +711,7 @@ module rsld_refstream #(
       ref_missing <= 1'b0;
     end else begin
       if (group_load) wait_count <= '0;
-      else if (!ref_ready && wait_count != '1) wait_count <= wait_count + 1'b1;
+      else if (!ready_now && wait_count != '1) wait_count <= wait_count + 1'b1;
 
       if (seq_frame_start) ref_missing <= 1'b0;
       else if (depth_enable && !rows_ready && wait_count > MW'(D + TURNAROUND)) ref_missing <= 1'b1;

@@ -443,7 +443,26 @@ module rsld_scene #(
     end
   end
 
-  assign scene_ready = (provide_state == PROVIDE_READY) && request_match && seq_active && !lane_push_q;
+  // Register the ready flag, which otherwise reaches every lane through the
+  // sequencer's load. It drops a cycle early on a load and on a cut. After a load
+  // or a frame start the request moves and the flag is stale for one cycle, while
+  // group_load or seq_frame_start holds the sequencer.
+  logic ready_now;
+
+  assign ready_now = (provide_state == PROVIDE_READY) && request_match && seq_active && !lane_push_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) scene_ready <= 1'b0;
+    else        scene_ready <= ready_now && !group_load && !cut_merge;
+  end
+
+`ifndef SYNTHESIS
+  // check that the registered flag never runs ahead of the state
+  always_ff @(posedge clk) begin
+    if (scene_ready && !ready_now && !group_load && !seq_frame_start)
+      $fatal(1, "scene: registered ready set while the group is not ready");
+  end
+`endif
 
   // provider datapath
 
