@@ -172,6 +172,11 @@ def apply_lock(ctx, netlist, path, report, bels):
     for site, cell in to_bind:
         ctx.bindBel(site, cell, strength)
     bound = len(to_bind)
+
+    # stop on a slice whose locked cells clash, for example two control sets
+    invalid = sorted({site for site, _ in to_bind if not ctx.isBelLocationValid(site, False)})
+    if invalid:
+        raise SystemExit(f"floorplan: {len(invalid)} locked sites are not legal together, e.g. {invalid[:5]}")
     renamed = sum(1 for key in locked if key in cells and cells[key] != key)
     print(f"floorplan: locked {bound} shell cells, {already} already on their sites, {renamed} matched by chain",
           flush=True)

@@ -129,14 +129,19 @@ module rsld_capture #(
   logic        frame_on;
   logic [7:0]  frame_count;
   logic [7:0]  frame_id;
-  logic [8:0]  rows;
-  logic [9:0]  lines_needed;
+  logic [8:0]  row_last;
+  logic [9:0]  line_last;
   logic [15:0] line_period;
   logic [16:0] drop_limit;
   logic [9:0]  line_count;
+  logic        line_zero;
+  logic        lines_open;
   logic [16:0] since_start;
+  logic        drop_due;
   logic [19:0] since_vsync;
   logic [19:0] first_offset;
+  logic [20:0] first_wait;
+  logic        first_due;
   logic        offset_known;
   logic        first_dropped;
   logic        first_dropped_last;
@@ -146,10 +151,31 @@ module rsld_capture #(
   logic        cfg_run;
   logic [8:0]  cfg_rows;
   logic [15:0] cfg_line;
-  logic [8:0]  rows_clamped;
+  logic [8:0]  row_last_cfg;
 
   assign {cfg_run, cfg_rows, cfg_line} = cfg_pclk;
-  assign rows_clamped = (cfg_rows < 9'd16) ? 9'd16 : (cfg_rows > 9'd480) ? 9'd480 : cfg_rows;
+  assign row_last_cfg = (cfg_rows < 9'd16) ? 9'd15 : (cfg_rows > 9'd480) ? 9'd479 : cfg_rows - 1'b1;
+  assign line_last    = RANGE ? {row_last, 1'b1} : {1'b0, row_last};
+
+  // The wide compares of the slot decisions are made a cycle early on the next counter
+  // values and kept as flags, so every decision starts from registers. drop_due is
+  // exact only while line_count is not zero and first_due only while it is zero, which
+  // is where each one is used.
+  logic [17:0] start_step;
+  logic [16:0] start_first;
+  logic [16:0] start_drop;
+  logic        learn_offset;
+  logic        frame_first;
+  logic        frame_learned;
+  logic [20:0] wait_kept;
+  logic [20:0] wait_learned;
+  logic [20:0] first_wait_now;
+
+  // Start the count in the first cycle of a frame from a value prepared for either
+  // outcome of the offset learning. It turns negative in the cycle in which since_vsync
+  // reaches first_offset + line_period / 2.
+  assign first_wait_now = !frame_first ? first_wait : frame_learned ? wait_learned : wait_kept;
+  assign first_due      = first_wait_now[20];
 
   // line slots, real or passed without a line start
   logic slot_real;
@@ -164,11 +190,10 @@ module rsld_capture #(
   assign slot_row  = 9'(line_count >> ROW_SHIFT);
 
   always_comb begin
-    slot_real          = frame_on && hsync_rise && (line_count < lines_needed);
-    slot_first_dropped = frame_on && !slot_real && (line_count == '0) && offset_known
-                         && (since_vsync >= first_offset + 20'(line_period >> 1));
-    slot_dropped       = frame_on && !slot_real && (line_count < lines_needed)
-                         && (((line_count != '0) && (since_start >= drop_limit)) || slot_first_dropped);
+    slot_real          = frame_on && hsync_rise && lines_open;
+    slot_first_dropped = frame_on && !slot_real && line_zero && offset_known && first_due;
+    slot_dropped       = frame_on && !slot_real && lines_open
+                         && ((!line_zero && drop_due) || slot_first_dropped);
     slot_any           = slot_real || slot_dropped;
     slot_new_row       = RANGE ? !line_count[0] : 1'b1;
   end
@@ -204,6 +229,12 @@ module rsld_capture #(
   assign cut = frame_on && (vsync_rise || resync_pclk || short_line || emit_clash || emit_lost);
   assign replay_start = slot_dropped && (slot_new_row || !row_skip);
 
+  // next values of the line timers
+  assign start_step   = 18'(since_start) + 18'd1;
+  assign start_first  = 17'(since_vsync - first_offset);
+  assign start_drop   = since_start - 17'(line_period);
+  assign learn_offset = slot_real && line_zero;
+
   always_ff @(posedge pclk or negedge pclk_rst_n) begin
     if (!pclk_rst_n) begin
       hsync_q            <= 1'b0;
@@ -214,14 +245,21 @@ module rsld_capture #(
       frame_on           <= 1'b0;
       frame_count        <= '0;
       frame_id           <= '0;
-      rows               <= 9'd16;
-      lines_needed       <= 10'd32;
+      row_last           <= 9'd15;
       line_period        <= 16'd1640;
       drop_limit         <= 17'd2460;
       line_count         <= '0;
+      line_zero          <= 1'b1;
+      lines_open         <= 1'b1;
       since_start        <= '0;
+      drop_due           <= 1'b0;
       since_vsync        <= '0;
       first_offset       <= '0;
+      first_wait         <= 21'd819;  // 1640 / 2 - 1 at since_vsync 0
+      frame_first        <= 1'b0;
+      frame_learned      <= 1'b0;
+      wait_kept          <= '0;
+      wait_learned       <= '0;
       offset_known       <= 1'b0;
       first_dropped      <= 1'b0;
       first_dropped_last <= 1'b0;
@@ -247,8 +285,16 @@ module rsld_capture #(
       else if (hsync_in && pixel_count != '1)    pixel_count <= pixel_count + 1'b1;
 
       // time since the last line slot and since VSYNC
-      if (since_start != '1) since_start <= since_start + 1'b1;
+      if (since_start != '1) since_start <= start_step[16:0];
       if (since_vsync != '1) since_vsync <= since_vsync + 1'b1;
+      drop_due <= (start_step >= 18'(drop_limit));
+
+      // count down to the first line slot
+      first_wait    <= first_due ? first_wait_now : first_wait_now - 1'b1;
+      frame_first   <= vsync_rise;
+      frame_learned <= vsync_rise && learn_offset;
+      wait_kept     <= {1'b0, first_offset + 20'(cfg_line >> 1)} - 21'd2;
+      wait_learned  <= {1'b0, since_vsync + 20'(cfg_line >> 1)} - 21'd2;
 
       // end of line
       if (hsync_fall) line_bin <= 1'b0;
@@ -256,31 +302,36 @@ module rsld_capture #(
       // line slots
       if (slot_any) begin
         line_count <= line_count + 1'b1;
+        line_zero  <= 1'b0;
+        lines_open <= (line_count != line_last);
         line_index <= slot_line;
         if (slot_new_row) row_skip <= 1'b0;
       end
 
       if (slot_real) begin
         since_start <= 17'd1;
+        drop_due    <= (drop_limit <= 17'd1);
         line_bin    <= !(row_skip && !slot_new_row);
         line_odd    <= RANGE ? slot_line[0] : 1'b0;
         line_row    <= slot_row;
+      end
 
-        // learn where line 0 sits after VSYNC
-        if (line_count == '0) begin
-          first_offset <= since_vsync;
-          offset_known <= 1'b1;
-        end
+      // learn where line 0 sits after VSYNC
+      if (learn_offset) begin
+        first_offset <= since_vsync;
+        offset_known <= 1'b1;
       end
 
       if (slot_dropped) begin
         drop_pclk <= 1'b1;
         if (replay_start) row_skip <= 1'b1;
         if (slot_first_dropped) begin
-          since_start   <= 17'(since_vsync - first_offset);
+          since_start   <= start_first;
+          drop_due      <= (start_first >= drop_limit);
           first_dropped <= 1'b1;
         end else begin
-          since_start <= since_start - 17'(line_period);
+          since_start <= start_drop;
+          drop_due    <= (start_drop >= drop_limit);
         end
       end
 
@@ -312,11 +363,12 @@ module rsld_capture #(
         frame_on     <= cfg_run;
         marker_pending <= 1'b1;
         marker_run   <= cfg_run;
-        rows         <= rows_clamped;
-        lines_needed <= RANGE ? {rows_clamped, 1'b0} : {1'b0, rows_clamped};
+        row_last     <= row_last_cfg;
         line_period  <= cfg_line;
         drop_limit   <= 17'(cfg_line) + 17'(cfg_line >> 1);
         line_count   <= '0;
+        line_zero    <= 1'b1;
+        lines_open   <= 1'b1;
         since_vsync  <= 20'd1;
         row_skip     <= 1'b0;
         line_bin     <= 1'b0;
@@ -329,6 +381,26 @@ module rsld_capture #(
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // check the slot decisions against the full-width compares
+  logic [9:0] lines_needed;
+
+  assign lines_needed = line_last + 1'b1;
+
+  always_ff @(posedge pclk) begin
+    if (pclk_rst_n) begin
+      if (slot_real != (frame_on && hsync_rise && (line_count < lines_needed)))
+        $fatal(1, "capture: early line-count compare is stale");
+      if (slot_first_dropped != (frame_on && !slot_real && (line_count == '0) && offset_known
+                                 && (since_vsync >= first_offset + 20'(line_period >> 1))))
+        $fatal(1, "capture: early VSYNC-offset compare is stale");
+      if (slot_dropped != (frame_on && !slot_real && (line_count < lines_needed)
+                           && (((line_count != '0) && (since_start >= drop_limit)) || slot_first_dropped)))
+        $fatal(1, "capture: early drop compare is stale");
+    end
+  end
+`endif
 
   // pixel stage
 
@@ -507,7 +579,7 @@ module rsld_capture #(
   assign fifo_free_unused = ^{fifo_wr_free[1:0]};
   logic        emit_is_last;
 
-  assign emit_is_last = (emit_row == rows - 1'b1) && (emit_col == 10'd639);
+  assign emit_is_last = (emit_row == row_last) && (emit_col == 10'd639);
 
   // Decide on room from last cycle's free count, so that a cut never waits on the pointer
   // arithmetic. Four words cover the two writes still in flight.
@@ -687,21 +759,35 @@ module rsld_capture #(
 
     // count the IR_ROW packets of this frame that the FIFO refused
     logic       line_refused;
+    logic       packet_failed;
+    logic [9:0] refused_count;
+    logic [9:0] failed_count;
     logic [9:0] lost_count;
 
-    assign line_refused = stage_valid && stage_first && frame_on && !cut && (frame_drop || !ir_room);
+    assign line_refused  = stage_valid && stage_first && frame_on && !cut && (frame_drop || !ir_room);
+    assign packet_failed = ir_write_failed && !ir_word_vsync;
 
+    // Count the two causes apart and add the counts afterwards, which keeps the adder
+    // off the path from the cut decision. The sum steps exactly as one shared count would.
     always_ff @(posedge pclk or negedge pclk_rst_n) begin
-      if (!pclk_rst_n)     lost_count <= '0;
-      else if (vsync_rise) lost_count <= '0;
-      else                 lost_count <= lost_count + 10'(line_refused)
-                                         + 10'(ir_write_failed && !ir_word_vsync);
+      if (!pclk_rst_n) begin
+        refused_count <= '0;
+        failed_count  <= '0;
+      end else if (vsync_rise) begin
+        refused_count <= '0;
+        failed_count  <= '0;
+      end else begin
+        if (line_refused)  refused_count <= refused_count + 1'b1;
+        if (packet_failed) failed_count  <= failed_count + 1'b1;
+      end
     end
 
-    // Send the count with the low bits of its frame number. Both registers change in the
-    // same cycle at VSYNC, so a snapshot never pairs a count with the wrong frame. The core
-    // keeps an entry for each of the last four frames, because a frame's FRAME_END can
-    // leave after the next frame has started.
+    assign lost_count = refused_count + failed_count;
+
+    // Send the count with the low bits of its frame number. The counts and the frame number
+    // change in the same cycle at VSYNC, so a snapshot never pairs a count with the wrong
+    // frame. The core keeps an entry for each of the last four frames, because a frame's
+    // FRAME_END can leave after the next frame has started.
     logic [11:0] lost_core;
     logic        lost_update_unused;
 

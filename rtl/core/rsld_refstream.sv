@@ -664,20 +664,21 @@ module rsld_refstream #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       output_count <= '0;
-      r_enter      <= '0;
-      r_leave      <= '0;
-      r_sum        <= '0;
-      r_recip      <= '0;
     end else begin
       if (fill_start) output_count <= '0;
-      if (recip_valid && filling) begin
-        output_count <= output_count + 1'b1;
-        r_enter      <= {recip_tag[21:17], r_enter[L-1:1]};
-        r_leave      <= {recip_tag[16:12], r_leave[L-1:1]};
-        r_sum        <= {recip_tag[11:0], r_sum[L-1:1]};
-        r_recip      <= {recip_value, r_recip[L-1:1]};
-      end
+      if (recip_valid && filling) output_count <= output_count + 1'b1;
       if (!filling) output_count <= '0;
+    end
+  end
+
+  // The vectors sit next to their lanes all over the die and have no reset,
+  // because a lane loads them only once a whole group has been shifted in.
+  always_ff @(posedge clk) begin
+    if (recip_valid && filling) begin
+      r_enter <= {recip_tag[21:17], r_enter[L-1:1]};
+      r_leave <= {recip_tag[16:12], r_leave[L-1:1]};
+      r_sum   <= {recip_tag[11:0], r_sum[L-1:1]};
+      r_recip <= {recip_value, r_recip[L-1:1]};
     end
   end
 

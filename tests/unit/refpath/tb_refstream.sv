@@ -241,9 +241,21 @@ module tb_refstream;
         ref_abort = 1'b1;
         @(negedge clk);
         ref_abort = 1'b0;
+
+        // abort a group that is ready and not yet loaded, inside a pass
+        repeat (3 * G * D) @(negedge clk);
+        @(posedge group_load);
+        while (next_group == 5'(G - 1)) @(posedge group_load);
+        @(negedge clk);
+        while (!ref_ready) @(negedge clk);
+        ref_abort = 1'b1;
+        @(negedge clk);
+        ref_abort = 1'b0;
+        repeat (2) @(negedge clk);
+        check("ready drops after an abort of a ready group", !ref_ready);
       end
     join
-    check("frame 4 vectors match after stale words and an abort", wrong_lanes == wrong_before);
+    check("frame 4 vectors match after stale words and aborts", wrong_lanes == wrong_before);
 
     // a long stall raises ref_missing
     $display("frame 5: reference stalled");
