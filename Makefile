@@ -101,9 +101,9 @@ $(addprefix pnr-,$(VARIANTS)): pnr-%: synth-%
 	$(PYTHON) flow/pnr.py --variant $* --seed $(SEED) --root $(ROOT) --out $(BUILD)/pnr/$*/seed$(SEED) --pack
 
 # shell site lock, redone after any change to the shell
-shell-lock: synth-fast
-	$(PYTHON) flow/pnr.py --variant fast --seed 1 --root $(ROOT) --out $(BUILD)/pnr/lock --lock none \
-	  --no-shell-region --placer heap --place-only --allow-fail
+shell-lock: synth-range
+	$(PYTHON) flow/pnr.py --variant range --seed 1 --root $(ROOT) --out $(BUILD)/pnr/lock --lock none \
+	  --no-shell-region --placer heap --allow-fail
 	$(PYTHON) flow/shell_lock.py $(BUILD)/pnr/lock/routed.json --out constraints/shell_sites.txt
 
 # out-of-context timing of the core units

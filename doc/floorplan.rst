@@ -50,7 +50,7 @@ Note that the core of ca25b31 would fill 89% (Range) and 92% (Fast) of the slice
 Shell in use
 ~~~~~~~~~~~~
 
-The lock file in use was written from a heap placement of the Fast image, with the lane blocks bound to their slots and the shell left free next to its pins, because the static placer with the strips did not finish legalising the present netlists (see Shell site lock). Of the 5,467 shell cells in slices, 4,741 sit in columns 110 to 124 next to the HyperRAM and the bridge pins of the right and bottom right edges, 362 in rows 74 to 93, 155 in columns 2 to 10 next to the sensor and 209 elsewhere. The shell takes 2,147 of the 41,820 slices, 2 of the 208 EBRs (row 46, columns 109 and 120) and none of the 156 multipliers. It therefore leaves 39,673 slices, 206 EBRs and all multipliers to the core, against 151 EBRs and 106 multipliers for the Range core and 115 and 112 for Fast. The lanes whose slots hold one of the two shell EBRs take the next free EBR site of their widened slot.
+The lock file in use was written from a routed image of Range, placed by the heap placer with the lane blocks bound to their slots and the shell left free next to its pins, because the static placer with the strips did not finish legalising the present netlists (see Shell site lock). Of the 5,467 shell cells in slices, 4,955 sit in columns 110 to 124 next to the HyperRAM and the bridge pins of the right and bottom right edges, 217 in rows 74 to 93, 113 in columns 2 to 10 next to the sensor and 182 elsewhere. The shell takes 2,163 of the 41,820 slices, 2 of the 208 EBRs (column 120, rows 46 and 70) and none of the 156 multipliers. It therefore leaves 39,657 slices, 206 EBRs and all multipliers to the core, against 151 EBRs and 106 multipliers for the Range core and 115 and 112 for Fast. The lanes whose slots hold one of the two shell EBRs take the next free EBR site of their widened slot.
 
 Lane order
 ----------
@@ -98,7 +98,7 @@ Shell site lock
 
 The file also lists the one core flip-flop that is fed straight from a shell LUT (``u_core.ref_rsp_valid``). The packer puts such a pair into one slice as a cluster, and the heap placer of nextpnr 0.11.1 aborts (``dict::at``) when the root of a cluster is bound and a member is not, so that flip-flop is locked and compared with the shell.
 
-Cells are named as they are after packing. The packer renames the carry cells whose synthesized name was internal, and numbers them with a counter that differs between the images (``$nextpnr_CCU2C_2090$CCU2_COMB1`` in Fast is ``$nextpnr_CCU2C_2093$CCU2_COMB1`` in Range). Such a cell is listed under the nearest cell along its carry chain that has a stable name and its distance from it, for example ``...CCU2C_S0$CCU2_COMB1~+1$CCU2_COMB0``. 248 of the 5,670 shell cells are named this way, and all 5,670 names are the same in both images.
+Cells are named as they are after packing. The packer renames the carry cells whose synthesized name was internal, and numbers them with a counter that differs between the images (``$nextpnr_CCU2C_2090$CCU2_COMB1`` in Fast is ``$nextpnr_CCU2C_2093$CCU2_COMB1`` in Range). Such a cell is listed under the nearest cell along its carry chain that has a stable name and its distance from it, for example ``...CCU2C_S0$CCU2_COMB1~+1$CCU2_COMB0``. 248 of the 5,635 shell cells are named this way, and all 5,635 names are the same in both images.
 
 The pre-place script of ``flow/pnr.py`` binds every listed cell to its site before placement. It checks the whole file first and stops with an error, leaving the design untouched, when:
 
@@ -107,16 +107,20 @@ The pre-place script of ``flow/pnr.py`` binds every listed cell to its site befo
 * the LPF, a ``BEL`` attribute or the packer puts the cell on another site,
 * a shell carry cell has no stable name.
 
+Once every cell is bound, it stops if the cells bound to one slice are not legal together, for example with two control sets.
+
+Before binding, the script moves the constant of a locked flip-flop from DI to M. The packer of nextpnr 0.11.1 leaves one flip-flop per constant net with its constant on DI, packed with the constant driver LUT. The placer moves that constant to M when the flip-flop is free, but not when it is bound, and DI can then only be reached through the LUT of its own slot.
+
 After placement, the pre-route script checks that every locked cell is still on its site. A cell that the placer moved is swapped back with the cell that took its site when both slices stay legal, each swap is reported, and the run stops if a cell stays off its site. The script also counts the lane EBRs and multipliers that left their bound sites.
 
 A locked run uses the heap placer. The static placer of nextpnr 0.11.1 aborts in its annealer (``slot == nullptr`` in ``ecp5/arch.h``) once the shell is bound before placement, so ``flow/pnr.py`` picks ``--placer heap`` when a lock is given and refuses ``--placer static``. Runs without a lock keep the static placer, because the heap placer cannot legalise the cells held in the shell strips.
 
-To regenerate the file after a change to the shell, run ``make shell-lock``. It places Fast without the lock, with the lanes bound to their slots and the shell left to the heap placer next to its pins, and writes the file from that placement::
+To regenerate the file after a change to the shell, run ``make shell-lock``. It places and routes Range without the lock, with the lanes bound to their slots and the shell left to the heap placer next to its pins, and writes the file from the routed image::
 
-    python3 flow/pnr.py --variant fast --seed 1 --root . --out build/pnr/lock --lock none --no-shell-region --placer heap --place-only --allow-fail
+    python3 flow/pnr.py --variant range --seed 1 --root . --out build/pnr/lock --lock none --no-shell-region --placer heap --allow-fail
     python3 flow/shell_lock.py build/pnr/lock/routed.json --out constraints/shell_sites.txt
 
-The static placer with the shell strips gave the first lock file, but on the netlists with the multiplier registers inside MULT18X18D its strict legalisation ran for more than 50 minutes without finishing, so the lock is now written from a heap placement.
+The static placer with the shell strips gave the first lock file, but on the netlists with the multiplier registers inside MULT18X18D its strict legalisation ran for more than 50 minutes without finishing, so the lock is now written from a heap placement. A lock written from a placement that was never routed held the shell at sites that the router could not reach in six of eight locked runs, so the source image is routed first. Range is the source because it is the harder variant to route.
 
 Both images must then be placed and routed again with the new file.
 

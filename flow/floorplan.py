@@ -167,6 +167,25 @@ def apply_lock(ctx, netlist, path, report, bels):
     if errors:
         raise SystemExit(f"floorplan: {len(errors)} entries of {path} cannot be applied:\n  " + "\n  ".join(errors[:20]))
 
+    # The packer of nextpnr 0.11.1 leaves one flip-flop per constant net with the constant on DI,
+    # clustered with the constant driver. Unlocked, the placer moves that constant to M. Locked,
+    # it stays on DI, where the router cannot reach it from outside the slot, so move it to M here.
+    constant_nets = {"$PACKER_VCC_NET", "$PACKER_GND_NET"}
+    rewired = []
+    for site, cell in to_bind:
+        if str(cell.type) != "TRELLIS_FF":
+            continue
+        ports = {}
+        for port_name, port in cell.ports:
+            ports[port_name] = port.net.name if port.net is not None else None
+        if ports.get("DI") in constant_nets and ports.get("M") is None:
+            if "M" not in ports:
+                cell.addInput("M")
+            ctx.disconnectPort(cell.name, "DI")
+            ctx.connectPort(ports["DI"], cell.name, "M")
+            rewired.append(str(cell.name))
+    print(f"floorplan: {len(rewired)} locked flip-flops take their constant through M {rewired}", flush=True)
+
     # bind
     strength = shell_lock_strength()
     for site, cell in to_bind:

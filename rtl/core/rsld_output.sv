@@ -437,7 +437,7 @@ module rsld_output #(
   // Clock crossing
   // ------------------------------------------------------------------
 
-  logic        depth_valid, depth_ready;
+  logic        depth_valid, depth_ready, depth_pull;
   logic [32:0] depth_data;
   logic [FIFO_LOG2:0] depth_count;
 
@@ -446,7 +446,7 @@ module rsld_output #(
     .wr_valid(fifo_wr_valid), .wr_ready(fifo_wr_ready), .wr_data(fifo_wr_data),
     .wr_free(fifo_wr_free),
     .rd_clk(usb_clk), .rd_rst_n(usb_rst_n),
-    .rd_valid(depth_valid), .rd_ready(depth_ready), .rd_data(depth_data),
+    .rd_valid(depth_valid), .rd_ready(depth_pull), .rd_data(depth_data),
     .rd_count(depth_count)
   );
 
@@ -469,17 +469,29 @@ module rsld_output #(
                                                                (FIFO_LOG2+1)'(FRAME_WORDS);
 
   // The count is registered first, less the word popped in the cycle it was
-  // taken, because it comes straight from a Gray decode.
-  logic [FIFO_LOG2:0] count_q;
-  logic               popped_q;
+  // taken, because it comes straight from a Gray decode. Its zero test is
+  // split around the register, nibble compares before it and their AND
+  // after it, so neither the count path nor the merge path takes all of it.
+  localparam int NIBBLES = (FIFO_LOG2 + 4) / 4;
+
+  logic [FIFO_LOG2:0]   count_q;
+  logic [4*NIBBLES-1:0] count_nibbles;
+  logic [NIBBLES-1:0]   nibble_zero;
+  logic                 count_zero;
+  logic                 popped_q;
+
+  assign count_nibbles = (4*NIBBLES)'(depth_count);
+  assign count_zero = &nibble_zero;
 
   always_ff @(posedge usb_clk or negedge usb_rst_n) begin
     if (!usb_rst_n) begin
       count_q     <= '0;
+      nibble_zero <= '1;
       popped_q    <= 1'b0;
       depth_whole <= 1'b0;
     end else begin
       count_q     <= depth_count;
+      for (int i = 0; i < NIBBLES; i++) nibble_zero[i] <= count_nibbles[4*i +: 4] == 4'd0;
       popped_q    <= depth_ready && depth_valid;
       depth_whole <= depth_valid && !depth_ready &&
                      count_q - (FIFO_LOG2+1)'(popped_q) >= depth_needed;
@@ -490,80 +502,84 @@ module rsld_output #(
   // of it means the core side was reset. The packet is then completed with
   // zero words to keep the host's packet framing.
   logic [9:0]  depth_left;
+  logic        depth_final;
   logic        padding;
   logic        pad_word;
   logic        fresh;
   logic        merge_valid;
-  logic [31:0] merge_data;
-  logic        merge_last;
+  logic [32:0] merge_word;
 
-  // Merge words go through a spare register, so out_ready reaches only the
-  // output registers and never the FIFO read logic
-  logic        spare_valid;
-  logic [31:0] spare_data;
-  logic        spare_last;
+  // Merged words wait in a two-entry hold queue whose ready comes from its
+  // registered count alone. The FIFO read logic and the merge state therefore
+  // never see out_ready, and the port registers load only from the queue.
+  logic [1:0]       hold_count;
+  logic             hold_write_slot, hold_read_slot;
+  logic [1:0][32:0] hold_word;
+  logic             hold_pop;
 
-  assign accept      = !spare_valid;
-  assign pad_word    = source == SOURCE_DEPTH && !fresh && (padding || (!depth_valid && count_q == 0));
+  assign accept      = !hold_count[1];
+  assign pad_word    = source == SOURCE_DEPTH && !fresh && (padding || (!depth_valid && count_zero));
   assign depth_ready = accept && source == SOURCE_DEPTH && !pad_word;
   assign ir_ready    = accept && source == SOURCE_IR;
+  assign merge_valid = (accept && pad_word) || (depth_ready && depth_valid) || (ir_ready && ir_valid);
 
+  // The FIFO gets a shorter ready without the empty test. It ignores its
+  // ready while it shows no word, and it hides a word that it holds only
+  // while it is being flushed. Padding never starts before a packet's first
+  // word, so fresh is left out as well.
+  assign depth_pull  = accept && source == SOURCE_DEPTH && !padding;
+
+  // Select the word without its valid, because a slot that is written but
+  // not counted is never read.
   always_comb begin
-    merge_valid = 1'b0;
-    merge_data  = '0;
-    merge_last  = 1'b0;
-    if (accept && pad_word) begin
-      merge_valid = 1'b1;
-      merge_last  = depth_left == 10'd1;
-    end else if (depth_ready && depth_valid) begin
-      merge_valid = 1'b1;
-      merge_data  = depth_data[31:0];
-      merge_last  = depth_data[32];
-    end else if (ir_ready && ir_valid) begin
-      merge_valid = 1'b1;
-      merge_data  = ir_data;
-      merge_last  = ir_last;
-    end
+    if (source != SOURCE_DEPTH) merge_word = {ir_last, ir_data};
+    else if (pad_word)          merge_word = {depth_final, 32'd0};
+    else                        merge_word = depth_data;
   end
 
   // Pick the next packet a cycle before its first word moves. A source that
   // loses its head word in that cycle was reset, and the packet is dropped
-  // before any of it is sent.
+  // before any of it is sent. depth_final is depth_left == 1, kept in a
+  // register of its own.
   always_ff @(posedge usb_clk or negedge usb_rst_n) begin
     if (!usb_rst_n) begin
       source      <= SOURCE_NONE;
       fresh       <= 1'b0;
       last_was_ir <= 1'b0;
       depth_left  <= '0;
+      depth_final <= 1'b0;
       padding     <= 1'b0;
     end else begin
       if (source == SOURCE_NONE) begin
         if (depth_whole && depth_valid && (!ir_valid || last_was_ir)) begin
-          source     <= SOURCE_DEPTH;
-          fresh      <= 1'b1;
-          depth_left <= 10'(depth_needed);
+          source      <= SOURCE_DEPTH;
+          fresh       <= 1'b1;
+          depth_left  <= 10'(depth_needed);
+          depth_final <= 1'b0;
         end else if (ir_valid) begin
           source <= SOURCE_IR;
           fresh  <= 1'b1;
         end
       end else if (fresh) begin
         if (merge_valid) fresh <= 1'b0;
-        else if (source == SOURCE_DEPTH ? (!depth_valid && count_q == 0) : !ir_valid) begin
+        else if (source == SOURCE_DEPTH ? (!depth_valid && count_zero) : !ir_valid) begin
           source <= SOURCE_NONE;
           fresh  <= 1'b0;
         end
       end
 
       if (accept && pad_word) begin
-        padding    <= 1'b1;
-        depth_left <= depth_left - 1'b1;
-        if (depth_left == 10'd1) begin
+        padding     <= 1'b1;
+        depth_left  <= depth_left - 1'b1;
+        depth_final <= depth_left == 10'd2;
+        if (depth_final) begin
           source      <= SOURCE_NONE;
           last_was_ir <= 1'b0;
           padding     <= 1'b0;
         end
       end else if (depth_ready && depth_valid) begin
-        depth_left <= depth_left - 1'b1;
+        depth_left  <= depth_left - 1'b1;
+        depth_final <= depth_left == 10'd2;
         if (depth_data[32]) begin
           source      <= SOURCE_NONE;
           last_was_ir <= 1'b0;
@@ -577,30 +593,29 @@ module rsld_output #(
     end
   end
 
-  // Output and spare registers
+  // Hold queue and port registers
+  assign hold_pop = hold_count != 2'd0 && (!out_valid || out_ready);
+
   always_ff @(posedge usb_clk or negedge usb_rst_n) begin
     if (!usb_rst_n) begin
-      out_valid   <= 1'b0;
-      out_data    <= '0;
-      out_last    <= 1'b0;
-      spare_valid <= 1'b0;
-      spare_data  <= '0;
-      spare_last  <= 1'b0;
+      hold_count      <= '0;
+      hold_write_slot <= 1'b0;
+      hold_read_slot  <= 1'b0;
+      hold_word       <= '0;
+      out_valid       <= 1'b0;
+      out_data        <= '0;
+      out_last        <= 1'b0;
     end else begin
-      if (!out_valid || out_ready) begin
-        out_valid <= spare_valid || merge_valid;
-        if (spare_valid) begin
-          out_data    <= spare_data;
-          out_last    <= spare_last;
-          spare_valid <= 1'b0;
-        end else if (merge_valid) begin
-          out_data <= merge_data;
-          out_last <= merge_last;
-        end
-      end else if (merge_valid) begin
-        spare_valid <= 1'b1;
-        spare_data  <= merge_data;
-        spare_last  <= merge_last;
+      if (accept) hold_word[hold_write_slot] <= merge_word;
+      if (merge_valid) hold_write_slot <= !hold_write_slot;
+      hold_count <= hold_count + 2'(merge_valid) - 2'(hold_pop);
+
+      if (hold_pop) begin
+        hold_read_slot       <= !hold_read_slot;
+        out_valid            <= 1'b1;
+        {out_last, out_data} <= hold_word[hold_read_slot];
+      end else if (out_ready) begin
+        out_valid <= 1'b0;
       end
     end
   end

@@ -696,9 +696,10 @@ module rsld_refstream #(
   end
 
 `ifndef SYNTHESIS
-  // check that the registered flag never runs ahead of the state
-  always_ff @(posedge clk) begin
-    if (ref_ready && !ready_now && !group_load && !seq_frame_start)
+  // Check that the registered flag never runs ahead of the state. Skip the check in
+  // reset, because a flop that saw no reset edge keeps its random start value until then.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n && ref_ready && !ready_now && !group_load && !seq_frame_start)
       $fatal(1, "refstream: registered ready set while the group is not ready");
   end
 `endif

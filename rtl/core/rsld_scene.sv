@@ -52,7 +52,9 @@ module rsld_scene #(
   logic       in_adopted;
   logic       in_gen;
   logic [7:0] in_id;
+  logic [8:0] in_rows;
   logic [8:0] rows_of  [2];
+  logic [8:0] last_of  [2];
   logic [8:0] avail_of [2];
   logic [8:0] rows_clamped;
 
@@ -63,15 +65,16 @@ module rsld_scene #(
   logic [1:0] pp_gen;
 
   // merger
-  logic       merge_active;
-  logic       merge_gen;
-  logic [7:0] merge_id;
-  logic [8:0] merge_rows;
-  logic [8:0] merge_row;
-  logic       row_busy;
-  logic       row_zero;
-  logic [9:0] merge_col;
-  logic       announced;
+  logic        merge_active;
+  logic        merge_gen;
+  logic [7:0]  merge_id;
+  logic [8:0]  merge_rows;
+  logic [8:0]  merge_row;
+  logic        row_busy;
+  logic        row_zero;
+  logic [15:0] row_slot;
+  logic [9:0]  merge_col;
+  logic        announced;
 
   // provider state
   typedef enum logic [1:0] {PROVIDE_IDLE, PROVIDE_BUILD, PROVIDE_READY} provide_state_t;
@@ -79,6 +82,7 @@ module rsld_scene #(
   provide_state_t provide_state;
   logic [8:0]     build_pass;
   logic [4:0]     build_group;
+  logic           build_final;
 
   // sequencer view
   logic seq_active;
@@ -86,8 +90,7 @@ module rsld_scene #(
   logic seq_done;
 
   // The loaded group is the one built, because group_load may come after next_pass moved on
-  assign seq_done = seq_active && group_load && (provide_state == PROVIDE_READY)
-                    && (build_pass == merge_rows - 1'b1) && (build_group == 5'(G - 1));
+  assign seq_done = seq_active && group_load && (provide_state == PROVIDE_READY) && build_final;
 
   // stream decisions for this pixel
   logic       new_frame;
@@ -123,7 +126,7 @@ module rsld_scene #(
 
       // the store still holds the frame before last
       if (merge_active && merge_gen == next_gen) cut_merge = 1'b1;
-    end else if (bin_valid && in_active && !in_complete && (bin_row < rows_of[in_gen])) begin
+    end else if (bin_valid && in_active && !in_complete && (bin_row < in_rows)) begin
       if (row_start && pp_busy[row_half]) begin
         if (incoming_is_merge || pp_gen[row_half] == in_gen) begin
           cut_incoming = 1'b1;
@@ -167,11 +170,12 @@ module rsld_scene #(
   // two normalized rows, one per half
   logic [4:0] pp_memory [2048];
   logic [4:0] pp_q;
-  logic       merge_can_issue;
+  logic       merge_go;
 
+  // read the row buffer a cycle ahead of the store
   always_ff @(posedge clk) begin
     if (norm_valid) pp_memory[{norm_row[0], norm_col}] <= norm_value;
-    if (merge_can_issue) pp_q <= pp_memory[{merge_row[0], merge_col}];
+    if (merge_go) pp_q <= pp_memory[{merge_row[0], merge_col}];
   end
 
   // scene store, one 16-row word per column
@@ -192,12 +196,20 @@ module rsld_scene #(
   // frame control
 
   logic row_ready;
+  logic row_ready_q;
   logic overwrite_ok;
   logic row_last_write;
 
+  // Start a row a cycle after its conditions held, to keep the row compares off the
+  // merger controls. A start is dropped when the row began or the frame ended meanwhile.
   assign overwrite_ok = (merge_row < 9'd16) || (seq_started && (merge_row <= next_pass + 9'd6));
-  assign row_ready    = merge_active && !row_busy && (merge_row < merge_rows)
-                        && (merge_row < avail_of[merge_gen]) && overwrite_ok;
+  assign row_ready    = row_ready_q && merge_active && !row_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) row_ready_q <= 1'b0;
+    else        row_ready_q <= merge_active && !row_busy && (merge_row < merge_rows)
+                               && (merge_row < avail_of[merge_gen]) && overwrite_ok;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -206,8 +218,11 @@ module rsld_scene #(
       in_adopted      <= 1'b0;
       in_gen          <= 1'b0;
       in_id           <= '0;
+      in_rows         <= 9'd16;
       rows_of[0]      <= 9'd16;
       rows_of[1]      <= 9'd16;
+      last_of[0]      <= 9'd15;
+      last_of[1]      <= 9'd15;
       avail_of[0]     <= '0;
       avail_of[1]     <= '0;
       pp_busy         <= '0;
@@ -219,6 +234,7 @@ module rsld_scene #(
       merge_row       <= '0;
       row_busy        <= 1'b0;
       row_zero        <= 1'b0;
+      row_slot        <= '0;
       announced       <= 1'b0;
       seq_active      <= 1'b0;
       seq_started     <= 1'b0;
@@ -230,9 +246,11 @@ module rsld_scene #(
       scene_abort     <= 1'b0;
 
       // rows that left the pipeline
-      if (norm_done) begin
-        if (norm_done_row == rows_of[norm_tag] - 1'b1) avail_of[norm_tag] <= rows_of[norm_tag];
-        else if (norm_done_row >= 9'd2)                avail_of[norm_tag] <= norm_done_row - 9'd1;
+      for (int g = 0; g < 2; g++) begin
+        if (norm_done && norm_tag == 1'(g)) begin
+          if (norm_done_row == last_of[g])  avail_of[g] <= rows_of[g];
+          else if (norm_done_row >= 9'd2)   avail_of[g] <= norm_done_row - 9'd1;
+        end
       end
 
       // claim a buffer half when a row starts
@@ -241,13 +259,14 @@ module rsld_scene #(
         pp_gen[row_half]  <= in_gen;
       end
 
-      if (pixel_take && !new_frame && bin_col == 10'd639 && bin_row == rows_of[in_gen] - 1'b1)
+      if (pixel_take && !new_frame && bin_col == 10'd639 && bin_row == in_rows - 1'b1)
         in_complete <= 1'b1;
 
       // merger rows
       if (row_ready) begin
         row_busy <= 1'b1;
         row_zero <= (merge_row < 9'd2) || (merge_row > merge_rows - 9'd3);
+        row_slot <= 16'd1 << merge_row[3:0];
       end
 
       if (row_last_write) begin
@@ -298,7 +317,9 @@ module rsld_scene #(
         in_adopted         <= 1'b0;
         in_gen             <= next_gen;
         in_id              <= bin_frame;
+        in_rows            <= rows_clamped;
         rows_of[next_gen]  <= rows_clamped;
+        last_of[next_gen]  <= rows_clamped - 1'b1;
         avail_of[next_gen] <= '0;
         for (int h = 0; h < 2; h++) if (pp_gen[h] == next_gen) pp_busy[h] <= 1'b0;
       end
@@ -308,7 +329,7 @@ module rsld_scene #(
         merge_active <= 1'b1;
         merge_gen    <= in_gen;
         merge_id     <= in_id;
-        merge_rows   <= rows_of[in_gen];
+        merge_rows   <= in_rows;
         merge_row    <= '0;
         row_busy     <= 1'b0;
         announced    <= 1'b0;
@@ -319,7 +340,6 @@ module rsld_scene #(
 
   // provider
 
-
   localparam int P_STAGES = 10;
 
   logic [P_STAGES-1:0] item_valid;
@@ -327,8 +347,9 @@ module rsld_scene #(
   logic [6:0]         issue_index;
   logic [6:0]         lane_count;
   logic signed [10:0] issue_col;
+  logic signed [10:0] first_col;
   logic               issue_in_range;
-  logic               issue_want;
+  logic               issue_active;
   logic               issue_go;
   logic               request_match;
   logic               build_start;
@@ -343,91 +364,136 @@ module rsld_scene #(
     return sum;
   endfunction
 
-  assign request_match  = (next_pass == build_pass) && (next_group == build_group);
-  assign issue_in_range = (issue_col >= 0) && (issue_col <= 11'sd639);
-  assign issue_want     = (provide_state == PROVIDE_BUILD) && request_match && (issue_index < 7'(ITEMS));
-  assign build_start    = (provide_state == PROVIDE_IDLE) && seq_active && merge_active
-                          && (next_pass < merge_row) && (item_valid == '0);
+  function automatic logic in_store(logic signed [10:0] col);
+    return (col >= 0) && (col <= 11'sd639);
+  endfunction
 
-  // Hold a provider read for one cycle when the merger writes the same column, because an
-  // EBR read that meets a write from the other port returns unknown data.
-  assign issue_go = issue_want && !(issue_in_range && store_write && store_write_col == 10'(issue_col));
+  logic               read_item;
+  logic [6:0]         read_index;
+  logic signed [10:0] read_col;
+  logic               read_in_range;
+
+  assign request_match = (next_pass == build_pass) && (next_group == build_group);
+  assign first_col     = $signed({1'b0, group_base(next_group)}) - 11'sd8;
+  assign build_start   = (provide_state == PROVIDE_IDLE) && seq_active && merge_active
+                         && (next_pass < merge_row) && (item_valid == '0) && !read_item;
 
   // share the read port, provider first
+
+  // Decide the port a cycle ahead, so that the enable and address of every store EBR
+  // come from registers. A provider read waits while a merger column is in its data
+  // stage, because that column is written back in the read cycle and an EBR read that
+  // meets a write from the other port returns unknown data. The merger waits for the
+  // provider, so a read waits two cycles at most.
+  logic read_merge;
+  logic read_zero;
   logic merge_read_done;
+  logic merge_stage;
 
-  assign merge_read_done = (merge_col == 10'd640);
-  assign merge_can_issue = row_busy && !merge_read_done && !(issue_go && issue_in_range);
+  assign issue_go = issue_active && !(merge_stage && issue_in_range);
+  assign merge_go = row_busy && !merge_read_done && !issue_active;
 
-  always_comb begin
-    store_read     = 1'b0;
-    store_read_col = merge_col;
-    if (issue_go && issue_in_range) begin
-      store_read     = 1'b1;
-      store_read_col = 10'(issue_col);
-    end else if (merge_can_issue) begin
-      store_read     = 1'b1;
-      store_read_col = merge_col;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_read <= 1'b0;
+      read_item  <= 1'b0;
+      read_merge <= 1'b0;
+    end else begin
+      store_read <= (issue_go && issue_in_range) || merge_go;
+      read_item  <= issue_go;
+      read_merge <= merge_go && !cut_merge;
     end
   end
 
-  // merger column pipeline
-  logic       merge_stage;
-  logic [9:0] merge_stage_col;
-  logic [3:0] merge_slot;
-  logic [4:0] merge_value;
-
-  assign merge_slot  = merge_row[3:0];
-  assign merge_value = (row_zero || merge_stage_col < 10'd2 || merge_stage_col > 10'd637) ? 5'd0 : pp_q;
-
-  always_comb begin
-    store_write_word = store_q;
-    store_write_word[merge_slot*5 +: 5] = merge_value;
+  // zero the border columns and rows
+  always_ff @(posedge clk) begin
+    read_zero <= row_zero || merge_col < 10'd2 || merge_col > 10'd637;
   end
 
-  assign store_write     = merge_stage && merge_active;
-  assign store_write_col = merge_stage_col;
-  assign row_last_write  = store_write && (merge_stage_col == 10'd639);
+  // register the address and the provider item
+  always_ff @(posedge clk) begin
+    store_read_col <= issue_active ? 10'(issue_col) : merge_col;
+    read_index     <= issue_index;
+    read_col       <= issue_col;
+    read_in_range  <= issue_in_range;
+  end
+
+  // merger read, data and write stages
+  logic [9:0] merge_stage_col;
+  logic       merge_write;
+  logic [9:0] merge_write_col;
+  logic [4:0] merge_value;
+
+  // Register the value and the word, because both EBR outputs are slow.
+  always_ff @(posedge clk) begin
+    merge_value     <= read_zero ? 5'd0 : pp_q;
+    merge_write_col <= merge_stage_col;
+    for (int j = 0; j < 16; j++)
+      store_write_word[5*j +: 5] <= row_slot[j] ? merge_value : store_q[5*j +: 5];
+  end
+
+  assign store_write     = merge_write && merge_active;
+  assign store_write_col = merge_write_col;
+  assign row_last_write  = store_write && (merge_write_col == 10'd639);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       merge_col       <= '0;
+      merge_read_done <= 1'b0;
       merge_stage     <= 1'b0;
       merge_stage_col <= '0;
+      merge_write     <= 1'b0;
     end else begin
-      merge_stage     <= merge_can_issue;
-      merge_stage_col <= merge_col;
-      if (row_ready)            merge_col <= '0;
-      else if (merge_can_issue) merge_col <= merge_col + 1'b1;
-      if (cut_merge) merge_stage <= 1'b0;
+      merge_stage     <= read_merge && !cut_merge;
+      merge_stage_col <= store_read_col;
+      merge_write     <= merge_stage && !cut_merge;
+      if (row_ready) begin
+        merge_col       <= '0;
+        merge_read_done <= 1'b0;
+      end else if (merge_go) begin
+        merge_col       <= merge_col + 1'b1;
+        merge_read_done <= (merge_col == 10'd639);
+      end
     end
   end
 
   // build control
+
+  // Issue goes on without the request check. An item read in the cycle that the request
+  // moves is not pushed, because the state has left BUILD by then, and the next build
+  // waits until the pipeline is empty.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      provide_state <= PROVIDE_IDLE;
-      build_pass    <= '0;
-      build_group   <= '0;
-      issue_index   <= '0;
-      issue_col     <= '0;
-      lane_count    <= '0;
+      provide_state  <= PROVIDE_IDLE;
+      build_pass     <= '0;
+      build_group    <= '0;
+      build_final    <= 1'b0;
+      issue_index    <= '0;
+      issue_col      <= '0;
+      issue_in_range <= 1'b0;
+      issue_active   <= 1'b0;
+      lane_count     <= '0;
     end else begin
       case (provide_state)
         PROVIDE_IDLE: begin
           if (build_start) begin
-            provide_state <= PROVIDE_BUILD;
-            build_pass    <= next_pass;
-            build_group   <= next_group;
-            issue_index   <= '0;
-            issue_col     <= $signed({1'b0, group_base(next_group)}) - 11'sd8;
-            lane_count    <= '0;
+            provide_state  <= PROVIDE_BUILD;
+            build_pass     <= next_pass;
+            build_group    <= next_group;
+            build_final    <= (next_pass == merge_rows - 1'b1) && (next_group == 5'(G - 1));
+            issue_index    <= '0;
+            issue_col      <= first_col;
+            issue_in_range <= in_store(first_col);
+            issue_active   <= 1'b1;
+            lane_count     <= '0;
           end
         end
         PROVIDE_BUILD: begin
           if (issue_go) begin
-            issue_index <= issue_index + 1'b1;
-            issue_col   <= issue_col + 11'sd1;
+            issue_index    <= issue_index + 1'b1;
+            issue_col      <= issue_col + 11'sd1;
+            issue_in_range <= in_store(issue_col + 11'sd1);
+            if (issue_index == 7'(ITEMS - 1)) issue_active <= 1'b0;
           end
           if (lane_push) lane_count <= lane_count + 1'b1;
           if (lane_push && lane_count == 7'(L - 1)) provide_state <= PROVIDE_READY;
@@ -438,8 +504,10 @@ module rsld_scene #(
       endcase
 
       // the request moved or the frame ended
-      if (provide_state != PROVIDE_IDLE && (!request_match || !seq_active || cut_merge))
+      if (provide_state != PROVIDE_IDLE && (!request_match || !seq_active || cut_merge)) begin
         provide_state <= PROVIDE_IDLE;
+        issue_active  <= 1'b0;
+      end
     end
   end
 
@@ -457,10 +525,19 @@ module rsld_scene #(
   end
 
 `ifndef SYNTHESIS
+  // Skip the checks in reset, because a flop that saw no reset edge keeps its random
+  // start value until the first clock edge.
+
   // check that the registered flag never runs ahead of the state
-  always_ff @(posedge clk) begin
-    if (scene_ready && !ready_now && !group_load && !seq_frame_start)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n && scene_ready && !ready_now && !group_load && !seq_frame_start)
       $fatal(1, "scene: registered ready set while the group is not ready");
+  end
+
+  // check that no store read meets a write of its column
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n && store_read && store_write && store_read_col == store_write_col)
+      $fatal(1, "scene: store read and write of column %0d in one cycle", store_write_col);
   end
 `endif
 
@@ -472,13 +549,13 @@ module rsld_scene #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) item_valid <= '0;
-    else        item_valid <= {item_valid[P_STAGES-2:0], issue_go};
+    else        item_valid <= {item_valid[P_STAGES-2:0], read_item};
   end
 
   always_ff @(posedge clk) begin
-    item_index[0] <= issue_index;
-    item_range[0] <= issue_in_range;
-    item_col[0]   <= issue_col;
+    item_index[0] <= read_index;
+    item_range[0] <= read_in_range;
+    item_col[0]   <= read_col;
     for (int i = 1; i < P_STAGES; i++) begin
       item_index[i] <= item_index[i-1];
       item_range[i] <= item_range[i-1];

@@ -76,10 +76,11 @@ module rsld_async_fifo #(
       wr_acknowledge <= rd_request_w;
       wr_open        <= !wr_request && !rd_request_w && !rd_acknowledge_w && (wr_open_wait == 0);
 
-      if (wr_request && rd_acknowledge_w) begin
-        if (wr_settle == 0) wr_request <= 1'b0;
-        else                wr_settle  <= wr_settle - 1'b1;
-      end
+      // Clear the request from its own value, so its flip-flop never loads a constant.
+      // nextpnr 0.11.1 leaves such a constant on the data input of a locked flip-flop,
+      // where the router cannot reach it.
+      wr_request <= wr_request && !(rd_acknowledge_w && wr_settle == 0);
+      if (wr_request && rd_acknowledge_w && wr_settle != 0) wr_settle <= wr_settle - 1'b1;
 
       if (wr_request || rd_request_w || rd_acknowledge_w) wr_open_wait <= 2'(SETTLE);
       else if (wr_open_wait != 0)                          wr_open_wait <= wr_open_wait - 1'b1;
@@ -133,10 +134,9 @@ module rsld_async_fifo #(
       rd_acknowledge <= wr_request_r;
       rd_open        <= !rd_request && !wr_request_r && !wr_acknowledge_r && (rd_open_wait == 0);
 
-      if (rd_request && wr_acknowledge_r) begin
-        if (rd_settle == 0) rd_request <= 1'b0;
-        else                rd_settle  <= rd_settle - 1'b1;
-      end
+      // clear the request from its own value, as on the write side
+      rd_request <= rd_request && !(wr_acknowledge_r && rd_settle == 0);
+      if (rd_request && wr_acknowledge_r && rd_settle != 0) rd_settle <= rd_settle - 1'b1;
 
       if (rd_request || wr_request_r || wr_acknowledge_r) rd_open_wait <= 2'(SETTLE);
       else if (rd_open_wait != 0)                          rd_open_wait <= rd_open_wait - 1'b1;

@@ -68,7 +68,8 @@ module rsld_hram_ctrl #(
       cycle           <= '0;
       wait_count      <= '0;
       write_burst     <= 1'b0;
-      command_address <= '0;
+      // reset to the linear burst bit that every command sets, so no flip-flop holds it
+      command_address <= 48'h2000_0000_0000;
     end else begin
       case (state)
         S_RESET_LOW: begin
