@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed against the requirements before design work. Each finding below came with a concrete failing case, and each changed the plan as stated. No requirement was eased. Rows R1 to R11 are the findings of that review. Rows C1 to C5 come from a later reading of the plan, and each of them held. Rows T1 to T10 come from the review of the changes made for timing closure and the full-rate bridge.
+The architecture was reviewed against the requirements before design work. Each finding below came with a concrete failing case, and each changed the plan as stated. No requirement was eased. Rows R1 to R11 are the findings of that review. Rows C1 to C5 come from a later reading of the plan, and each of them held. Rows T1 to T10 come from the review of the changes made for timing closure and the full-rate bridge, and rows T11 to T18 from the review of the core retiming.
 
 Architecture review
 -------------------
@@ -173,3 +173,58 @@ The changes made for timing closure and for the full-rate bridge were reviewed a
      - At 120 positions Fast needs three rows of lanes, and the return path from the last lane to lane 0 crosses the die.
      - Not built. The return path of the grown image will need register stages with a fixed latency in the pass schedule.
      - README known issues
+
+Core retiming
+-------------
+
+The second round of timing changes registered the providers' ready flags, gave each core unit a local reset register, copied the vector shift enables once per lane, moved the scene store port decisions a cycle ahead, added two stages to the peak unit and a hold queue at the usb end of the output unit, and registered the capture's line-slot compares a cycle early. They were reviewed against the requirements and a description of the changes, without the RTL. The review confirmed the per-lane shift enables, the vector registers without reset and the frame-rate cost of the registered ready (one cycle on a waiting group). Rows T11 to T15 were then checked against the RTL and do not hold, for the reason given in the Fix column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 27 30 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T11
+     - major
+     - The provider check exempts cycles with group_load set, which would hide a load on a stale ready flag.
+     - Does not hold. group_load is the load of the previous cycle, and the sequencer cannot load while it is set, so the check is active in every cycle in which a load can happen.
+     - Scene and streamer checks, which stop ``tests/unit/scene`` (``fast_drop``) and ``tests/unit/refpath`` (``refstream_range``) when a drop event is left out of the registered flag
+   * - T12
+     - major
+     - After a frame start or an abort the registered flag stays set for a cycle while the provider's vectors are already stale.
+     - Does not hold. The sequencer moves next_pass only on a load or a frame start, and seq_frame_start is the registered start, so it is set in exactly the cycle in which the flag is stale. An abort clears in_frame before any later load.
+     - Provider checks in every unit and top-level test
+   * - T13
+     - major
+     - A provider read released after the merger's data stage meets the write of that column in the next cycle.
+     - Does not hold. The read port is decided a cycle ahead, so a read held while a column is in its data stage would have taken place in that column's write cycle.
+     - Scene check that stops on a read and a write of one column in one cycle (fails on a planted write address). No test produces a same-column request, so the hold itself is not exercised.
+   * - T14
+     - major
+     - Local reset registers clocked by the core clock release PCLK and usb flip-flops at an arbitrary phase.
+     - Does not hold. The local registers drive only the core-clock sides of the units. The PCLK and usb sides keep their own synchronized resets.
+     - ``tests/top/run_top.py --test resets``
+   * - T15
+     - major
+     - A port accepts a transfer in the extra cycle in which the core units are still in reset.
+     - Does not hold. The settings are levels that the core samples every cycle, and reference words and stream words only move after a request from the core side.
+     - ``tests/top/run_top.py --test resets``
+   * - T16
+     - minor
+     - The Fast streamer needs 103 of 112 cycles from a load to its next ready in the unit test, and the retiming adds two. A slower reference at full size would make groups wait and cost frame rate.
+     - No change. The full-length runs count every pass that waits longer than the turnaround budget.
+     - ``tests/unit/refpath`` (next group ready within D cycles), full-length runs (PASS_OVERRUNS)
+   * - T17
+     - minor
+     - Flags computed a cycle early go wrong when a counter is reloaded, for example at a PCLK stop and resync.
+     - The capture checks each early flag against the full compare on every PCLK edge in simulation.
+     - ``tests/unit/scene`` PCLK stop and dropped-line cases, ``tests/top/run_top.py --test pclk_stop``
+   * - T18
+     - minor
+     - Words in the added peak and output stages could survive an abort or a single-cycle refusal.
+     - No change. The new peak stages gave the same words as the old unit over aborts and resets in a co-simulation that is not committed, and the hold queue's ready comes from its own count register, so a refusal stops it with room for the word in flight.
+     - ``tests/unit/output`` (overflow, cut and reset cases), ``tests/unit/bridge``, ``tests/top/run_top.py --test host_stalls``

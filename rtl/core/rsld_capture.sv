@@ -95,22 +95,31 @@ module rsld_capture #(
   rsld_sync_bit u_activity_sync (
     .clk(core_clk), .rst_n(core_rst_n), .d(activity[3]), .q(activity_core));
 
-  // Register the sensor pins again next to the logic, since the I/O registers sit on the
-  // left edge and VSYNC alone fans out to most of the frame state. All of them move
-  // together, so the capture timing only shifts by one PCLK.
+  // Register the sensor pins twice more on the way to the logic, since the I/O
+  // registers sit on the left edge and VSYNC alone fans out to most of the frame
+  // state. All of them move together, so the capture timing only shifts by two PCLKs.
+  logic [9:0] data_pass;
+  logic       hsync_pass;
+  logic       vsync_pass;
   logic [9:0] data_in;
   logic       hsync_in;
   logic       vsync_in;
 
   always_ff @(posedge pclk or negedge pclk_rst_n) begin
     if (!pclk_rst_n) begin
-      data_in  <= '0;
-      hsync_in <= 1'b0;
-      vsync_in <= 1'b0;
+      data_pass  <= '0;
+      hsync_pass <= 1'b0;
+      vsync_pass <= 1'b0;
+      data_in    <= '0;
+      hsync_in   <= 1'b0;
+      vsync_in   <= 1'b0;
     end else begin
-      data_in  <= sensor_data;
-      hsync_in <= sensor_hsync;
-      vsync_in <= sensor_vsync;
+      data_pass  <= sensor_data;
+      hsync_pass <= sensor_hsync;
+      vsync_pass <= sensor_vsync;
+      data_in    <= data_pass;
+      hsync_in   <= hsync_pass;
+      vsync_in   <= vsync_pass;
     end
   end
 

@@ -672,13 +672,34 @@ module rsld_refstream #(
   end
 
   // The vectors sit next to their lanes all over the die and have no reset,
-  // because a lane loads them only once a whole group has been shifted in.
+  // because a lane loads them only once a whole group has been shifted in. The
+  // shift enable is copied once per lane a cycle later, because one enable cannot
+  // reach every lane in a cycle, and the word entering the top lane waits to match.
+  logic [L-1:0] shift_lane;
+  logic [21:0]  tag_late;
+  logic [23:0]  recip_late;
+
+  rsld_keep_reg #(.W(L)) u_shift_lane (.clk, .d({L{recip_valid && filling}}), .q(shift_lane));
+
   always_ff @(posedge clk) begin
-    if (recip_valid && filling) begin
-      r_enter <= {recip_tag[21:17], r_enter[L-1:1]};
-      r_leave <= {recip_tag[16:12], r_leave[L-1:1]};
-      r_sum   <= {recip_tag[11:0], r_sum[L-1:1]};
-      r_recip <= {recip_value, r_recip[L-1:1]};
+    tag_late   <= recip_tag;
+    recip_late <= recip_value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (shift_lane[L-1]) begin
+      r_enter[L-1] <= tag_late[21:17];
+      r_leave[L-1] <= tag_late[16:12];
+      r_sum[L-1]   <= tag_late[11:0];
+      r_recip[L-1] <= recip_late;
+    end
+    for (int k = 0; k < L - 1; k++) begin
+      if (shift_lane[k]) begin
+        r_enter[k] <= r_enter[k+1];
+        r_leave[k] <= r_leave[k+1];
+        r_sum[k]   <= r_sum[k+1];
+        r_recip[k] <= r_recip[k+1];
+      end
     end
   end
 

@@ -355,6 +355,7 @@ module rsld_scene #(
   logic               build_start;
   logic               lane_push;
   logic               lane_push_q;
+  logic               push_late;
 
   // group start column g*L
   function automatic logic [9:0] group_base(logic [4:0] group);
@@ -517,7 +518,7 @@ module rsld_scene #(
   // group_load or seq_frame_start holds the sequencer.
   logic ready_now;
 
-  assign ready_now = (provide_state == PROVIDE_READY) && request_match && seq_active && !lane_push_q;
+  assign ready_now = (provide_state == PROVIDE_READY) && request_match && seq_active && !lane_push_q && !push_late;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) scene_ready <= 1'b0;
@@ -736,14 +737,38 @@ module rsld_scene #(
     deviation_q <= deviation_9;
   end
 
+  // Copy the push once per lane, because the vectors sit next to their lanes
+  // across the die and one enable cannot reach them all in a cycle. The word
+  // entering the top lane waits a cycle to match.
+  logic [L-1:0] push_lane;
+  logic [4:0]   enter_late, leave_late;
+  logic [11:0]  sum_late;
+  logic [20:0]  deviation_late;
+
+  rsld_keep_reg #(.W(L)) u_push_lane (.clk, .d({L{lane_push_q}}), .q(push_lane));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) push_late <= 1'b0;
+    else        push_late <= lane_push_q;
+  end
+
+  always_ff @(posedge clk) begin
+    enter_late     <= enter_q;
+    leave_late     <= leave_q;
+    sum_late       <= sum_q;
+    deviation_late <= deviation_q;
+  end
+
   // fill lanes from the top
   always_ff @(posedge clk) begin
-    if (lane_push_q) begin
-      s_enter[L-1] <= enter_q;
-      s_leave[L-1] <= leave_q;
-      s_sum[L-1]   <= sum_q;
-      s_dev[L-1]   <= deviation_q;
-      for (int k = 0; k < L - 1; k++) begin
+    if (push_lane[L-1]) begin
+      s_enter[L-1] <= enter_late;
+      s_leave[L-1] <= leave_late;
+      s_sum[L-1]   <= sum_late;
+      s_dev[L-1]   <= deviation_late;
+    end
+    for (int k = 0; k < L - 1; k++) begin
+      if (push_lane[k]) begin
         s_enter[k] <= s_enter[k+1];
         s_leave[k] <= s_leave[k+1];
         s_sum[k]   <= s_sum[k+1];

@@ -25,6 +25,7 @@ RTL = [
     "rtl/lib/rsld_async_fifo.sv",
     "rtl/core/rsld_capture.sv",
     "rtl/core/rsld_normalize.sv",
+    "rtl/core/rsld_keep_reg.sv",
     "rtl/core/rsld_scene.sv",
 ]
 BENCH = ["tests/top/sensor_model.sv", "tests/unit/scene/tb_scene_path.sv"]
