@@ -109,7 +109,7 @@ The pre-place script of ``flow/pnr.py`` binds every listed cell to its site befo
 
 Once every cell is bound, it stops if the cells bound to one slice are not legal together, for example with two control sets.
 
-Before binding, the script moves the constant of a locked flip-flop from DI to M. The packer of nextpnr 0.11.1 leaves one flip-flop per constant net with its constant on DI, packed with the constant driver LUT. The placer moves that constant to M when the flip-flop is free, but not when it is bound, and DI can then only be reached through the LUT of its own slot.
+Before binding, the script moves the data of a locked flip-flop from DI to M unless its driver is locked to the LUT of the flip-flop's own slot. A flip-flop reads DI only from that LUT. The packer of nextpnr 0.11.1 puts a flip-flop on DI when it packs it with its driver, and that includes one flip-flop per constant net. The placer moves the data to M when it places the two apart, but not when the flip-flop is bound, and the router then cannot reach DI. In the present netlists this concerns two shell flip-flops in Range and none in Fast.
 
 After placement, the pre-route script checks that every locked cell is still on its site. A cell that the placer moved is swapped back with the cell that took its site when both slices stay legal, each swap is reported, and the run stops if a cell stays off its site. The script also counts the lane EBRs and multipliers that left their bound sites.
 

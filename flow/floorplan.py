@@ -167,24 +167,35 @@ def apply_lock(ctx, netlist, path, report, bels):
     if errors:
         raise SystemExit(f"floorplan: {len(errors)} entries of {path} cannot be applied:\n  " + "\n  ".join(errors[:20]))
 
-    # The packer of nextpnr 0.11.1 leaves one flip-flop per constant net with the constant on DI,
-    # clustered with the constant driver. Unlocked, the placer moves that constant to M. Locked,
-    # it stays on DI, where the router cannot reach it from outside the slot, so move it to M here.
-    constant_nets = {"$PACKER_VCC_NET", "$PACKER_GND_NET"}
+    # A flip-flop reads DI only from the LUT of its own slot, and any other data through M. The
+    # packer of nextpnr 0.11.1 puts a flip-flop on DI when it packs it with its driver, which
+    # includes one flip-flop per constant net, and the placer moves the data to M when it places
+    # them apart. A locked flip-flop keeps DI, so move its data to M here unless its driver is
+    # locked to the LUT of its own slot.
+    sites = {str(cell.name): site for site, cell in to_bind}
+    for name, cell in ctx.cells:
+        if cell.bel is not None and str(name) not in sites:
+            sites[str(name)] = str(cell.bel)
     rewired = []
     for site, cell in to_bind:
         if str(cell.type) != "TRELLIS_FF":
             continue
         ports = {}
         for port_name, port in cell.ports:
-            ports[port_name] = port.net.name if port.net is not None else None
-        if ports.get("DI") in constant_nets and ports.get("M") is None:
-            if "M" not in ports:
-                cell.addInput("M")
-            ctx.disconnectPort(cell.name, "DI")
-            ctx.connectPort(ports["DI"], cell.name, "M")
-            rewired.append(str(cell.name))
-    print(f"floorplan: {len(rewired)} locked flip-flops take their constant through M {rewired}", flush=True)
+            ports[port_name] = port.net if port.net is not None else None
+        data = ports.get("DI")
+        if data is None or ports.get("M") is not None:
+            continue
+        slot = site.rsplit(".", 1)[0] + ".K" + site[-1]
+        driver = data.driver.cell if data.driver is not None else None
+        if driver is not None and sites.get(str(driver.name)) == slot:
+            continue
+        if "M" not in ports:
+            cell.addInput("M")
+        ctx.disconnectPort(cell.name, "DI")
+        ctx.connectPort(data.name, cell.name, "M")
+        rewired.append(str(cell.name))
+    print(f"floorplan: {len(rewired)} locked flip-flops take their data through M, e.g. {rewired[:3]}", flush=True)
 
     # bind
     strength = shell_lock_strength()

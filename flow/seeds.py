@@ -67,10 +67,12 @@ def main():
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--allow-fail", action="store_true",
                         help="exploratory: keep figures of images that fail timing (records must say so)")
+    parser.add_argument("--variants", nargs="+", choices=VARIANTS, default=VARIANTS, help="images to place")
+    parser.add_argument("--check-only", action="store_true", help="check and tabulate the images already placed")
     args = parser.parse_args()
 
     # place and route every image
-    jobs = [(variant, seed) for seed in args.seeds for variant in VARIANTS]
+    jobs = [] if args.check_only else [(variant, seed) for seed in args.seeds for variant in args.variants]
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         exits = {(v, s): code for v, s, code in pool.map(lambda job: place(args, *job), jobs)}
 
@@ -92,6 +94,7 @@ def main():
                 continue
             with open(summary_path) as handle:
                 summary = json.load(handle)
+            exits.setdefault((variant, seed), summary.get("exit"))
             checks = check(args, variant, seed) if os.path.isfile(os.path.join(out, "routed.json")) else {}
             figures = {}
             for name, value in summary.get("fmax", {}).items():

@@ -32,3 +32,23 @@ rsld_output fast   8.67 ns  u_queue.wr_pointer -> queue_word (6.01 ns routing)
 In each, routing is about three quarters of the path, so the fixes are a register on the scene store enables, a pipeline cut in the magnitude normalization of the peak stage, and a register between the queue's write pointer and its read word in the output unit. None of them was made in this session.
 
 Not run: a second seed, and the correlator of Range to the end of routing.
+
+## Units retimed for the locked images, commit 5349e4d
+
+The capture, scene, streamer, peak and output units were timed again after the retiming of commits 2cc5212 to 5349e4d, with `python3 flow/ooc.py --root . --out build/ooc3 --units rsld_capture rsld_scene rsld_refstream rsld_peak rsld_output --jobs 3` (router2, seed 1). The correlator and the lane did not change and were not run again.
+
+| Unit | Variant | LUT | FF | EBR | MULT | Fmax (MHz) | Before (MHz) | Against 120 MHz |
+|---|---|---|---|---|---|---|---|---|
+| rsld_capture | Range | 1,209 | 1,126 | 7 | 0 | core 187.1, pclk 142.6, usb 164.3 | core 159.8, pclk 120.6, usb 164.8 | met |
+| rsld_capture | Fast | 845 | 751 | 2 | 0 | core 182.5, pclk 156.0 | core 166.8, pclk 122.3 | met |
+| rsld_scene | Range | 2,134 | 3,922 | 10 | 2 | 136.1 | 115.7 | met |
+| rsld_scene | Fast | 2,122 | 4,010 | 10 | 2 | 134.9 | 112.6 | met |
+| rsld_refstream | Range | 2,688 | 3,901 | 9 | 1 | 141.0 | 135.1 | met |
+| rsld_refstream | Fast | 2,694 | 3,995 | 9 | 1 | 123.8 | 132.9 | met |
+| rsld_peak | both | 4,069 | 6,277 | 4 | 1 | 165.4 | 110.7 | met |
+| rsld_output | Range | 3,198 | 4,759 | 14 | 0 | core 115.3, usb 147.4 | core 128.8, usb 142.9 | not met |
+| rsld_output | Fast | 3,228 | 4,759 | 14 | 0 | core 131.5, usb 134.3 | core 115.3, usb 140.3 | met |
+
+The output unit's core side did not change, and its figure moved between the variants from one run to the next, so its 115.3 MHz is placement spread on one seed. Seven further seeds of the output unit alone, run with the same options before the merge, gave the usb clock 143.6 to 164.2 MHz in Range and 134.8 to 167.4 MHz in Fast, and the core clock a median of 123.0 MHz (Range) and 113.5 MHz (Fast). Those seeds are not kept in runs/.
+
+Not run: the correlator and the lane on the present RTL, and seeds other than 1 for the other units.
