@@ -229,7 +229,7 @@ The core is split into units with the ports listed in ``rtl/core/rsld_core.sv``.
 Group loads
 ~~~~~~~~~~~
 
-The correlator contains the sequencer. It drives ``next_pass`` and ``next_group``, the group that will be loaded next, and ``seq_frame_start`` for one cycle when it begins pass 0 of a new frame. Each provider (scene and reference) raises its ready (``scene_ready``, ``ref_ready``) when its vectors for (next_pass, next_group) are valid and holds them stable until ``group_load``. The sequencer pulses ``group_load`` for one cycle when both are ready, the lanes capture the vectors, and the sequencer advances to the next group. Groups of one pass are loaded every D cycles with no gap. The providers must therefore have the vectors of group g+1 ready within D cycles of the load of group g. The only gaps are between passes, at most 32 cycles when the data is ready.
+The correlator contains the sequencer. It drives ``next_pass`` and ``next_group``, the group that will be loaded next, and ``seq_frame_start`` for one cycle when it begins pass 0 of a new frame. Each provider (scene and reference) raises its ready (``scene_ready``, ``ref_ready``) when its vectors for (next_pass, next_group) are valid and holds them stable for two cycles after ``group_load``. The sequencer pulses ``group_load`` for one cycle when both are ready and advances to the next group. The lanes take the load through a registered fan-out tree and capture the vectors two cycles after ``group_load``. Groups of one pass are loaded every D cycles with no gap. The providers must therefore have the vectors of group g+1 ready within D cycles of the load of group g. The only gaps are between passes, at most 32 cycles when the data is ready.
 
 For lane k of group g in pass p, with ``c = g*L + k`` (values 0 for columns outside 0 to 639, and for rows below 0):
 

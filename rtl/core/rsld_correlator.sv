@@ -102,11 +102,32 @@ module rsld_correlator #(
                   issue_pass, issue_column, issue_frame_first, issue_frame_last,
                   issue_frame, issue_abort};
 
+  // Take the sequencer's outputs two cycles late everywhere in the correlator.
+  // The lanes get them through a registered fan-out tree, because one route
+  // cannot cross the die in a cycle. The stage pipeline and the return stores
+  // take the local copy below, so every lane keeps its timing against them.
+  stage_t issue_early, issue_late;
+  logic   load_early, load_late;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_early <= '0;
+      issue_late  <= '0;
+      load_early  <= 1'b0;
+      load_late   <= 1'b0;
+    end else begin
+      issue_early <= issue;
+      issue_late  <= issue_early;
+      load_early  <= load_next;
+      load_late   <= load_early;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < STAGES; s++) stage[s] <= '0;
     end else begin
-      stage[0] <= issue;
+      stage[0] <= issue_late;
       for (int s = 1; s < STAGES; s++) stage[s] <= stage[s-1];
     end
   end
@@ -136,14 +157,14 @@ module rsld_correlator #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       pixel_read_addr <= '0;
-    else if (load_next)
+    else if (load_late)
       pixel_read_addr <= '0;
     else if (pixel_read_addr != PW'(D - 1))
       pixel_read_addr <= pixel_read_addr + PW'(1);
   end
 
   // Columns left of 0 hold zero reference pixels, so group 0 takes zeros instead of the return data.
-  assign pixel_in[0] = issue_group0 ? '0 : pixel_return_q;
+  assign pixel_in[0] = issue_late.group0 ? '0 : pixel_return_q;
 
   // return the centre and reciprocal chain tails through one store
   logic [35:0]   centre_return [D];
@@ -232,27 +253,38 @@ module rsld_correlator #(
     end
   end
 
+  // lane control through the tree, taken two stages early from the pipeline
+  localparam int LANE_GROUPS = (L + 3) / 4;
+  localparam int CONTROL_W = AW + 18;
+
+  logic [LANE_GROUPS-1:0][CONTROL_W-1:0] group_control;
+
+  rsld_fanout #(.W(CONTROL_W), .BRANCHES(3), .LEAVES(LANE_GROUPS)) u_control_tree (
+    .clk,
+    .d ({load_next, issue_valid, issue_addr, issue_pass0, issue_skip,
+         stage[3].first, stage[3].group0, stage[10].first,
+         stage[20].valid, stage[20].first, stage[20].last, stage[20].position}),
+    .q (group_control)
+  );
+
   // lanes
-  logic       sum_first, sum_group0, recip_first;
-  logic       key_valid, key_first, key_last;
-  logic [7:0] key_position;
-
-  assign sum_first    = stage[5].first;
-  assign sum_group0   = stage[5].group0;
-  assign recip_first  = stage[12].first;
-  assign key_valid    = stage[22].valid;
-  assign key_first    = stage[22].first;
-  assign key_last     = stage[22].last;
-  assign key_position = stage[22].position;
-
   for (genvar k = 0; k < L; k++) begin : g_lane
+    logic          lane_load, lane_valid, lane_pass0, lane_skip;
+    logic [AW-1:0] lane_addr;
+    logic          sum_first, sum_group0, recip_first;
+    logic          key_valid, key_first, key_last;
+    logic [7:0]    key_position;
+
+    assign {lane_load, lane_valid, lane_addr, lane_pass0, lane_skip, sum_first, sum_group0, recip_first,
+            key_valid, key_first, key_last, key_position} = group_control[k / 4];
+
     rsld_lane #(.D(D), .G(G), .LOW_LANE(k < 8)) u_lane (
       .clk,
-      .load_next,
-      .issue_valid,
-      .issue_addr,
-      .issue_pass0,
-      .issue_skip,
+      .load_next    (lane_load),
+      .issue_valid  (lane_valid),
+      .issue_addr   (lane_addr),
+      .issue_pass0  (lane_pass0),
+      .issue_skip   (lane_skip),
       .sum_first,
       .sum_group0,
       .recip_first,

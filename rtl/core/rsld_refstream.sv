@@ -673,17 +673,28 @@ module rsld_refstream #(
 
   // The vectors sit next to their lanes all over the die and have no reset,
   // because a lane loads them only once a whole group has been shifted in. The
-  // shift enable is copied once per lane a cycle later, because one enable cannot
-  // reach every lane in a cycle, and the word entering the top lane waits to match.
-  logic [L-1:0] shift_lane;
-  logic [21:0]  tag_late;
-  logic [23:0]  recip_late;
+  // shift enable goes through a registered fan-out tree, because one enable
+  // cannot reach every lane in a cycle, and the word entering the top lane
+  // waits two cycles to match.
+  localparam int LANE_GROUPS = (L + 3) / 4;
 
-  rsld_keep_reg #(.W(L)) u_shift_lane (.clk, .d({L{recip_valid && filling}}), .q(shift_lane));
+  logic [LANE_GROUPS-1:0] shift_group;
+  logic [L-1:0] shift_lane;
+  logic [21:0]  tag_early, tag_late;
+  logic [23:0]  recip_early, recip_late;
+
+  rsld_fanout #(.W(1), .BRANCHES(3), .LEAVES(LANE_GROUPS)) u_shift_tree (
+    .clk, .d(recip_valid && filling), .q(shift_group));
+
+  for (genvar k = 0; k < L; k++) begin : g_shift
+    assign shift_lane[k] = shift_group[k / 4];
+  end
 
   always_ff @(posedge clk) begin
-    tag_late   <= recip_tag;
-    recip_late <= recip_value;
+    tag_early   <= recip_tag;
+    recip_early <= recip_value;
+    tag_late    <= tag_early;
+    recip_late  <= recip_early;
   end
 
   always_ff @(posedge clk) begin

@@ -737,15 +737,23 @@ module rsld_scene #(
     deviation_q <= deviation_9;
   end
 
-  // Copy the push once per lane, because the vectors sit next to their lanes
-  // across the die and one enable cannot reach them all in a cycle. The word
-  // entering the top lane waits a cycle to match.
-  logic [L-1:0] push_lane;
+  // Send the push through a registered fan-out tree, because the vectors sit
+  // next to their lanes across the die and one enable cannot reach them all in a
+  // cycle. The tree takes the push before its register, so the lanes shift a
+  // cycle after lane_push_q, and the word entering the top lane waits to match.
+  localparam int LANE_GROUPS = (L + 3) / 4;
+
+  logic [LANE_GROUPS-1:0] push_group;
+  logic [L-1:0]           push_lane;
   logic [4:0]   enter_late, leave_late;
   logic [11:0]  sum_late;
   logic [20:0]  deviation_late;
 
-  rsld_keep_reg #(.W(L)) u_push_lane (.clk, .d({L{lane_push_q}}), .q(push_lane));
+  rsld_fanout #(.W(1), .BRANCHES(3), .LEAVES(LANE_GROUPS)) u_push_tree (.clk, .d(lane_push), .q(push_group));
+
+  for (genvar k = 0; k < L; k++) begin : g_push
+    assign push_lane[k] = push_group[k / 4];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) push_late <= 1'b0;

@@ -17,7 +17,7 @@ VARIANT_ID = {"range": 0, "fast": 1}
 TURNAROUND = 32
 
 RTL = ["rtl/common/rsld_pkg.sv", "sim/ecp5/prim_mult18x18d.sv", "rtl/core/rsld_multiplier.sv",
-       "rtl/core/rsld_keep_reg.sv", "rtl/core/rsld_key.sv", "rtl/core/rsld_lane.sv",
+       "rtl/core/rsld_keep_reg.sv", "rtl/core/rsld_fanout.sv", "rtl/core/rsld_key.sv", "rtl/core/rsld_lane.sv",
        "rtl/core/rsld_sequencer.sv", "rtl/core/rsld_result_chain.sv",
        "rtl/core/rsld_correlator.sv"]
 TESTBENCH = "tests/unit/correlator/tb_correlator.sv"

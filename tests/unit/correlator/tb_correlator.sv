@@ -117,8 +117,11 @@ module tb_correlator;
     end
   endtask
 
+  // The lanes capture the vectors two cycles after group_load, so a provider keeps them until then.
   function automatic int delay_of(input int frame, input int pass, input int group, input int side);
-    return int'(delays[((frame * ROWS_CASE + pass) * 32 + group) * 2 + side]);
+    int delay;
+    delay = int'(delays[((frame * ROWS_CASE + pass) * 32 + group) * 2 + side]);
+    return (delay < 3) ? 3 : delay;
   endfunction
 
   // providers and frame control, driven on the falling edge

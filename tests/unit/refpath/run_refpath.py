@@ -19,7 +19,7 @@ SUBSYSTEM = ["rtl/shell/rsld_crc32.sv", "rtl/shell/rsld_flash_spi.sv", "rtl/shel
              "rtl/shell/rsld_hram_ctrl.sv", "rtl/shell/rsld_hram_phy.sv", "rtl/shell/rsld_hram_subsystem.sv",
              "tests/unit/refpath/hram_device.sv", "tests/unit/refpath/spi_flash.sv",
              "tests/unit/refpath/tb_hram_subsystem.sv"]
-STREAMER = ["rtl/core/rsld_keep_reg.sv", "rtl/core/rsld_recip.sv", "rtl/core/rsld_refstream.sv", "tests/unit/refpath/tb_refstream.sv"]
+STREAMER = ["rtl/core/rsld_keep_reg.sv", "rtl/core/rsld_fanout.sv", "rtl/core/rsld_recip.sv", "rtl/core/rsld_refstream.sv", "tests/unit/refpath/tb_refstream.sv"]
 
 VERILATOR_FLAGS = ["--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", "2"]
 

@@ -26,6 +26,7 @@ RTL = [
     "rtl/core/rsld_capture.sv",
     "rtl/core/rsld_normalize.sv",
     "rtl/core/rsld_keep_reg.sv",
+    "rtl/core/rsld_fanout.sv",
     "rtl/core/rsld_scene.sv",
 ]
 BENCH = ["tests/top/sensor_model.sv", "tests/unit/scene/tb_scene_path.sv"]

@@ -9,7 +9,7 @@ mkdir -p "$out"
 lib="$root/rtl/common/rsld_pkg.sv $root/rtl/lib/rsld_sync_bit.sv $root/rtl/lib/rsld_pulse_sync.sv \
   $root/rtl/lib/rsld_bus_sync.sv $root/rtl/lib/rsld_async_fifo.sv"
 capture="$lib $root/rtl/core/rsld_capture.sv"
-scene="$root/rtl/common/rsld_pkg.sv $root/rtl/core/rsld_keep_reg.sv $root/rtl/core/rsld_normalize.sv $root/rtl/core/rsld_scene.sv"
+scene="$root/rtl/common/rsld_pkg.sv $root/rtl/core/rsld_keep_reg.sv $root/rtl/core/rsld_fanout.sv $root/rtl/core/rsld_normalize.sv $root/rtl/core/rsld_scene.sv"
 
 # PCLK logic is timed at 130 MHz for margin over the 96 MHz sensor clock
 cat > "$out/clocks.py" <<'EOF'
