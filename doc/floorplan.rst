@@ -50,7 +50,7 @@ Note that the core of ca25b31 would fill 89% (Range) and 92% (Fast) of the slice
 Shell in use
 ~~~~~~~~~~~~
 
-The lock file in use was written from a routed image of Range, placed by the heap placer with the lane blocks bound to their slots and the shell left free next to its pins, because the static placer with the strips did not finish legalising the present netlists (see Shell site lock). Of the 5,467 shell cells in slices, 4,955 sit in columns 110 to 124 next to the HyperRAM and the bridge pins of the right and bottom right edges, 217 in rows 74 to 93, 113 in columns 2 to 10 next to the sensor and 182 elsewhere. The shell takes 2,163 of the 41,820 slices, 2 of the 208 EBRs (column 120, rows 46 and 70) and none of the 156 multipliers. It therefore leaves 39,657 slices, 206 EBRs and all multipliers to the core, against 151 EBRs and 106 multipliers for the Range core and 115 and 112 for Fast. The lanes whose slots hold one of the two shell EBRs take the next free EBR site of their widened slot.
+The lock file in use was written from a routed image of Range, placed by the heap placer with the lane blocks bound to their slots and the shell left free next to its pins, because the static placer with the strips did not finish legalising the present netlists (see Shell site lock). Of the 5,491 shell cells in slices, 4,961 sit in columns 110 to 124 next to the HyperRAM and the bridge pins of the right and bottom right edges, 113 in rows 74 to 93, 112 in columns 2 to 10 next to the sensor and 305 elsewhere. The shell takes 2,129 of the 41,820 slices, 2 of the 208 EBRs (column 120 row 22, column 82 row 46) and none of the 156 multipliers. It therefore leaves 39,691 slices, 206 EBRs and all multipliers to the core, against 151 EBRs and 106 multipliers for the Range core and 115 and 112 for Fast. The lanes whose slots hold one of the two shell EBRs take the next free EBR site of their widened slot.
 
 Lane order
 ----------
@@ -98,7 +98,7 @@ Shell site lock
 
 The file also lists the one core flip-flop that is fed straight from a shell LUT (``u_core.ref_rsp_valid``). The packer puts such a pair into one slice as a cluster, and the heap placer of nextpnr 0.11.1 aborts (``dict::at``) when the root of a cluster is bound and a member is not, so that flip-flop is locked and compared with the shell.
 
-Cells are named as they are after packing. The packer renames the carry cells whose synthesized name was internal, and numbers them with a counter that differs between the images (``$nextpnr_CCU2C_2090$CCU2_COMB1`` in Fast is ``$nextpnr_CCU2C_2093$CCU2_COMB1`` in Range). Such a cell is listed under the nearest cell along its carry chain that has a stable name and its distance from it, for example ``...CCU2C_S0$CCU2_COMB1~+1$CCU2_COMB0``. 248 of the 5,635 shell cells are named this way, and all 5,635 names are the same in both images.
+Cells are named as they are after packing. The packer renames the carry cells whose synthesized name was internal, and numbers them with a counter that differs between the images (``$nextpnr_CCU2C_2090$CCU2_COMB1`` in Fast is ``$nextpnr_CCU2C_2093$CCU2_COMB1`` in Range). Such a cell is listed under the nearest cell along its carry chain that has a stable name and its distance from it, for example ``...CCU2C_S0$CCU2_COMB1~+1$CCU2_COMB0``. 248 of the 5,659 shell cells are named this way, and all 5,659 names are the same in both images.
 
 The pre-place script of ``flow/pnr.py`` binds every listed cell to its site before placement. It checks the whole file first and stops with an error, leaving the design untouched, when:
 

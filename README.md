@@ -46,49 +46,51 @@ The test command that CI runs is `make test`. Stages rerun when the content of t
 
 ## Status
 
-The figures below name the run that made them. The test figures come from a CI run (`.ci/run`) on a clean clone of commit b750284, in which every stage passed. The RTL has not changed since commit cf314d6. The place-and-route figures come from the seed runs of commit 4a50181 (runs/pnr-4a50181), which used `--timing-allow-fail` and are exploratory, not release runs.
+The figures below name the run that made them. The place-and-route figures come from the locked seed runs of commit 1566f16 (runs/pnr-1566f16), which used `--timing-allow-fail` and are exploratory, not release runs. The top-level test figures come from the top-level suite run on commit 1566f16 (`tests/top/run_suite.py`), and the CI figure from a CI run (`.ci/run`) on a clean clone of the commit named at the end of this section. The RTL changed in this round (registered ready flags, local resets, fan-out trees, retimed capture, scene, peak and output units), so the coverage and netlist figures below are those of the earlier RTL named in each row. The full-length runs were repeated on the RTL of 5349e4d, one commit before the fan-out trees.
 
 | Target | State | Figure and run |
 |---|---|---|
-| Bit-exact model of both variants, full frames | met | model/tests, 45 tests (CI run of b750284) |
+| Bit-exact model of both variants, full frames | met | model/tests, 45 tests (CI) |
 | 95% of pixels within a quarter position on the generated scenes | met | 97.7% to 100% on the original cases (runs/accuracy), 97.5% to 100% in every frame of seven new cases scored with the defaults frozen at 5a4a22b (runs/accuracy-fresh) |
-| RTL agrees with the model word for word, short frames | met | top-level stream test, 24-row frames, two frames back to back, host stalls and a drifting PCLK: Range 61,285 and Fast 30,790 words, 0 failed; host-stall test in Range 61,285 words, 0 failed (CI run of b750284) |
-| RTL agrees with the model at rated frame size | met in Range, one row missed in Fast | Range 2,765,866 words and checks, 0 failed; Fast 1,378,822 passed, 2 failed in the row at a PCLK cut (known issue 8) (runs/full-length, commit cf314d6) |
-| Errors, resets and clock loss at the top level | met | resets, overflow, PCLK stop, oscillator stop, VSYNC stop, bad CRC and erased flash: 10 runs, 0 failed (CI run of b750284) |
-| Laser cut-off within 1 ms | met in simulation | LASER_EN low 8.1 us after PCLK stops, 14.2 and 14.6 us after the oscillator stops, 499.5 us after a frame start is due when VSYNC stops (CI run of b750284); 8.6 us (Range) and 7.9 us (Fast) in a full frame (runs/full-length) |
-| Last depth word within 2 ms of the last IR row | met in simulation | 181.9 us (Range) and 149.5 us (Fast) at rated frame size (runs/full-length); 179.3 and 144.9 us on short frames (CI run of b750284) |
-| Frame rate and correlation rate | met in simulation | frame period 16,655.2 us and 11,109.0 us, passes of 3,040 and 2,016 busy cycles with no turnaround wait, 2.951 G and 3.097 G window correlations a second (the requirements' 2.95 G and 3.10 G are 640 x 480 x 160 x 60 and 640 x 480 x 112 x 90) (runs/full-length) |
-| Bridge rate | met in simulation | one word per usb cycle with a host that never refuses (bridge unit testbench, 17,000 words in 17,000 cycles); 254.7 MB/s (Range) and 314.0 MB/s (Fast) sustained with host pauses against the stream's 147.9 and 110.8 MB/s (runs/full-length) |
-| Shell netlist identical in both images | met | all 4,885 shell cells, parameters and connections identical in both linked netlists (check_shell, CI run of b750284) |
-| Shell placed on the same sites in both images | open | the lock holds (locked Fast image of seed 1 against the placement the lock came from: 5,635 shell cells, 0 moved) and check_sites fails on images placed without it (5,403 moved), but no Range image routed with the lock, so no two routed images were compared (runs/pnr-4a50181) |
-| Every listed clock crossing within its routed-delay bound | met in Fast, not run in Range | every crossing of the table found and within its bound in both routed Fast images, worst margin 9.35 ns, no register path between clocks outside the table (runs/pnr-4a50181) |
-| 90 MHz core and every other clock at full size | not met | Fast seed 1: core 73.8, PCLK 91.4, usb 85.6 MHz; Fast seed 4: core 76.7, PCLK 82.4 MHz, the other clocks met; Range: no image routed in this round, last routed figure core 69.6 MHz at commit 4dd2b3e (runs/pnr-4a50181, runs/pnr-4dd2b3e) |
-| Bitstream packs | met in Fast | both routed Fast images packed with ecppack; every CI run packs both images without placing them (runs/pnr-4a50181) |
+| RTL agrees with the model word for word, short frames | met | top-level stream test, 24-row frames, two frames back to back, host stalls and a drifting PCLK: Range 61,285 and Fast 30,790 words, 0 failed; host-stall test in Range 61,285 words, 0 failed (top-level suite on 1566f16) |
+| RTL agrees with the model at rated frame size | met in Range, one row missed in Fast | Range 2,765,866 words and checks, 0 failed; Fast 1,378,822 passed, 2 failed in the row at a PCLK cut (known issue 8) (runs/full-length, RTL of 5349e4d) |
+| Errors, resets and clock loss at the top level | met | resets, overflow, PCLK stop, oscillator stop, VSYNC stop, bad CRC and erased flash: 10 runs, 0 failed (top-level suite on 1566f16) |
+| Laser cut-off within 1 ms | met in simulation | LASER_EN low 8.1 us after PCLK stops, 14.2 and 14.6 us after the oscillator stops, 499.5 us after a frame start is due when VSYNC stops (top-level suite on 1566f16); 8.6 us (Range) and 7.9 us (Fast) in a full frame (runs/full-length, RTL of cf314d6); 8.6 and 7.9 us again on the RTL of 5349e4d |
+| Last depth word within 2 ms of the last IR row | met in simulation | 179.6 us (Range) and 145.8 us (Fast) at most on short frames (top-level suite on 1566f16); 182.1 us and 150.3 us at rated frame size (runs/full-length, RTL of 5349e4d) |
+| Frame rate and correlation rate | met in simulation | frame period 16,655.2 us and 11,109.0 us, passes of 3,040 and 2,016 busy cycles with no turnaround wait and PASS_OVERRUNS 0, 2.951 G and 3.097 G window correlations a second (runs/full-length, RTL of 5349e4d; the fan-out trees of 1566f16 were not run at full length) |
+| Bridge rate | met in simulation | one word per usb cycle (bridge unit testbench, 17,000 words in 17,000 cycles); 254.7 MB/s (Range) and 313.9 MB/s (Fast) sustained with host pauses against the stream's 147.9 and 110.8 MB/s (runs/full-length, RTL of 5349e4d) |
+| Shell netlist identical in both images | met | every shell cell, parameter and connection identical in both linked netlists (check_shell, CI) |
+| Shell placed on the same sites in both images | met | 5,659 shell cells and 69 I/O registers on the same sites in the routed Range and Fast images of seed 4 (check_sites), which fails on images placed without the lock (runs/pnr-1566f16, runs/pnr-4a50181) |
+| Every listed clock crossing within its routed-delay bound | met in every routed image | every crossing of the table found and within its bound in the four routed images, worst margin 9.29 ns (Range) and 8.72 ns (Fast), no register path between clocks outside the table (runs/pnr-1566f16) |
+| 90 MHz core and every other clock at full size | met in Fast, not met in Range | Fast seeds 1 and 2 meet every clock (core 101.4 and 101.1 MHz, PCLK 108.8 and 110.0, usb 125.2 and 111.8) and match Range seed 4 in shell sites, seed 4 core 89.3 MHz, seed 3 did not route; Range seed 4 core 88.0 and PCLK 80.9 MHz, the other clocks met, seeds 1 to 3 did not route (runs/pnr-1566f16, exploratory, `--timing-allow-fail`) |
+| Bitstream packs | met | every routed image of runs/pnr-1566f16 packed with ecppack; every CI run packs both images without placing them |
 | Every port has its pin and I/O standard | met | check_pins, 16 checks, and the pin plan table checked against the sources (CI) |
-| Line coverage of the RTL by the top-level tests, 90% | met | 94.3% of 3,508 line points (runs/coverage, RTL of 57f527e) |
+| Line coverage of the RTL by the top-level tests, 90% | met on the earlier RTL | 94.3% of 3,508 line points (runs/coverage, RTL of 57f527e); not repeated on the retimed RTL |
 | Netlist smoke test | partly met | block RAM shapes, HyperRAM subsystem and shell netlists match the RTL at gate level (make netlist-units, runs/netlist); the linked netlists under the top-level testbench were not run again after the block RAM model was added (known issue 9) |
 | No unknown control output after reset (Icarus) | met on the shell netlist | 65 output and pad-enable bits, 0 unknown after 20 us, and the run fails on a planted unknown (runs/netlist) |
-| Every core unit at 120 MHz out of context | not met | every unit above 90 MHz; scene, peak, Fast output and the correlator below 120 MHz (runs/ooc) |
-| Resources | within the device | Range 49,656 LUT, 62,181 FF, 153 EBR, 106 multipliers; Fast 50,179 LUT, 64,015 FF, 117 EBR, 112 multipliers, of 83,640 LUT and FF, 208 EBR and 156 multipliers (synthesis of cf314d6) |
+| Every core unit at 120 MHz out of context | not met | capture, scene, streamer and peak met after the retiming; the output unit's core side at 115.3 MHz in Range on seed 1, and the correlator at 116.3 MHz in Fast with no routed Range figure (runs/ooc) |
+| Resources | within the device | Range 49,698 LUT, 63,450 FF, 153 EBR, 106 multipliers; Fast 50,034 LUT, 65,283 FF, 117 EBR, 112 multipliers, of 83,640 LUT and FF, 208 EBR and 156 multipliers (synthesis of 1566f16) |
 | Planted faults caught by CI | met | 3 of 3 (tests/mutants/table.csv), with further planted faults in the unit testbenches |
 
-CI (`.ci/run`, then `make test`) took 10 minutes on a clean clone of b750284 on an otherwise idle machine.
+CI_LINE
 
 ## Known issues
 
 Each entry gives its reason. Figures name the run that made them.
 
-1. Timing is not met at full size. The best routed Fast image has core 76.7 MHz against 90 MHz (seed 4, runs/pnr-4a50181), and the best routed Range image is still that of commit 4dd2b3e at core 69.6 MHz. Four rounds of fixes each removed the worst path of the round before: the streamer pipeline (c884bb4), registers around the multipliers (ca25b31), and in this round the early best-peak compare, the multiplier registers inside MULT18X18D, kept lane control copies and the lane floorplan (the lane paths are no longer at the top). The core is now limited by fan-out across the die, the group load from the sequencer through the streamer to every lane's control copy (13.55 ns, 12.07 ns of it routing) and the core reset into synchronous resets (13.03 ns). Both need a registered distribution. PCLK (82.4 and 91.4 MHz, capture's carry chains) and usb in seed 1 (85.6 MHz, the bridge FIFO's output enables) also miss in the locked images. Only seeds 1 and 4 of Fast routed, so no image meets every clock on two seeds, and the release target fails.
-2. The shell lock in use was written from an unrouted heap placement in which the shell crowded into the right-hand columns, and six of the eight locked runs, all of Range among them, could not route two arcs into locked shell flip-flops there. No two routed images of both variants have therefore been compared for shell sites. The next lock must be written from a routed image with the shell strips, with every cell that a shell flip-flop is clustered with locked too (runs/pnr-4a50181, Floorplan).
-3. Five of the twelve out-of-context unit runs are below the 120 MHz margin, although every unit is above 90 MHz alone: the scene store enables (112.6 MHz in Fast), the magnitude normalization of the peak stage (110.7 MHz), the output queue of Fast (115.3 MHz) and the correlator (116.3 MHz in Fast; the Range correlator was not routed to the end). Routing is about three quarters of each worst path (runs/ooc).
+1. Range does not meet timing at full size. Its one routed locked image (seed 4) has core 88.0 MHz, limited by lane 0's column-sum read through block RAM (4.26 ns clock to output), and PCLK 80.9 MHz, because the capture unit sits at the right edge next to the crowded shell columns, away from the sensor pins. Seeds 1 to 3 did not route: router2 diverged on seeds 2 and 3 and held at about 100 overused wires on seed 1. Fast meets every clock on seeds 1 and 2 (core 101.4 and 101.1 MHz) but not on seed 4 (core 89.3 MHz), and seed 3 held at 22 overused wires. The figures are exploratory (`--timing-allow-fail`), so the release target fails for Range (runs/pnr-1566f16). Five rounds each removed the worst path of the round before: the ready logic into the group load, the core reset fan-out, the scene store control, the per-lane enable copies and the single routes across the die into the lanes.
+2. The lock file comes from an unlocked heap placement of Range in which the shell crowds into the right-hand columns next to its pins (4,961 of its 5,491 slice cells in columns 110 to 124). The floorplan's shell strips are not used, because the static placer did not finish legalising them on the present netlists. A locked flip-flop whose data the packer left on DI, away from its driver, cannot be routed, so the pre-place script moves such data to M (two shell flip-flops in Range). This relies on the packing of nextpnr 0.11.1 and must be checked again with another version (runs/pnr-2cc5212, runs/pnr-5349e4d, doc/floorplan.rst).
+3. Out of context, the output unit's core side reached 115.3 MHz in Range on seed 1 (placement spread, 131.5 MHz in Fast with the same logic), and the correlator 116.3 MHz in Fast with the Range correlator not routed to the end. Every other unit is above 120 MHz (runs/ooc).
 4. The interface timing budgets use assumed figures throughout. With them, the bridge input hold misses by 0.3 ns, mostly from the assumed phase error of the usb PLL, and the budget gives three ways to close it. nextpnr does not time the pad-to-IOLOGIC paths, so the routed column of the budgets holds only the fabric paths that io_delays.py reports. Its hold check gives ECP5 global clocks zero delay.
 5. The bridge needs the host to hold TXE# high for at least two edges once it raises it. A one-edge refusal makes the host take the word behind the refused one first, and the FPGA does not detect or flag it (design review T5).
 6. The HyperRAM read path has no read training. Its window closes statically on assumed figures (1.05 ns setup and 0.70 ns hold margin), but the read pulse is not positioned at start-up (READCLKSEL fixed, BURSTDET unused), the DLL updates do not use PAUSE, and simulation uses behavioural models of the DQS primitives, so the DATAVALID framing and the real window are unverified.
-7. Some units exceed their own estimates: the streamer with the HyperRAM controller (about 4,050 LUTs against 3,500), the capture unit's EBRs in Range (7 against 4, for a 2,048-word IR FIFO) and the output unit's EBRs (14 against 11, for a 4,096-word bridge FIFO). The device totals are within the estimates (synthesis of the RTL of cf314d6).
+7. Some units exceed their own estimates: the streamer with the HyperRAM controller (about 4,050 LUTs against 3,500), the capture unit's EBRs in Range (7 against 4, for a 2,048-word IR FIFO) and the output unit's EBRs (14 against 11, for a 4,096-word bridge FIFO). The device totals are within the estimates (synthesis of 1566f16).
 8. In the full-length run of Fast, the last DEPTH_ROW of the frame that a PCLK stop cuts (row 230) has two words one depth step off the model, because the model's median uses row 231, which the cut frame never produced. The specification does not yet say what a row flushed at a cut holds (runs/full-length).
 9. The linked netlists have not been run under the top-level testbench since the block RAM model was added, because a build takes about an hour and a 16-row frame about 70 minutes. The earlier runs stalled after the reference load because the installed DP16KD model is an empty blackbox. The four-state run covers the shell netlist only, with the core side held at zero.
 10. The no-depth-row cut-off takes two frame limits (34 ms in Range). The 1 ms requirement for stopped frames is met by the frame-overdue cut-off, and this one only backs it up.
-11. The line coverage leaves the I2C master at 29% and the register file and flash loader at 82%, because no top-level test issues an I2C command, writes every register or reloads during a load (runs/coverage).
+11. The line coverage leaves the I2C master at 29% and the register file and flash loader at 82%, because no top-level test issues an I2C command, writes every register or reloads during a load (runs/coverage). Coverage was not measured again on the retimed RTL.
 12. Not built: the Fast image at 120 positions. The review of the timing changes found that its shell region and lane return path need checking before the shell is frozen (design review T2 and T10).
 13. The register defaults of the model were chosen on the original generated scenes. Seven new cases, written after the defaults were frozen at 5a4a22b and not used to tune anything, score 97.5% or more in every frame of both variants, but only the model ran on them, not the RTL (runs/accuracy-fresh).
 14. The peak rule counts the shoulder of a rising plateau of equal keys as a second peak, which lowers the confidence of such a pixel (design review T9).
+15. The scene provider holds a store read while a merger column is in its data stage, and a simulation check stops on a read and a write of one column in one cycle, but no test produces a same-column request, so the hold itself is not exercised (design review T13).
+16. The Fast streamer needs 103 of the 112 cycles of a group from a load to its next ready in its unit test, and the retiming adds up to two more, so a slower reference at full size would make groups wait (design review T16). The full-length runs of 5349e4d had no pass wait beyond the turnaround budget (runs/full-length).

@@ -1,5 +1,23 @@
 # Full-length runs at rated frame size
 
+## Run of commit 5349e4d
+
+`make full` ran both variants again on the RTL of commit 5349e4d, with the registered ready flags, the local resets, the per-lane enable copies and the retimed capture, scene, peak and output units, on a machine shared with eight place-and-route runs (Range 5,118 s and Fast 5,120 s of wall time). The fan-out trees of commit 1566f16 came later and were not run at full length.
+
+| Figure | Target | Range | Fast |
+|---|---|---|---|
+| Words and rule checks of the testbench | 0 failed | 2,765,866 passed, 0 failed | 1,378,822 passed, 2 failed |
+| Sensor frame period | at most 16,666.7 us (Range), 11,111.1 us (Fast) | 16,655.2 us | 11,109.0 us |
+| Output frame period, clean frames | the sensor's, within one matching row | 16,654.9 to 16,655.2 us | 11,109.0 to 11,109.5 us |
+| Busy cycles per pass, turnaround | at most 3,072 / 2,048, turnaround at most 32 | 3,040, 0 | 2,016, 0 |
+| PASS_OVERRUNS after frames 0, 1, 2 | 0 | 0, 0, 0 | 0, 0, 0 |
+| Window correlations per second | 2.95 G (Range), 3.10 G (Fast) | 2.9512 G | 3.0972 G |
+| Last depth word after the last sensor line | under 2,000 us | 182.1 us at most | 150.3 us at most |
+| Bridge write rate in busy cycles, host pauses included | at least 147.9 MB/s (Range), 110.8 MB/s (Fast) | 254.7 MB/s | 313.9 MB/s |
+| LASER_EN low after PCLK stops in a full frame | under 1,000 us | 8.6 us | 7.9 us |
+
+The retiming left every figure within a few tenths of a microsecond of the run of cf314d6. No pass waited for a provider beyond the turnaround budget, so the one or two cycles that the registered ready flags can add to a waiting group did not show. Fast fails on the same two words as before, in the last DEPTH_ROW of the frame that the PCLK stop cuts (known issue in the README).
+
 ## Run of commit cf314d6
 
 `make full` ran both variants at rated frame size from the working tree of commit cf314d6 (the RTL of every later commit up to 1abfbed is the same), with the full-rate bridge, the IR-loss report and the PASS_OVERRUNS change. Each run loads the full 480-row reference, streams five frames of the `steps` scene with host stalls (2% a cycle, refusals of at least two edges) and stops PCLK half way through frame 3. Range took 4,395 s and Fast 4,291 s of wall time.
