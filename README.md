@@ -46,7 +46,7 @@ The test command that CI runs is `make test`. Stages rerun when the content of t
 
 ## Status
 
-The figures below name the run that made them. The place-and-route figures come from the locked seed runs of commit 1566f16 (runs/pnr-1566f16), which used `--timing-allow-fail` and are exploratory, not release runs. The top-level test figures come from the top-level suite run on commit 1566f16 (`tests/top/run_suite.py`), and the CI figure from a CI run (`.ci/run`) on a clean clone of the commit named at the end of this section. The RTL changed in this round (registered ready flags, local resets, fan-out trees, retimed capture, scene, peak and output units), so the coverage and netlist figures below are those of the earlier RTL named in each row. The full-length runs were repeated on the RTL of 5349e4d, one commit before the fan-out trees.
+The figures below name the run that made them. The place-and-route figures come from the locked seed runs of commit 1566f16 (runs/pnr-1566f16), which used `--timing-allow-fail` and are exploratory, not release runs. The top-level test figures come from the top-level suite run on commit 1566f16 (`tests/top/run_suite.py`), and the CI figure from a CI run (`.ci/run`) on a clean clone of commit b1ca666. The RTL changed in this round (registered ready flags, local resets, fan-out trees, retimed capture, scene, peak and output units), so the coverage and netlist figures below are those of the earlier RTL named in each row. The full-length runs were repeated on the RTL of 5349e4d, one commit before the fan-out trees.
 
 | Target | State | Figure and run |
 |---|---|---|
@@ -72,7 +72,7 @@ The figures below name the run that made them. The place-and-route figures come 
 | Resources | within the device | Range 49,698 LUT, 63,450 FF, 153 EBR, 106 multipliers; Fast 50,034 LUT, 65,283 FF, 117 EBR, 112 multipliers, of 83,640 LUT and FF, 208 EBR and 156 multipliers (synthesis of 1566f16) |
 | Planted faults caught by CI | met | 3 of 3 (tests/mutants/table.csv), with further planted faults in the unit testbenches |
 
-CI_LINE
+CI (`.ci/run`, then `make test`) passed every stage in 11 minutes on a clean clone of commit b1ca666, on a machine otherwise idle. Later commits change only this README.
 
 ## Known issues
 
