@@ -179,7 +179,7 @@ Passes and groups
 
 A frame has ``rows`` passes (480 in operation, fewer in short-frame tests). Pass p enters row p and removes row p-9. A pass is G groups of D cycles, and lane k of group g owns column ``c = g*L + k``. Columns 640 and above are padding and their products are 0, so a pass covers 646 columns in Range and 648 in Fast. During a group every lane steps through all D positions for its own column, and all lanes are at the same position in the same cycle.
 
-Each lane reads the column sum ``C(c, d)`` from its own block RAM at address ``slot*D + d``, adds the entering product, subtracts the leaving product and writes the sum back. The same address is read again only one pass later, so the read-add-write is a pipeline and not a one-cycle loop. Column-sum storage per lane is G slots of D words: 19 x 160 = 3,040 words in 3 EBR (Range) and 18 x 112 = 2,016 words in 2 EBR (Fast). The two 5x5-bit products are formed in LUTs, because ``synth_ecp5`` would otherwise map them to MULT18X18D.
+Each lane reads the column sum ``C(c, d)`` from its own block RAM at address ``slot*D + d``, adds the entering product, subtracts the leaving product and writes the sum back. The same address is read again only one pass later, so the read-add-write is a pipeline and not a one-cycle loop. Column-sum storage per lane is G slots of D words: 19 x 160 = 3,040 words in 3 EBR (Range) and 18 x 112 = 2,016 words in 2 EBR (Fast). Each EBR holds a bank of 1,024 words, and its output goes straight into a register of its own, which is cleared unless that bank holds the address and the pass reads the stored sum. The adder takes the OR of the bank registers, so no multiplexer sits between an EBR output and a register. The two 5x5-bit products are formed in LUTs, because ``synth_ecp5`` would otherwise map them to MULT18X18D.
 
 Warm-up rule
 ~~~~~~~~~~~~

@@ -171,7 +171,9 @@ module rsld_capture #(
   // exact only while line_count is not zero and first_due only while it is zero, which
   // is where each one is used.
   logic [17:0] start_step;
-  logic [16:0] start_first;
+  logic [16:0] start_first;         // since_vsync - first_offset, a register
+  logic [19:0] since_vsync_next;
+  logic [19:0] first_offset_next;
   logic [16:0] start_drop;
   logic        learn_offset;
   logic        frame_first;
@@ -240,7 +242,8 @@ module rsld_capture #(
 
   // next values of the line timers
   assign start_step   = 18'(since_start) + 18'd1;
-  assign start_first  = 17'(since_vsync - first_offset);
+  assign since_vsync_next  = vsync_rise ? 20'd1 : (since_vsync != '1) ? since_vsync + 1'b1 : since_vsync;
+  assign first_offset_next = learn_offset ? since_vsync : first_offset;
   assign start_drop   = since_start - 17'(line_period);
   assign learn_offset = slot_real && line_zero;
 
@@ -264,6 +267,7 @@ module rsld_capture #(
       drop_due           <= 1'b0;
       since_vsync        <= '0;
       first_offset       <= '0;
+      start_first        <= '0;
       first_wait         <= 21'd819;  // 1640 / 2 - 1 at since_vsync 0
       frame_first        <= 1'b0;
       frame_learned      <= 1'b0;
@@ -297,6 +301,10 @@ module rsld_capture #(
       if (since_start != '1) since_start <= start_step[16:0];
       if (since_vsync != '1) since_vsync <= since_vsync + 1'b1;
       drop_due <= (start_step >= 18'(drop_limit));
+
+      // The difference is formed from the next values of both counters, so the
+      // first dropped slot starts from a register.
+      start_first <= 17'(since_vsync_next - first_offset_next);
 
       // count down to the first line slot
       first_wait    <= first_due ? first_wait_now : first_wait_now - 1'b1;
@@ -401,6 +409,8 @@ module rsld_capture #(
     if (pclk_rst_n) begin
       if (slot_real != (frame_on && hsync_rise && (line_count < lines_needed)))
         $fatal(1, "capture: early line-count compare is stale");
+      if (start_first != 17'(since_vsync - first_offset))
+        $fatal(1, "capture: registered VSYNC-offset difference is stale");
       if (slot_first_dropped != (frame_on && !slot_real && (line_count == '0) && offset_known
                                  && (since_vsync >= first_offset + 20'(line_period >> 1))))
         $fatal(1, "capture: early VSYNC-offset compare is stale");

@@ -170,17 +170,17 @@ module rsld_correlator #(
   logic [35:0]   centre_return [D];
   logic [35:0]   centre_return_q;
   logic [PW-1:0] centre_read_addr;
-  logic [12:0]   centre_tail [7];
-  logic [22:0]   recip_return [7];
+  logic [12:0]   centre_tail [11];
+  logic [22:0]   recip_return [11];
 
   always_ff @(posedge clk) begin
     centre_tail[0] <= centre_out[L-1];
-    for (int i = 1; i < 7; i++) centre_tail[i] <= centre_tail[i-1];
+    for (int i = 1; i < 11; i++) centre_tail[i] <= centre_tail[i-1];
   end
 
   always_ff @(posedge clk) begin
-    if (stage[14].valid)
-      centre_return[stage[14].position[PW-1:0]] <= {centre_tail[6], recip_out[L-1]};
+    if (stage[18].valid)
+      centre_return[stage[18].position[PW-1:0]] <= {centre_tail[10], recip_out[L-1]};
     centre_return_q <= centre_return[centre_read_addr];
   end
 
@@ -190,11 +190,11 @@ module rsld_correlator #(
 
   always_ff @(posedge clk) begin
     recip_return[0] <= centre_return_q[22:0];
-    for (int i = 1; i < 7; i++) recip_return[i] <= recip_return[i-1];
+    for (int i = 1; i < 11; i++) recip_return[i] <= recip_return[i-1];
   end
 
   assign centre_in[0] = stage[6].group0 ? '0 : centre_return_q[35:23];
-  assign recip_in[0]  = stage[13].group0 ? '0 : recip_return[6];
+  assign recip_in[0]  = stage[17].group0 ? '0 : recip_return[10];
 
   // neighbour links
   for (genvar k = 1; k < L; k++) begin : g_links
@@ -262,7 +262,7 @@ module rsld_correlator #(
   rsld_fanout #(.W(CONTROL_W), .BRANCHES(3), .LEAVES(LANE_GROUPS)) u_control_tree (
     .clk,
     .d ({load_next, issue_valid, issue_addr, issue_pass0, issue_skip,
-         stage[3].first, stage[3].group0, stage[10].first,
+         stage[3].first, stage[3].group0, stage[14].first,
          stage[20].valid, stage[20].first, stage[20].last, stage[20].position}),
     .q (group_control)
   );

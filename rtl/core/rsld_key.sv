@@ -9,7 +9,7 @@ module rsld_key (
   input  logic signed [11:0] ref_sum,
   input  logic               position_ok,
 
-  // stage 14, used at stage 18
+  // stage 18
   input  logic               recip_valid,
   input  logic [4:0]         recip_exp,
   input  logic [17:0]        recip_mant,
@@ -159,19 +159,6 @@ module rsld_key (
     ok14       <= ok13;
   end
 
-  // delay the reciprocal to the stage where the numerator has arrived
-  localparam int RECIP_DELAY = 4;
-
-  logic [RECIP_DELAY-1:0]       recip_valid_d;
-  logic [RECIP_DELAY-1:0][4:0]  recip_exp_d;
-  logic [RECIP_DELAY-1:0][17:0] recip_mant_d;
-
-  always_ff @(posedge clk) begin
-    recip_valid_d <= {recip_valid_d[RECIP_DELAY-2:0], recip_valid};
-    recip_exp_d   <= {recip_exp_d[RECIP_DELAY-2:0], recip_exp};
-    recip_mant_d  <= {recip_mant_d[RECIP_DELAY-2:0], recip_mant};
-  end
-
   // multiply by the reciprocal mantissa
   /* verilator lint_off UNUSEDSIGNAL */
   logic [35:0] scaled;
@@ -180,7 +167,7 @@ module rsld_key (
   rsld_multiplier u_scaled (
     .clk,
     .a       (mant_s),
-    .b       (recip_mant_d[RECIP_DELAY-1]),
+    .b       (recip_mant),
     .product (scaled)
   );
 
@@ -191,10 +178,10 @@ module rsld_key (
 
   always_ff @(posedge clk) begin
     // EK + 22 is 2*ea + (t - 34) + (u - 34) - er + 21, and u joins later.
-    field_in      <= 8'sd21 + 8'({exp_a14, 1'b0}) + 8'(t_high14) - 8'(recip_exp_d[RECIP_DELAY-1]);
+    field_in      <= 8'sd21 + 8'({exp_a14, 1'b0}) + 8'(t_high14) - 8'(recip_exp);
     negative_s_in <= negative14;
     zero_s_in     <= zero14;
-    ok_s_in       <= ok14 & recip_valid_d[RECIP_DELAY-1];
+    ok_s_in       <= ok14 & recip_valid;
 
     field_raw      <= field_in;
     negative_s_raw <= negative_s_in;

@@ -17,7 +17,7 @@ module rsld_lane #(
   input  logic                issue_skip,
   input  logic                sum_first,       // stage 5
   input  logic                sum_group0,      // stage 5
-  input  logic                recip_first,     // stage 12
+  input  logic                recip_first,     // stage 16
   input  logic                key_valid,       // stage 22
   input  logic                key_first,       // stage 22
   input  logic                key_last,        // stage 22
@@ -124,7 +124,7 @@ module rsld_lane #(
 
   assign centre_out = centre;
 
-  // reciprocal chain, stage 14
+  // reciprocal chain, stage 18, where the key pipeline uses it
   logic [22:0] recip;
 
   always_ff @(posedge clk) begin
@@ -146,50 +146,74 @@ module rsld_lane #(
   endfunction
 
   logic signed [9:0] product_enter, product_leave;
-  logic              valid1, pass0_1, skip1;
+  logic              valid1, skip1;
   logic [AW-1:0]     addr1;
 
   always_ff @(posedge clk) begin
     product_enter <= product5(scene_enter, $signed(pixel[9:5]));
     product_leave <= product5(scene_leave, $signed(pixel[4:0]));
     valid1        <= valid0;
-    pass0_1       <= pass0_0;
     skip1         <= skip0;
     addr1         <= addr0;
   end
 
-  // column sum store
-  logic [12:0]   column_sum [G*D];
-  logic [12:0]   read_data;
-  logic signed [12:0] read_q;
-  logic signed [10:0] delta;
-  logic          valid2, pass0_2;
-  logic [AW-1:0] addr2, addr3;
-  logic          write3;
+  // Column sum store, one block RAM per bank of 1024 sums. Each bank's output
+  // goes straight into a register of its own, cleared unless the bank holds the
+  // address and the pass reads the stored sum, so no multiplexer sits between a
+  // block RAM and a register. A sum is read again one pass after it was written,
+  // thousands of cycles later, so the store never reads an address in flight.
+  localparam int BANK_AW = 10;
+  localparam int BANKS   = (G * D + (1 << BANK_AW) - 1) >> BANK_AW;
+  localparam int BANK_W  = (BANKS > 1) ? $clog2(BANKS) : 1;
 
-  always_ff @(posedge clk) begin
-    read_data <= column_sum[addr0];
+  logic [BANKS-1:0][12:0] bank_data;    // stage 1, block RAM outputs
+  logic [BANKS-1:0]       bank_keep;    // stage 1
+  logic [BANKS-1:0][12:0] bank_q;       // stage 2
+  logic [BANKS-1:0]       bank_write;   // stage 3
+  logic signed [12:0]     read_q;
+  logic signed [12:0]     c;            // stage 3
+  logic signed [10:0]     delta;
+  logic                   valid2;
+  logic [AW-1:0]          addr2;
+  logic [BANK_AW-1:0]     addr3;
+
+  function automatic logic [BANK_W-1:0] bank_of(input logic [AW-1:0] addr);
+    return BANK_W'(addr >> BANK_AW);
+  endfunction
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic [12:0] store [1 << BANK_AW];
+
+    always_ff @(posedge clk) begin
+      bank_data[b] <= store[addr0[BANK_AW-1:0]];
+    end
+
+    always_ff @(posedge clk) begin
+      bank_keep[b]  <= !pass0_0 && (bank_of(addr0) == BANK_W'(b));
+      bank_q[b]     <= bank_keep[b] ? bank_data[b] : 13'd0;
+      bank_write[b] <= valid2 && (bank_of(addr2) == BANK_W'(b));
+    end
+
+    always_ff @(posedge clk) begin
+      if (bank_write[b]) store[addr3] <= c;
+    end
+  end
+
+  always_comb begin
+    read_q = '0;
+    for (int b = 0; b < BANKS; b++) read_q = read_q | bank_q[b];
   end
 
   always_ff @(posedge clk) begin
-    read_q  <= $signed(read_data);
     delta   <= skip1 ? 11'(product_enter) : 11'(product_enter) - 11'(product_leave);
     valid2  <= valid1;
-    pass0_2 <= pass0_1;
     addr2   <= addr1;
   end
 
-  // add the row products, pass 0 ignores the stored sum
-  logic signed [12:0] c;
-
+  // add the row products, pass 0 reads no bank and so adds to zero
   always_ff @(posedge clk) begin
-    c      <= (pass0_2 ? 13'sd0 : read_q) + 13'(delta);
-    write3 <= valid2;
-    addr3  <= addr2;
-  end
-
-  always_ff @(posedge clk) begin
-    if (write3) column_sum[addr3] <= c;
+    c     <= read_q + 13'(delta);
+    addr3 <= addr2[BANK_AW-1:0];
   end
 
   assign c_out = c;
