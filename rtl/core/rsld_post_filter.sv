@@ -41,6 +41,7 @@ module rsld_post_filter (
     logic [9:0]  x;
     logic [9:0]  y;
     logic        pad;
+    logic        cut;
     logic [2:0]  y_clipped;
     logic        region_row_real;
     logic        median_row_real;
@@ -119,7 +120,12 @@ module rsld_post_filter (
         end
       end
 
-      MODE_PAD, MODE_FLUSH, MODE_FINISH: step.valid = 1'b1;
+      // A row that a cut interrupts is completed with steps that carry no
+      // pixel, and the pixels that those steps emit are sent as border pixels.
+      MODE_PAD, MODE_FLUSH, MODE_FINISH: begin
+        step.valid = 1'b1;
+        step.cut   = mode == MODE_FINISH;
+      end
 
       MODE_END: begin
         step.valid      = 1'b1;
@@ -520,9 +526,12 @@ module rsld_post_filter (
   assign out_payload     = last.payload;
   assign out_row         = 9'(last.y - 10'd3);
   assign out_col         = last.x - 10'd3;
-  assign out_pixel_valid = last_centre != NO_DSUB;
+  // A pixel emitted while a cut row is completed has a window that reaches
+  // past the last pixel of the frame, so it is sent with reason 1, like the border.
+  assign out_pixel_valid = last_centre != NO_DSUB && !last.cut;
   assign out_dsub        = median_s7;
-  assign out_conf        = (last_centre != NO_DSUB) ? last_side : 8'd0;
-  assign out_reason      = (last_centre != NO_DSUB) ? REASON_VALID : last_side[3:0];
+  assign out_conf        = (last_centre != NO_DSUB && !last.cut) ? last_side : 8'd0;
+  assign out_reason      = last.cut ? REASON_BORDER :
+                           (last_centre != NO_DSUB) ? REASON_VALID : last_side[3:0];
 
 endmodule

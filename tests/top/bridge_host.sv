@@ -19,6 +19,7 @@ module bridge_host (
   localparam logic [7:0] IR_ROW      = 8'hA3;
   localparam logic [7:0] FRAME_END   = 8'hA4;
   localparam logic [7:0] REG_DATA    = 8'hB1;
+  localparam logic [31:0] BORDER_WORD = 32'h0000_0010;   // depth word with reason 1
 
   localparam int MAX_WORDS = 8 * 1024 * 1024;
 
@@ -444,6 +445,26 @@ module bridge_host (
           $display("host: %0.3f us DEPTH_ROW frame %0d row %0d: padded with zeros from payload byte %0d",
                    $realtime / 1000.0, frame, header[15:0], first_bad);
         return 1'b1;
+      end
+
+      // The last DEPTH_ROW before a cut in the middle of a row: a matching start,
+      // then border words (reason 1) from the first pixel whose filter window
+      // reaches past the cut.
+      if (header[31:24] == DEPTH_ROW) begin
+        first_bad = -1;
+        zeros = 1'b1;
+        for (int i = 1; i < length; i++) begin
+          if (first_bad < 0 && packet[i] !== expected[start + i]) first_bad = i;
+          if (first_bad >= 0 && packet[i] !== BORDER_WORD) zeros = 1'b0;
+        end
+        if (zeros) begin
+          padded_bytes[key] = 4 * (first_bad - 1);
+          passed += length;
+          matched[kind_name(header[31:24])]++;
+          $display("host: %0.3f us DEPTH_ROW frame %0d row %0d: border words from column %0d after the cut",
+                   $realtime / 1000.0, frame, header[15:0], first_bad - 1);
+          return 1'b1;
+        end
       end
     end
 

@@ -12,6 +12,7 @@ sys.path.insert(0, HERE)
 import golden  # noqa: E402
 
 COLS = 640
+BORDER_WORD = 1 << 4
 IR_WORDS = 321
 LATENCY_LIMIT_US = 150.0
 
@@ -94,6 +95,20 @@ def split_packets(words, tally, cut_short=False):
                         "payload": [word[1] for word in chunk[1:]], "time": chunk[-1][0]})
         index += length
     return packets
+
+
+def cut_border(reference, pixels, last_row):
+    # The last row sent before a cut in the middle of a row is completed with
+    # border words from the first pixel whose window reaches past the last
+    # pixel that the peak stage emitted, three columns before it.
+    seen = sum(1 for row, *_ in pixels if row == last_row)
+    sent = last_row - 3
+    if seen == 0 or seen == COLS or sent < 0:
+        return reference
+    rows = [list(line) for line in reference]
+    for col in range(max(0, seen - 3), COLS):
+        rows[sent][col] = BORDER_WORD
+    return rows
 
 
 def seen_grid(pixels, rows):
@@ -209,6 +224,7 @@ def main():
             pixels = peak_frames[index]["pixels"]
             last_row = pixels[-1][0] if pixels else 0
             reference = golden.output_frame(seen_grid(pixels, rows), want["config"])
+            reference = cut_border(reference, pixels, last_row)
             tally.check(status == 8 | flags, f"frame {number}: cut status {status:#x}")
             tally.check(rows_sent == max(0, last_row - 2), f"frame {number}: cut rows {rows_sent}")
         elif want["reset"]:
