@@ -302,7 +302,7 @@ The core side of capture watches a PCLK-domain counter bit that changes every 8 
 Output discard rule
 ~~~~~~~~~~~~~~~~~~~
 
-The output unit writes a packet into the bridge FIFO only when the whole packet fits, so the host never receives a split packet. When a DEPTH_ROW does not fit, that row and the rest of the frame are discarded, the frame ends with FRAME_END bit 2 and the number of rows sent, and ``FRAMES_DISCARDED`` counts it. A cut frame ends with FRAME_END bit 3 in the same way. A DEPTH_ROW is emitted while the filter steps through the row three below it, so a cut in the middle of a sensor-side row leaves one DEPTH_ROW half emitted. The filter completes that row with steps that carry no pixel, and every pixel that those steps emit is sent with reason 1, as at the border, because its region or median window reaches past the last pixel of the frame. The pixels emitted before the cut keep their values, and the rows after that row are not sent. A cut at a row boundary sends only complete rows. When FRAME_START does not fit, the whole frame is discarded without any packet. Space for FRAME_END is always kept. Output resumes with the next FRAME_START. IR_ROW packets follow the same rule on their own FIFO, and an IR frame that loses a packet sends no further IR_ROW until the next VSYNC. Capture counts the IR_ROW packets of each frame that it could not queue, and that frame's FRAME_END reports the count in status bits 15:6 with bit 5 set. Packets that a usb reset flushes from the IR FIFO are not counted.
+The output unit writes a packet into the bridge FIFO only when the whole packet fits, so the host never receives a split packet. When a DEPTH_ROW does not fit, that row and the rest of the frame are discarded, the frame ends with FRAME_END bit 2 and the number of rows sent, and ``FRAMES_DISCARDED`` counts it. A cut frame ends with FRAME_END bit 3 in the same way. The filter emits a DEPTH_ROW while it steps through the pixels of the row three below it, so a cut in the middle of a row leaves the DEPTH_ROW three rows above it half emitted. The filter completes that row with steps that carry no pixel, and every pixel that those steps emit is sent with reason 1, as at the border, because its region or median window reaches past the last pixel of the frame. The pixels emitted before the cut keep their values, and the rows after that row are not sent. A cut at a row boundary sends only complete rows. When FRAME_START does not fit, the whole frame is discarded without any packet. Space for FRAME_END is always kept. Output resumes with the next FRAME_START. IR_ROW packets follow the same rule on their own FIFO, and an IR frame that loses a packet sends no further IR_ROW until the next VSYNC. Capture counts the IR_ROW packets of each frame that it could not queue, and that frame's FRAME_END reports the count in status bits 15:6 with bit 5 set. Packets that a usb reset flushes from the IR FIFO are not counted.
 
 The bridge FIFO holds 4,096 words in both variants, so it can take the six rows that the frame-end flush sends at once, and a DEPTH_ROW opens only with 645 words free. Depth words arrive at 641 words per matching row (18.8 M words/s in Range, 28.1 M words/s in Fast). Starting from an empty FIFO, a host that stops reading therefore loses the rest of a frame after about 184 us in Range and 123 us in Fast. The IR FIFO holds 2,048 words and an IR_ROW opens only with 384 free, so about five IR packets can wait behind a depth row, and a host pause of more than about 89 us (five sensor lines) drops the rest of that IR frame.
 

@@ -25,7 +25,7 @@ and one case with `tests/unit/output/run_case.sh NAME VARIANT`, where VARIANT is
 | region_fast | Fast | 2 of 20 rows | a step in disparity, low and high region_min, thresholds at 0 |
 | backlog_fast | Fast | 3 of 16 rows | results of the next frame right after a frame end, which overflows the peak queue and cuts that frame |
 | overflow_fast | Fast | 3 of 16 rows | a host that stops reading, so rows and then whole frames are discarded, then reading resumes |
-| cut_range | Range | 2 of 16 rows | a frame cut in row 7, then a normal frame, with IR packets, and 5 and 960 IR rows reported lost by capture |
+| cut_range | Range | 2 of 16 rows | a frame cut in row 7 at column 300, whose last DEPTH_ROW (row 4) must read reason 1 from column 297 on, then a normal frame, with IR packets, and 5 and 960 IR rows reported lost by capture |
 | reset_fast | Fast | 3 of 16 rows | a usb reset in the first frame and a core reset in the second, each followed by traffic in the first cycle after release, then a normal frame |
 
 Results are synthetic. Each pixel's keys come from an NCC parabola around a plane or step, with some pixels given a wrong position, low correlation, low texture, a second peak near the best, a negative peak, no candidate or an invalid neighbour key. Eight hand-made key sets sit in row 4 of the first frame of `reasons_range`, and the checker prints their fit and confidence.
@@ -52,3 +52,5 @@ A usb reset empties the bridge FIFO, so the host loses the packet in flight and 
 | Counters | `frame_count` equals the frames started, `frames_discarded` the frames with an overflow or without a FRAME_START, and `depth_row_toggle` changes once per DEPTH_ROW received |
 
 The latency limit covers the peak stage's four bottom border rows (4 x 644 cycles, 28.6 us at 90 MHz), the three flush rows of the region test and median (3 x 643 cycles, 21.4 us), the division pipeline, and the bridge time for the last DEPTH_ROW behind one IR packet with a host that reads nine cycles in ten. It is well inside the requirement that the last depth word leave within 2 ms of the last IR row.
+
+The border rule for the last row of a cut frame was seen to fail on the filter that completed that row from padded pixels: cut_range then reports 44,066 passed and 339 failed.
