@@ -241,7 +241,85 @@ def shell_lock_strength():
     return nextpnrpy_ecp5.STRENGTH_LOCKED
 
 
-def apply(ctx, shell_region=True, lock=None, lanes=True, margin=1, lane_cells="sites", report_path=None):
+CLOCK_PORTS = {"CLK", "CLKA", "CLKB", "WCK"}
+CHAIN_PORTS = {"DI", "FCI"}
+COMB_OUTPUTS = {"F", "OFX", "FCO"}
+
+
+def clock_region(ctx, name, prefix, clock, rect):
+    """Hold the logic of one unit that runs on one clock in a region.
+
+    The seeds are the flip-flops of the unit whose clock net name contains
+    `clock`. A LUT joins when every cell that it drives has joined, and a LUT
+    with the flip-flop on its DI, or a carry chain, joins or stays out as a
+    whole, because the placer moves such a group as one. Block RAMs stay out,
+    because the heap placer of nextpnr 0.11.1 does not legalise region-held
+    hard blocks.
+    """
+    # comprehensions over the nextpnr maps fail in nextpnr 0.11.1, so these are plain loops
+    cells = {}
+    for cell_name, cell in ctx.cells:
+        if str(cell_name).startswith(prefix):
+            cells[str(cell_name)] = cell
+    group = {}
+    for n in cells:
+        group[n] = n
+
+    def root(n):
+        while group[n] != n:
+            group[n] = group[group[n]]
+            n = group[n]
+        return n
+
+    for n, cell in cells.items():
+        for port_name, port in cell.ports:
+            if str(port_name) in CHAIN_PORTS and port.net is not None and port.net.driver.cell is not None:
+                driver = str(port.net.driver.cell.name)
+                if driver in cells:
+                    group[root(n)] = root(driver)
+
+    joined = set()
+    for n, cell in cells.items():
+        if str(cell.type) != "TRELLIS_FF":
+            continue
+        clocks = []
+        for port_name, port in cell.ports:
+            if str(port_name) in CLOCK_PORTS and port.net is not None:
+                clocks.append(str(port.net.name))
+        if clocks and all(clock in net for net in clocks):
+            joined.add(n)
+    changed = True
+    while changed:
+        changed = False
+        for n, cell in cells.items():
+            if n in joined or str(cell.type) != "TRELLIS_COMB":
+                continue
+            sinks = []
+            for port_name, port in cell.ports:
+                if str(port_name) in COMB_OUTPUTS and port.net is not None:
+                    for user in port.net.users:
+                        sinks.append(str(user.cell.name))
+            if sinks and all(sink in joined for sink in sinks):
+                joined.add(n)
+                changed = True
+    members = {}
+    for n in cells:
+        members.setdefault(root(n), []).append(n)
+    held = []
+    for n in cells:
+        if any(m in joined for m in members[root(n)]) and str(cells[n].type) in ("TRELLIS_FF", "TRELLIS_COMB"):
+            held.append(n)
+    ctx.createRectangularRegion(name, *rect)
+    for n in held:
+        if not cells[n].bel:
+            ctx.constrainCellToRegion(n, name)
+    print(f"floorplan: region {name} {rect} holds {len(held)} of {len(cells)} cells of {prefix} on {clock}",
+          flush=True)
+    return {"rect": rect, "cells": len(held), "unit_cells": len(cells), "prefix": prefix, "clock": clock}
+
+
+def apply(ctx, shell_region=True, lock=None, lanes=True, margin=1, lane_cells="sites", report_path=None,
+          clock_regions=()):
     sites = device(ctx)
     netlist = shell_lock.load_context(ctx)
     report = {"grid": sites["grid"]}
@@ -302,6 +380,10 @@ def apply(ctx, shell_region=True, lock=None, lanes=True, margin=1, lane_cells="s
                   f"{entry['rect']} mult {entry['mult']} ebr {entry['ebr']} cells {entry['cells']} "
                   f"bound {len(entry.get('bound', ()))}", flush=True)
         report["lanes"] = plan
+
+    # clock regions, each (name, cell prefix, clock net, rectangle)
+    for name, prefix, clock, rect in clock_regions:
+        report.setdefault("clock_regions", {})[name] = clock_region(ctx, name, prefix, clock, rect)
 
     if report_path:
         with open(report_path, "w") as handle:

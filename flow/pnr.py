@@ -31,6 +31,8 @@ def main():
     parser.add_argument("--lane-cells", choices=["sites", "hard", "all"], default="sites",
                         help="bind lane EBRs and multipliers to their slot, or hold them (hard) or every lane "
                              "cell (all) in a lane region")
+    parser.add_argument("--capture-region", metavar="X0,Y0,X1,Y1",
+                        help="hold the capture unit's PCLK logic in this rectangle of tiles, or 'none'")
     parser.add_argument("--place-only", action="store_true", help="stop after placement")
     parser.add_argument("--nextpnr-arg", action="append", default=[], help="extra nextpnr option, repeatable")
     args = parser.parse_args()
@@ -50,6 +52,13 @@ def main():
         if path and not os.path.isfile(path):
             sys.exit(f"pnr: missing {path}")
 
+    regions = []
+    if args.capture_region and args.capture_region != "none":
+        rect = tuple(int(v) for v in args.capture_region.split(","))
+        if len(rect) != 4:
+            sys.exit("pnr: --capture-region needs X0,Y0,X1,Y1")
+        regions.append(("capture_pclk", "u_core.u_capture.", "sensor_pclk", rect))
+
     # floorplan scripts run inside nextpnr
     floorplan_report = os.path.join(args.out, "floorplan.json")
     pre_place = os.path.join(args.out, "pre_place.py")
@@ -58,7 +67,7 @@ def main():
     with open(pre_place, "w") as handle:
         handle.write(header + f"floorplan.apply(ctx, shell_region={not args.no_shell_region}, lock={lock!r}, "
                      f"lanes={not args.no_lanes}, margin={args.lane_margin}, lane_cells={args.lane_cells!r}, "
-                     f"report_path={floorplan_report!r})\n")
+                     f"report_path={floorplan_report!r}, clock_regions={regions!r})\n")
     with open(pre_route, "w") as handle:
         handle.write(header + f"floorplan.verify(ctx, lock={lock!r}, report_path={floorplan_report!r})\n")
 
@@ -68,6 +77,9 @@ def main():
                "--write", os.path.join(args.out, "routed.json"),
                "--report", os.path.join(args.out, "report.json"), "--detailed-timing-report",
                "--pre-place", pre_place, "--pre-route", pre_route]
+    # congestion maps of router2, one file per iteration, to find where a route is held up
+    os.makedirs(os.path.join(args.out, "heatmap"), exist_ok=True)
+    command += ["--router2-heatmap", os.path.join(args.out, "heatmap", "congestion")]
     command += args.nextpnr_arg
     if args.place_only:
         command.append("--no-route")
@@ -87,7 +99,8 @@ def main():
     summary = {"variant": args.variant, "seed": args.seed, "placer": args.placer,
                "allow_fail": args.allow_fail, "exit": result.returncode, "minutes": round(elapsed / 60, 1),
                "lock": lock, "shell_region": not args.no_shell_region, "lanes": not args.no_lanes,
-               "lane_margin": args.lane_margin, "lane_cells": args.lane_cells, "place_only": args.place_only}
+               "lane_margin": args.lane_margin, "lane_cells": args.lane_cells, "place_only": args.place_only,
+               "capture_region": args.capture_region}
     if os.path.isfile(floorplan_report):
         with open(floorplan_report) as handle:
             summary["floorplan"] = json.load(handle).get("lock", {})

@@ -95,12 +95,14 @@ module rsld_capture #(
   rsld_sync_bit u_activity_sync (
     .clk(core_clk), .rst_n(core_rst_n), .d(activity[3]), .q(activity_core));
 
-  // Register the sensor pins twice more on the way to the logic, since the I/O
-  // registers sit on the left edge and VSYNC alone fans out to most of the frame
-  // state. All of them move together, so the capture timing only shifts by two PCLKs.
-  logic [9:0] data_pass;
-  logic       hsync_pass;
-  logic       vsync_pass;
+  // Register the sensor pins three times more on the way to the logic, since the
+  // I/O registers sit on the left edge and VSYNC alone fans out to most of the frame
+  // state. The last stage drives the logic and the two before it carry the inputs
+  // across the die, one register to the next. All of them move together, so the
+  // capture timing only shifts by three PCLKs.
+  logic [9:0] data_pass, data_near;
+  logic       hsync_pass, hsync_near;
+  logic       vsync_pass, vsync_near;
   logic [9:0] data_in;
   logic       hsync_in;
   logic       vsync_in;
@@ -110,6 +112,9 @@ module rsld_capture #(
       data_pass  <= '0;
       hsync_pass <= 1'b0;
       vsync_pass <= 1'b0;
+      data_near  <= '0;
+      hsync_near <= 1'b0;
+      vsync_near <= 1'b0;
       data_in    <= '0;
       hsync_in   <= 1'b0;
       vsync_in   <= 1'b0;
@@ -117,9 +122,12 @@ module rsld_capture #(
       data_pass  <= sensor_data;
       hsync_pass <= sensor_hsync;
       vsync_pass <= sensor_vsync;
-      data_in    <= data_pass;
-      hsync_in   <= hsync_pass;
-      vsync_in   <= vsync_pass;
+      data_near  <= data_pass;
+      hsync_near <= hsync_pass;
+      vsync_near <= vsync_pass;
+      data_in    <= data_near;
+      hsync_in   <= hsync_near;
+      vsync_in   <= vsync_near;
     end
   end
 

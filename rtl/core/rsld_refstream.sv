@@ -286,8 +286,26 @@ module rsld_refstream #(
   assign ref_req_valid = (fetch_state == F_REQUEST);
   assign ref_req_row   = fetch_row;
 
+  // The row compare is registered with the response. fetch_row changes only when
+  // the fetch leaves F_SCAN, and a response is taken only in F_RECEIVE, which
+  // comes at least one F_REQUEST cycle later, so the registered compare always
+  // holds the row of the fetch in progress when it is used.
+  logic response_hit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) response_hit <= 1'b0;
+    else        response_hit <= ref_rsp_row == fetch_row;
+  end
+
   logic response_match;
-  assign response_match = (fetch_state == F_RECEIVE) && response_valid && response_row == fetch_row;
+  assign response_match = (fetch_state == F_RECEIVE) && response_valid && response_hit;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n && fetch_state == F_RECEIVE && response_valid && response_hit != (response_row == fetch_row))
+      $fatal(1, "refstream: registered response row compare is stale");
+  end
+`endif
 
   // Step the write addresses along with fetch_count instead of multiplying the slot out
   always_ff @(posedge clk or negedge rst_n) begin
