@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed against the requirements before design work. Each finding below came with a concrete failing case, and each changed the plan as stated. No requirement was eased. Rows R1 to R11 are the findings of that review. Rows C1 to C5 come from a later reading of the plan, and each of them held. Rows T1 to T10 come from the review of the changes made for timing closure and the full-rate bridge, and rows T11 to T18 from the review of the core retiming.
+The architecture was reviewed against the requirements before design work. Each finding below came with a concrete failing case, and each changed the plan as stated. No requirement was eased. Rows R1 to R11 are the findings of that review. Rows C1 to C5 come from a later reading of the plan, and each of them held. Rows T1 to T10 come from the review of the changes made for timing closure and the full-rate bridge, rows T11 to T18 from the review of the core retiming, and rows T19 to T27 from the review of the changes that closed Range.
 
 Architecture review
 -------------------
@@ -228,3 +228,64 @@ The second round of timing changes registered the providers' ready flags, gave e
      - Words in the added peak and output stages could survive an abort or a single-cycle refusal.
      - No change. The new peak stages gave the same words as the old unit over aborts and resets in a co-simulation that is not committed, and the hold queue's ready comes from its own count register, so a refusal stops it with room for the word in flight.
      - ``tests/unit/output`` (overflow, cut and reset cases), ``tests/unit/bridge``, ``tests/top/run_top.py --test host_stalls``
+
+Range closure
+-------------
+
+The third round of timing changes split each lane's column-sum store into banks of 1,024 words with a register on each block RAM output, loaded the reciprocal chain four stages later so the key pipeline needs no reciprocal delay, sent the pixels that the filter emits while completing a row cut in the middle as border pixels, added a third sensor input stage to the capture unit and registered the streamer's response row compare with the response. They were reviewed against the requirements and a description of the changes, without the RTL. The review found nothing wrong with the sensor input stage and confirmed the read-after-write margins of the column-sum store and of the reciprocal return store. Each row was then checked against the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 27 30 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T19
+     - major
+     - The pass-0 clear or the bank select of a column-sum bank register is a cycle out of step with its read, so a sum keeps a stale value at a pass or frame boundary.
+     - Does not hold. The clear and the bank select are registered from the same stage-0 copy of the control as the block RAM address, so they always belong to the word on the block RAM output.
+     - ``tests/unit/correlator/run_correlator.py`` (six frames with pass 0 after an abort of each kind, 54,686 results bit-exact), ``tests/top/run_suite.py``
+   * - T20
+     - major
+     - A bank count fixed per variant would let a larger G x D wrap into bank 0.
+     - Does not hold. The bank count is derived from G x D in the lane, so a Fast at 120 positions (2,040 words) gets two banks.
+     - Synthesis of both variants (3 and 2 EBR a lane)
+   * - T21
+     - minor
+     - A write enable decoded a cycle early still fires after an abort or reset in the write cycle.
+     - Does not hold. The lane has no hold, the write was always made for every valid read, and pass 0 rewrites every address before it is read again.
+     - ``tests/unit/correlator/run_correlator.py`` abort cases
+   * - T22
+     - major
+     - A select at the head or tail of the reciprocal chain that is not moved by four stages gives the positions at a group boundary a wrong reciprocal in every lane.
+     - Does not hold. The load, the zero input of group 0, the return store write and both tail delays moved by four stages together.
+     - ``tests/unit/correlator/run_correlator.py`` (every position of every group compared with the model, including rows with DR = 0 and words out of range)
+   * - T23
+     - minor
+     - The reciprocal chain register now also drives the key logic of its lane, which adds load to a chain hop.
+     - No change. No routed image of this round has a chain hop as its worst core path.
+     - Locked seed runs (runs/pnr-04950e0 and later)
+   * - T24
+     - minor
+     - A pixel lost to a cut reads like a border pixel.
+     - No change. Both have no full window in the frame as produced, the word is exactly the border word, and FRAME_END bit 3 marks the frame as cut. Reason codes 10 to 15 stay free.
+     - ``tests/unit/output`` cut case, top-level host rule for a cut frame
+   * - T25
+     - major
+     - A cut after the last pixel of a row but before the filter's pad steps end would leave a short DEPTH_ROW.
+     - Does not hold. The filter takes no item during its pad steps, so such a cut is seen at the next row start and sends only complete rows.
+     - ``tests/unit/output`` cut case (mid-row); a sweep of cut points was not run
+   * - T26
+     - major
+     - A registered response held for a cycle would carry a match across the change of the fetch row.
+     - Does not hold. The response register loads every cycle and is used or dropped in the next, and the fetch row changes only when the fetch leaves F_SCAN.
+     - Streamer check, which stops ``tests/unit/refpath`` on a planted inverted compare
+   * - T27
+     - minor
+     - The simulation checks of the registered compares never see the two compares differ in normal traffic.
+     - No change. The checks compare on every cycle in which the result is used, and each stops its test on a planted fault (the streamer compare inverted, the capture's offset difference formed without the learned offset).
+     - ``tests/unit/refpath`` ``refstream_range``, ``tests/unit/scene`` ``range_model_scene`` with the planted faults
+
