@@ -246,7 +246,7 @@ CHAIN_PORTS = {"DI", "FCI"}
 COMB_OUTPUTS = {"F", "OFX", "FCO"}
 
 
-def clock_region(ctx, name, prefix, clock, rect):
+def clock_region(ctx, name, prefix, clock, rect, free=()):
     """Hold the logic of one unit that runs on one clock in a region.
 
     The seeds are the flip-flops of the unit whose clock net name contains
@@ -254,7 +254,8 @@ def clock_region(ctx, name, prefix, clock, rect):
     with the flip-flop on its DI, or a carry chain, joins or stays out as a
     whole, because the placer moves such a group as one. Block RAMs stay out,
     because the heap placer of nextpnr 0.11.1 does not legalise region-held
-    hard blocks.
+    hard blocks. Flip-flops whose output net starts with one of `free` stay
+    out, so that an input pipeline can stretch from the pins to the region.
     """
     # comprehensions over the nextpnr maps fail in nextpnr 0.11.1, so these are plain loops
     cells = {}
@@ -275,7 +276,7 @@ def clock_region(ctx, name, prefix, clock, rect):
         for port_name, port in cell.ports:
             if str(port_name) in CHAIN_PORTS and port.net is not None and port.net.driver.cell is not None:
                 driver = str(port.net.driver.cell.name)
-                if driver in cells:
+                if driver in cells and str(cells[driver].type) == "TRELLIS_COMB":
                     group[root(n)] = root(driver)
 
     joined = set()
@@ -286,6 +287,12 @@ def clock_region(ctx, name, prefix, clock, rect):
         for port_name, port in cell.ports:
             if str(port_name) in CLOCK_PORTS and port.net is not None:
                 clocks.append(str(port.net.name))
+        output = None
+        for port_name, port in cell.ports:
+            if str(port_name) == "Q" and port.net is not None:
+                output = str(port.net.name)
+        if output is not None and any(output.startswith(prefix + signal) for signal in free):
+            continue
         if clocks and all(clock in net for net in clocks):
             joined.add(n)
     changed = True
@@ -381,9 +388,9 @@ def apply(ctx, shell_region=True, lock=None, lanes=True, margin=1, lane_cells="s
                   f"bound {len(entry.get('bound', ()))}", flush=True)
         report["lanes"] = plan
 
-    # clock regions, each (name, cell prefix, clock net, rectangle)
-    for name, prefix, clock, rect in clock_regions:
-        report.setdefault("clock_regions", {})[name] = clock_region(ctx, name, prefix, clock, rect)
+    # clock regions, each (name, cell prefix, clock net, rectangle, signals left free)
+    for name, prefix, clock, rect, free in clock_regions:
+        report.setdefault("clock_regions", {})[name] = clock_region(ctx, name, prefix, clock, rect, free)
 
     if report_path:
         with open(report_path, "w") as handle:

@@ -11,6 +11,9 @@ import time
 
 DEVICE = ["--85k", "--package", "CABGA756", "--speed", "8"]
 
+# tiles that hold the capture unit's PCLK logic next to its core-side consumers
+CAPTURE_REGION = {"range": "96,40,124,86", "fast": "none"}
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -32,7 +35,8 @@ def main():
                         help="bind lane EBRs and multipliers to their slot, or hold them (hard) or every lane "
                              "cell (all) in a lane region")
     parser.add_argument("--capture-region", metavar="X0,Y0,X1,Y1",
-                        help="hold the capture unit's PCLK logic in this rectangle of tiles, or 'none'")
+                        help="hold the capture unit's PCLK logic, except the first two sensor input stages, "
+                             "in this rectangle of tiles, or 'none'; default per variant")
     parser.add_argument("--place-only", action="store_true", help="stop after placement")
     parser.add_argument("--nextpnr-arg", action="append", default=[], help="extra nextpnr option, repeatable")
     args = parser.parse_args()
@@ -52,12 +56,16 @@ def main():
         if path and not os.path.isfile(path):
             sys.exit(f"pnr: missing {path}")
 
+    # The first two sensor input stages stay free to carry the inputs from the pins, and the
+    # third, which drives the slot logic, is held with that logic.
     regions = []
-    if args.capture_region and args.capture_region != "none":
-        rect = tuple(int(v) for v in args.capture_region.split(","))
+    capture_region = args.capture_region or CAPTURE_REGION[args.variant]
+    if capture_region != "none":
+        rect = tuple(int(v) for v in capture_region.split(","))
         if len(rect) != 4:
             sys.exit("pnr: --capture-region needs X0,Y0,X1,Y1")
-        regions.append(("capture_pclk", "u_core.u_capture.", "sensor_pclk", rect))
+        free = ["data_pass", "hsync_pass", "vsync_pass", "data_near", "hsync_near", "vsync_near"]
+        regions.append(("capture_pclk", "u_core.u_capture.", "sensor_pclk", rect, free))
 
     # floorplan scripts run inside nextpnr
     floorplan_report = os.path.join(args.out, "floorplan.json")
@@ -100,7 +108,7 @@ def main():
                "allow_fail": args.allow_fail, "exit": result.returncode, "minutes": round(elapsed / 60, 1),
                "lock": lock, "shell_region": not args.no_shell_region, "lanes": not args.no_lanes,
                "lane_margin": args.lane_margin, "lane_cells": args.lane_cells, "place_only": args.place_only,
-               "capture_region": args.capture_region}
+               "capture_region": capture_region}
     if os.path.isfile(floorplan_report):
         with open(floorplan_report) as handle:
             summary["floorplan"] = json.load(handle).get("lock", {})
