@@ -87,9 +87,16 @@ By default (``--lane-cells sites``) the EBRs and multipliers of each lane are bo
 * ``--lane-cells hard`` holds the lane EBRs and multipliers in a region around the slot instead of binding them,
 * ``--lane-cells all`` holds every lane cell in that region.
 
-Neither mode worked with nextpnr 0.11.1 at full size (see Results). The static placer ignores regions until it legalises, so with ``all`` it moves some 67,000 cells into their regions one search at a time. With ``hard`` the annealer that follows the static placer made no progress, and the heap placer cannot legalise region-held cells.
+Neither mode worked with nextpnr 0.11.1 at full size (see Results). The static placer ignores regions until it legalises, so with ``all`` it moves some 67,000 cells into their regions one search at a time. With ``hard`` the annealer that follows the static placer made no progress, and the heap placer could not legalise the region-held EBRs and multipliers.
 
 The rows below the bottom band (74 to 85, with EBR row 82) and the free slices inside the bands are left to the capture, scene, streamer, peak and output units, which are not constrained.
+
+Capture region
+--------------
+
+In Range the capture unit's PCLK logic is held in a region of tiles (96,40) to (124,86), beside the scene unit and the IR FIFO that it feeds. The sensor pins are on the left edge, so every sensor input crosses the die. The capture unit registers the inputs three times after the I/O registers, and the last stage drives the line-slot logic. Without the region the placer kept that stage next to the pins in five of the seven routed Range images of runs/pnr-04950e0 and runs/pnr-52c5957, because a chain of single-load registers costs the same wire length wherever its long hop falls, and the slot logic then started with a 5 to 6 ns route (PCLK 74.6 to 95.2 MHz against 96).
+
+``flow/pnr.py`` builds the region in the pre-place script from the clock net. Every flip-flop of the capture unit clocked by PCLK joins it, except the first two input stages, which stay free so that the long hop falls between registers. A LUT joins when every cell that it drives has joined, and a LUT with the flip-flop on its DI, or a carry chain, joins as a whole. The block RAMs stay out. In the present Range netlist the region holds 1,402 of the unit's 2,305 cells. Fast does not use it (``--capture-region none``), because its PCLK met on every routed seed without it. ``--capture-region X0,Y0,X1,Y1`` sets another rectangle.
 
 Shell site lock
 ---------------
@@ -189,7 +196,7 @@ Attempt                                                  Outcome
 Static placer, every lane cell held in its region        legalisation of 67,093 cells had not finished after 23 minutes
 Static placer, shell strips as one region, lane          the annealer made no progress for 23 minutes (Fast),
 EBRs and multipliers held in lane regions                EBR overlap stayed at 22.7% after 760 iterations (Range)
-Heap placer with any region                              ``Unable to find legal placement`` for a region-held cell
+Heap placer with shell strips or lane regions           ``Unable to find legal placement`` for a region-held cell
 Static placer with a locked shell                        abort in the annealer, ``slot == nullptr`` (ecp5/arch.h:585)
 Heap placer with a locked shell, Range                   one locked flip-flop moved, fixed by the swap-back
 =======================================================  ==============================================================
