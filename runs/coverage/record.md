@@ -123,3 +123,23 @@ The tests that would add most are an I2C register test (about 85 lines), a regis
 ## Not checked
 
 The measure is line points only. Branch, toggle and expression coverage were not collected. The RTL measured is commit 5a4a22b, not the working copy at the time of the run, which had uncommitted changes in the lanes, the bridge and the HyperRAM PHY.
+
+## Coverage of commit 52c5957
+
+The twelve runs of the top-level suite were repeated with coverage on the RTL of commit 52c5957 (`python3 tests/top/run_coverage.py --out build/coverage_r --jobs 3`, after the column-sum banks, the reciprocal chain timing, the cut-row rule and the third sensor input stage). Every run passed with the same word counts as the plain suite, and the runs cover 94.6% of the RTL's line points (3,545 of 3,748), against the target of 90%.
+
+| File | Lines | Covered | Percent |
+|---|---|---|---|
+| rtl/core/rsld_capture.sv | 393 | 386 | 98.2 |
+| rtl/core/rsld_correlator.sv | 54 | 54 | 100.0 |
+| rtl/core/rsld_key.sv | 72 | 72 | 100.0 |
+| rtl/core/rsld_lane.sv | 121 | 121 | 100.0 |
+| rtl/core/rsld_post_filter.sv | 224 | 211 | 94.2 |
+| rtl/core/rsld_refstream.sv | 380 | 375 | 98.7 |
+| rtl/core/rsld_sequencer.sv | 96 | 92 | 95.8 |
+| rtl/shell/rsld_flash_loader.sv | 152 | 125 | 82.2 |
+| rtl/shell/rsld_i2c.sv | 120 | 35 | 29.2 |
+| rtl/shell/rsld_regfile.sv | 140 | 115 | 82.1 |
+| total | 3,748 | 3,545 | 94.6 |
+
+Only the files that changed or stay below 95% are listed. The shell files are unchanged, and the uncovered groups and reasons above still apply to them. The sequencer now also leaves lines 194 and 197 uncovered, the count of cycles that a pass waits for the reference beyond the turnaround budget and the PASS_OVERRUNS increment, because no pass of the short-frame suite waits that long. The correlator unit test reaches both (one overrun, expected).
