@@ -142,4 +142,4 @@ The twelve runs of the top-level suite were repeated with coverage on the RTL of
 | rtl/shell/rsld_regfile.sv | 140 | 115 | 82.1 |
 | total | 3,748 | 3,545 | 94.6 |
 
-Only the files that changed or stay below 95% are listed. The shell files are unchanged, and the uncovered groups and reasons above still apply to them. The sequencer now also leaves lines 194 and 197 uncovered, the count of cycles that a pass waits for the reference beyond the turnaround budget and the PASS_OVERRUNS increment, because no pass of the short-frame suite waits that long. The correlator unit test reaches both (one overrun, expected).
+Only the files that changed or stay below 95% are listed. The shell files are unchanged, and the uncovered groups and reasons above still apply to them. The sequencer now also leaves lines 194 and 197 uncovered, the count of cycles that a pass waits for the reference beyond the turnaround budget and the PASS_OVERRUNS increment, because no pass of the short-frame suite waits that long. The correlator unit test runs them, since it provokes one overrun and checks the count, but it was not run with coverage.
