@@ -1,5 +1,28 @@
 # Full-length runs at rated frame size
 
+## Run of commit 52c5957
+
+`make full` ran both variants on the RTL of commit 52c5957, with the fan-out trees, the column-sum banks, the reciprocal chain loaded four stages later, the third sensor input stage and the rule that the pixels emitted while the filter completes a cut row are border pixels (Range 4,757 s and Fast 4,678 s of wall time, on a machine shared with place-and-route runs). Both variants passed all 12 checks of the runner.
+
+| Figure | Target | Range | Fast |
+|---|---|---|---|
+| Words and rule checks of the testbench | 0 failed | 2,765,866 passed, 0 failed | 1,378,824 passed, 0 failed |
+| Sensor frame period | at most 16,666.7 us (Range), 11,111.1 us (Fast) | 16,655.2 us | 11,109.0 us |
+| Output frame period, clean frames | the sensor's, within one matching row | 16,655.0 to 16,655.2 us | 11,109.0 to 11,109.5 us |
+| Busy cycles per pass, turnaround | at most 3,072 / 2,048, turnaround at most 32 | 3,040, 0 | 2,016, 0 |
+| PASS_OVERRUNS after frames 0, 1, 2 | 0 | 0, 0, 0 | 0, 0, 0 |
+| Window correlations per second | 2.95 G (Range), 3.10 G (Fast) | 2.9512 G | 3.0972 G |
+| Last depth word after the last sensor line | under 2,000 us | 182.1 us at most | 150.4 us at most |
+| Bridge write rate in busy cycles, host pauses included | at least 147.9 MB/s (Range), 110.8 MB/s (Fast) | 254.7 MB/s | 313.9 MB/s |
+| LASER_EN low after PCLK stops in a full frame | under 1,000 us | 8.6 us | 7.9 us |
+
+The Fast miss of the earlier runs is gone. The last DEPTH_ROW of the frame that the PCLK stop cuts (frame 3, row 230) now carries the values of the uncut frame up to the first pixel whose filter window reaches past the cut and border words from there, which the host accepts for a cut frame:
+
+```
+fast:  host: 493816.989 us DEPTH_ROW frame 3 row 230: border words from column 245 after the cut
+range: host: 513481.331 us DEPTH_ROW frame 3 row 230: border words from column 27 after the cut
+```
+
 ## Run of commit 5349e4d
 
 `make full` ran both variants again on the RTL of commit 5349e4d, with the registered ready flags, the local resets, the per-lane enable copies and the retimed capture, scene, peak and output units, on a machine shared with eight place-and-route runs (Range 5,118 s and Fast 5,120 s of wall time). The fan-out trees of commit 1566f16 came later and were not run at full length.
