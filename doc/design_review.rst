@@ -266,8 +266,8 @@ The third round of timing changes split each lane's column-sum store into banks 
    * - T23
      - minor
      - The reciprocal chain register now also drives the key logic of its lane, which adds load to a chain hop.
-     - No change. No routed image of this round has a chain hop as its worst core path.
-     - Locked seed runs (runs/pnr-04950e0 and later)
+     - No change. No worst core path of the routed images of runs/pnr-04950e0, runs/pnr-52c5957 and runs/pnr-30f3f62 is a chain hop.
+     - Locked seed runs (runs/pnr-04950e0, runs/pnr-52c5957, runs/pnr-30f3f62)
    * - T24
      - minor
      - A pixel lost to a cut reads like a border pixel.

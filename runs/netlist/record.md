@@ -1,3 +1,21 @@
+# Linked netlists of commit 52c5957
+
+`make netlist-smoke` runs each linked netlist under the top-level testbench for one 16-row frame and compares every word with the model. It was run by hand with the same command on copies of the linked netlists of commit 52c5957 (`python3 tests/top/run_top.py --variant VARIANT --rows 16 --frames 1 --netlist COPY --work build-folder --jobs 2`), with the DP16KD model of `tests/netlist/ecp5` in place of the yosys blackbox.
+
+| Netlist | Cells | Reference loaded | Words | Build and run |
+|---|---|---|---|---|
+| Range | 103,881 of 19 types | 15,341 us, 40,992 flash bytes, STATUS 000002e1 | 20,224 passed, 0 failed (FRAME_START, 16 DEPTH_ROW, 31 IR_ROW, FRAME_END) | 84 min, of which 52 min simulation |
+| Fast | 105,824 of 19 types | 15,341 us, 40,992 flash bytes, STATUS 000002e1 | 10,273 passed, 0 failed (FRAME_START, 16 DEPTH_ROW, FRAME_END) | 81 min, of which 50 min simulation |
+
+```
+tb: 15341.143 us reference loaded: ok (STATUS 000002e1)
+host: 16340.622 us FRAME_END frame 0 status 0003: 2 words match
+host: DEPTH_ROW   16 matched, 0 differ
+20224 passed, 0 failed
+```
+
+With the block RAM model the reference load now finishes on both netlists, which it did not in the runs above, and each frame matches the model word for word. The runs used copies of the netlists made before later commits, which change only the flow and the records, so they are the netlists of the release RTL. The netlist has no net `u_shell.u_hram.hram_rst_n`, which the testbench ties to X, so tests that watch it cannot run on the netlist. The four-state run was not repeated, because the shell netlist has not changed since it ran.
+
 # Reference load stall on the netlist
 
 The netlist smoke test of the Range netlist read all 40,992 flash bytes and wrote 20,480 HyperRAM words, but STATUS stayed at 0x000000f0 and the reference never showed as loaded. The cause is the simulation model of the block RAM, not the design. The `DP16KD` in `cells_sim_ecp5.v` of the installed yosys is an empty `(* blackbox *)` module with parameters and ports only, so every block RAM of a netlist reads as a constant. The load FIFO of the HyperRAM subsystem is two `DP16KD` cells in x36 mode. Its output word stayed zero, the HyperRAM was written with zeros, and the last-word flag (bit 53) never reached the burst scheduler. `done_tag` therefore never took the value `{1, load_id}`, and the loader waited in `S_WRITE_WAIT` with no error bit, which matches the STATUS seen.

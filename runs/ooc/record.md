@@ -52,3 +52,18 @@ The capture, scene, streamer, peak and output units were timed again after the r
 The output unit's core side did not change, and its figure moved between the variants from one run to the next, so its 115.3 MHz is placement spread on one seed. Seven further seeds of the output unit alone, run with the same options before the merge, gave the usb clock 143.6 to 164.2 MHz in Range and 134.8 to 167.4 MHz in Fast, and the core clock a median of 123.0 MHz (Range) and 113.5 MHz (Fast). Those seeds are not kept in runs/.
 
 Not run: the correlator and the lane on the present RTL, and seeds other than 1 for the other units.
+
+## Units changed for the Range closure, commit 52c5957
+
+The capture, streamer and output units were timed again on the RTL of commit 52c5957 with `python3 flow/ooc.py --root . --out build/ooc5 --units rsld_capture rsld_refstream --jobs 4` and `--out build/ooc6 --units rsld_output` (router2, seed 1). The scene and peak units did not change since the table above.
+
+| Unit | Variant | LUT | FF | EBR | MULT | Fmax (MHz) | Against 120 MHz |
+|---|---|---|---|---|---|---|---|
+| rsld_capture | Range | 1,229 | 1,155 | 7 | 0 | core 191.9, pclk 140.3, usb 170.4 | met |
+| rsld_capture | Fast | 866 | 780 | 2 | 0 | core 167.4, pclk 137.2 | met |
+| rsld_refstream | Range | 2,695 | 3,917 | 9 | 1 | 137.9 | met |
+| rsld_refstream | Fast | 2,677 | 4,009 | 9 | 1 | 137.4 | met |
+| rsld_output | Range | 3,219 | 4,774 | 14 | 0 | core 119.8, usb 159.6 | not met |
+| rsld_output | Fast | 3,204 | 4,774 | 14 | 0 | core 115.3, usb 151.7 | not met |
+
+The correlators of both variants were run with `--out build/ooc4 --units rsld_correlator`. Placed alone, the lanes pack into a small area, and the placer estimated 75.0 MHz (Range) and 85.8 MHz (Fast). router2 then held at about 8,000 (Range, 13 iterations) and 6,000 (Fast, 26 iterations) overused wires after more than an hour, and both runs were stopped, so the correlator has no out-of-context figure on this RTL. In the full device the lanes are spread over their slots, and the core clock, correlator included, met 90 MHz on the committed seed of both images (runs/pnr-52c5957, runs/pnr-30f3f62).
