@@ -39,9 +39,10 @@ model-test:
 unit:
 	$(PYTHON) tests/unit/run_units.py --root $(ROOT) --out $(BUILD)/unit
 
-# crossing and I/O delay checkers on a small hand-written image
+# crossing and I/O delay checkers on a small hand-written image, hold check on a small routed image
 flow-checks:
 	$(PYTHON) tests/unit/flow/test_crossings.py --out $(BUILD)/unit/flow
+	$(PYTHON) tests/unit/flow/test_hold.py --out $(BUILD)/unit/flow_hold
 
 # planted faults, each must be caught
 mutants:

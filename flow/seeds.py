@@ -53,7 +53,9 @@ def check(args, variant, seed):
                            "--routed", routed, "--report", report, "--verbose"]),
             ("io_delays", [sys.executable, os.path.join(args.root, "flow", "io_delays.py"), "--routed", routed,
                            "--report", report, "--json", os.path.join(out, "io_delays.json"),
-                           "--unused", "usb_wakeup_n"])):
+                           "--unused", "usb_wakeup_n"]),
+            ("hold", [sys.executable, os.path.join(args.root, "flow", "check_hold.py"), "--routed", routed,
+                      "--json", os.path.join(out, "hold.json")])):
         results[name] = run(command, os.path.join(out, f"{name}.txt"))
     return results
 
@@ -111,7 +113,7 @@ def main():
 
     # write the table
     header = ["Image", "Seed"] + [f"{NAMES[key]} ({TARGETS[key]:g})" for key in TARGETS] + \
-             ["sites", "crossings", "I/O", "nextpnr", "all met"]
+             ["sites", "crossings", "I/O", "hold", "nextpnr", "all met"]
     lines = ["| " + " | ".join(header) + " |", "|" + "---|" * len(header)]
     for variant, seed, figures, missing, sites, checks, hold, code, ok in rows:
         cells = [variant, str(seed)]
@@ -119,6 +121,7 @@ def main():
         cells += ["pass" if sites == 0 else ("not run" if sites is None else "FAIL"),
                   {0: "pass", None: "not run"}.get(checks.get("crossings"), "FAIL"),
                   {0: "pass", None: "not run"}.get(checks.get("io_delays"), "FAIL"),
+                  {0: "pass", None: "not run"}.get(checks.get("hold"), "FAIL"),
                   f"exit {code}", "yes" if ok else "no"]
         lines.append("| " + " | ".join(cells) + " |")
     table = "\n".join(lines) + "\n"

@@ -1,0 +1,80 @@
+#!/usr/bin/env python3
+"""Hold check on a small routed image: it passes with the default residual skew, and fails with a
+residual skew larger than the shortest register-to-register path, on a missing image and on an
+image with one connection unrouted."""
+
+import argparse
+import json
+import os
+import subprocess
+import sys
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
+CASE = os.path.join(ROOT, "tests", "cases", "hold", "shift_ram.v")
+DEVICE = ["--85k", "--package", "CABGA756", "--speed", "8"]
+
+
+def check(routed, report, extra=()):
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "flow", "check_hold.py"), "--routed", routed,
+                             "--json", report, *extra], stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                            text=True, timeout=600)
+    return result.returncode, result.stdout
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    netlist = os.path.join(args.out, "shift_ram.json")
+    routed = os.path.join(args.out, "routed.json")
+    report = os.path.join(args.out, "hold.json")
+    subprocess.run(["yosys", "-q", "-p", f"synth_ecp5 -top shift_ram -json {netlist}", CASE], check=True)
+    subprocess.run(["nextpnr-ecp5", *DEVICE, "--json", netlist, "--lpf-allow-unconstrained", "--seed", "1",
+                    "--write", routed, "-q", "-l", os.path.join(args.out, "nextpnr.log")], check=True)
+
+    failed = []
+    code, text = check(routed, report)
+    print(text, end="")
+    if code != 0 or "check_hold: PASS" not in text:
+        failed.append("default residual skew: expected a pass")
+    else:
+        with open(report) as handle:
+            figures = json.load(handle)
+        if not any(entry["endpoints"] >= 40 for entry in figures["domains"].values()):
+            failed.append("expected at least 40 clocked inputs on the one clock")
+
+    code, text = check(routed, report, ["--residual-skew", "1.0"])
+    if code == 0 or "inputs miss hold" not in text:
+        failed.append("residual skew 1.0 ns: expected a miss")
+
+    code, text = check(os.path.join(args.out, "missing.json"), report)
+    if code == 0 or "no routed image" not in text:
+        failed.append("missing image: expected a failure")
+
+    # drop the routing of one register-to-register net
+    with open(routed) as handle:
+        image = json.load(handle)
+    module = next(iter(image["modules"].values()))
+    cut = None
+    for name, net in sorted(module["netnames"].items()):
+        if name.startswith("r[") and net.get("attributes", {}).get("ROUTING"):
+            net["attributes"]["ROUTING"] = ""
+            cut = name
+            break
+    broken = os.path.join(args.out, "unrouted.json")
+    with open(broken, "w") as handle:
+        json.dump(image, handle)
+    code, text = check(broken, report)
+    if cut is None or code == 0:
+        failed.append(f"unrouted net {cut}: expected a failure")
+
+    for item in failed:
+        print(f"test_hold: FAIL: {item}")
+    print("test_hold: " + ("FAIL" if failed else "PASS: passes on the image, fails on a large skew, "
+                                                 "a missing image and an unrouted net"))
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
