@@ -33,9 +33,9 @@ The flow uses the tools of the `chip` machine as installed: yosys with read_slan
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: lint, model tests, unit testbenches, the crossing and I/O checkers on a small image, the top-level stream, error, reset, host-stall and clock-loss tests on short frames of both variants, synthesis of the shell once and the core per variant, the shell identity check, the pin plan check, packing for the device, and the planted faults |
+| `make test` | the CI test: lint, model tests, unit testbenches, the crossing and I/O checkers on a small image, the hold check on a small routed image, the top-level stream, error, reset, host-stall and clock-loss tests on short frames of both variants, synthesis of the shell once and the core per variant, the shell identity check, the pin plan check, packing for the device, and the planted faults |
 | `make synth` | synthesis and link of both variants, resources in build/synth/VARIANT/resources.txt |
-| `make pnr` | full-size place and route of both images on seeds 1 to 4 with the shell lock, each pair checked for shell sites, crossing delays and I/O registers, table in build/pnr/seeds.md (outside CI) |
+| `make pnr` | full-size place and route of both images on seeds 1 to 4 with the shell lock, each pair checked for shell sites, crossing delays, I/O registers and hold, table in build/pnr/seeds.md (outside CI) |
 | `make shell-lock` | writes constraints/shell_sites.txt again after a change to the shell |
 | `make ooc` | each core unit synthesized alone and timed out of context at 120 MHz |
 | `make full` | both variants at rated frame size under Verilator, five frames with host stalls and a PCLK stop (about 80 minutes) |
@@ -63,7 +63,7 @@ The figures below name the run that made them. The design figures come from the 
 | Shell placed on the same sites in both images | met | 5,659 shell cells and 69 I/O registers on the same sites in the routed Range and Fast images of seeds 1, 3 and 4, and across seeds (check_sites, runs/pnr-30f3f62); it fails on images placed without the lock (runs/pnr-4a50181) |
 | Every listed clock crossing within its routed-delay bound | met in every routed image | every crossing of the table found and within its bound, no register path between clocks outside the table; worst margin 8.64 ns (Range seed 4) and 8.90 ns (Fast seed 1) (runs/pnr-30f3f62, runs/pnr-52c5957) |
 | 90 MHz core and every other clock at full size, committed seed and one other | met | Range seeds 1 and 3: core 94.5 and 96.5 MHz, PCLK 111.1 and 120.9, usb 116.6 and 127.4, HyperRAM SCLK 114.7 and 112.2, ctrl 78.3 and 73.5; seed 4 core 80.1 MHz, seed 2 not placed (runs/pnr-30f3f62). Fast seeds 1, 3 and 4: core 93.0, 98.9 and 91.4 MHz, PCLK 106.5 to 128.0, usb 121.5 to 125.2; seed 2 core 88.5 MHz (runs/pnr-52c5957). Exploratory, `--timing-allow-fail` |
-| Hold | not checked | nextpnr reported no hold violation, but its hold check gives ECP5 global clocks zero delay |
+| Hold | not met | every clocked input of the Range and Fast seed-1 images holds without residual clock skew (worst 0.134 ns), but 46 (Range) and 48 (Fast) core inputs and 32 usb inputs miss by up to 0.066 ns with the assumed residual skew of 0.20 ns (runs/hold-52c5957) |
 | Bitstream packs | met | every routed image of runs/pnr-30f3f62 and runs/pnr-52c5957 packed with ecppack; every CI run packs both images without placing them |
 | Every port has its pin and I/O standard | met | check_pins, 16 checks, and the pin plan table checked against the sources (CI) |
 | Line coverage of the RTL by the top-level tests, 90% | met | 94.6% of 3,748 line points (runs/coverage, RTL of 52c5957) |
@@ -73,7 +73,7 @@ The figures below name the run that made them. The design figures come from the 
 | Resources | within the device | Range 49,848 LUT, 61,560 FF, 153 EBR, 106 multipliers; Fast 50,880 LUT, 62,703 FF, 117 EBR, 112 multipliers, of 83,640 LUT and FF, 208 EBR and 156 multipliers (synthesis of 52c5957) |
 | Planted faults caught by CI | met | 3 of 3 (tests/mutants/table.csv), with further planted faults in the unit testbenches |
 
-CI (`.ci/run`, then `make test`) passed every stage in 14 minutes on a clean clone of commit c30ec41, on a machine shared with out-of-context and simulation runs. Later commits change only documents and run records.
+CI (`.ci/run`, then `make test`) passed every stage in 14 minutes on a clean clone of commit c30ec41, on a machine shared with out-of-context and simulation runs. Later commits change documents and run records and add the hold check with its test to `make flow-checks`; that test passed alone (`tests/unit/flow/test_hold.py`), and no clean-clone CI run has been made since.
 
 ## Known issues
 
@@ -97,3 +97,4 @@ Each entry gives its reason. Figures name the run that made them.
 16. The Fast streamer needs 103 of the 112 cycles of a group from a load to its next ready in its unit test, and the retiming adds up to two more, so a slower reference at full size would make groups wait (design review T16). The full-length runs of 5349e4d had no pass wait beyond the turnaround budget (runs/full-length).
 17. A pixel that the filter emits while it completes a row cut in the middle is sent with reason 1, the border reason, so it reads like a border pixel, and FRAME_END bit 3 tells the two apart (design review T24). No test sweeps the cut point across the end of a row and the filter's pad steps (design review T25).
 18. Release 1.0 is not stated. `make release` has not run from a clean checkout, because its parts (eight full-size images, the out-of-context units, the full-length runs, coverage and the two netlist smoke tests) take longer together than the time left in this round, and the release place and route runs without `--timing-allow-fail`. Each part has run separately on the RTL of 52c5957, as the table above shows.
+19. Hold is not met with the assumed residual clock skew of 0.20 ns. The failing inputs are distributed-RAM reads into the flip-flop of the same slice (the output unit's skid buffer and the library's clock-crossing FIFOs), at -0.066 ns. The 0.20 ns is assumed because nextpnr models only about 0.13 ns of routed clock delay, and the check models the multipliers' capture clocks in Range as unknown (900 inputs). Only seed 1 of each image has been checked (runs/hold-52c5957).
