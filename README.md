@@ -73,7 +73,7 @@ The figures below name the run that made them. The design figures come from the 
 | Resources | within the device | Range 49,848 LUT, 61,560 FF, 153 EBR, 106 multipliers; Fast 50,880 LUT, 62,703 FF, 117 EBR, 112 multipliers, of 83,640 LUT and FF, 208 EBR and 156 multipliers (synthesis of 52c5957) |
 | Planted faults caught by CI | met | 3 of 3 (tests/mutants/table.csv), with further planted faults in the unit testbenches |
 
-CI (`.ci/run`, then `make test`) passed every stage in 14 minutes on a clean clone of commit c30ec41, on a machine shared with out-of-context and simulation runs. Later commits change documents and run records and add the hold check with its test to `make flow-checks`; that test passed alone (`tests/unit/flow/test_hold.py`), and no clean-clone CI run has been made since.
+CI (`.ci/run`, then `make test`) passed every stage in 16 minutes on a clean clone of commit 048548c, which adds the hold check test. Later commits change only documents.
 
 ## Known issues
 
