@@ -2,7 +2,8 @@
 """Check hold inside every clock of a routed image.
 
 Loads the routed image into nextpnr-ecp5 and runs flow/hold.py on it (earliest data arrival against
-the latest clock arrival plus hold time plus an assumed residual skew at every clocked input). Fails
+the latest clock arrival plus hold time plus an assumed residual skew at every clocked input whose
+clock does not share the launching clock's branch wire). Fails
 when an input misses, when a net or clock pin has no routed path, when a cell type has no timing in
 the model, when no clocked input was found, or when nextpnr or the report is missing.
 """
@@ -25,6 +26,8 @@ def main():
     parser.add_argument("--routed", required=True, help="routed image written by nextpnr --write")
     parser.add_argument("--json", required=True, help="report to write")
     parser.add_argument("--residual-skew", type=float, default=RESIDUAL_SKEW_NS)
+    parser.add_argument("--no-common-branch", action="store_true",
+                        help="add the residual skew on every input, also where the launch shares the branch wire")
     parser.add_argument("--device", nargs="+", default=DEVICE)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds")
     args = parser.parse_args()
@@ -39,7 +42,8 @@ def main():
         script = os.path.join(work, "hold_run.py")
         with open(script, "w") as handle:
             handle.write(f"import sys\nsys.path.insert(0, {flow!r})\nimport hold\n"
-                         f"hold.run(ctx, {os.path.abspath(args.json)!r}, residual_skew={args.residual_skew!r})\n")
+                         f"hold.run(ctx, {os.path.abspath(args.json)!r}, residual_skew={args.residual_skew!r}, "
+                         f"common_branch={not args.no_common_branch!r})\n")
         command = ["nextpnr-ecp5", *args.device, "--json", args.routed, "--lpf-allow-unconstrained",
                    "--run", script]
         try:
@@ -62,7 +66,7 @@ def main():
         failures.append("no clocked input found")
     for clock, entry in sorted(report.get("domains", {}).items()):
         print(f"  {clock}: {entry['endpoints']} clocked inputs, worst margin {entry['worst_margin_ns']:.3f} ns "
-              f"({entry['worst_margin_ns'] + report['residual_skew_ns']:.3f} ns without the residual skew), "
+              f"({entry['worst_without_residual_ns']:.3f} ns without any residual skew), "
               f"{entry['failing']} failing")
         if entry["failing"]:
             failures.append(f"{clock}: {entry['failing']} inputs miss hold")
@@ -73,7 +77,9 @@ def main():
         failures.append(f"{report['problem_count']} unrouted connections, first: {report['problems'][0]}")
     if report.get("unknown_types"):
         failures.append(f"cell types without a timing model: {report['unknown_types']}")
-    print(f"check_hold: residual skew {report['residual_skew_ns']:.2f} ns (assumed), Trellis speed {report['speed']}")
+    print(f"check_hold: residual skew {report['residual_skew_ns']:.2f} ns (assumed) between clock pins on different "
+          f"branch wires, none on {report['common_branch_inputs']} inputs whose clock shares the launch's branch wire; "
+          f"inputs by cell type {report['inputs_by_type']}; Trellis speed {report['speed']}")
     if failures:
         for failure in failures:
             print(f"check_hold: {failure}")

@@ -7,6 +7,18 @@ minimum delay of each routed pip and the minimum cell delays of the Trellis timi
 clocked input must see its data no earlier than the latest routed clock arrival at its own clock pin,
 plus its largest hold time, plus an assumed residual skew that the routed clock delays do not model.
 
+The residual skew stands for the part of the global clock network that nextpnr does not route in
+detail: its routed clock paths start at the branch wire of each tile. Where the launching and the
+capturing clock pins hang from the same branch wire of one tile, that part is common to both paths
+and the residual skew is not added (common clock path pessimism removal); the pips below the
+shared wire still count with their minimum delay at the launch and their maximum at the capture.
+To find the earliest data from another branch as well, the walk keeps for every net the two
+earliest arrivals that come from different branch wires.
+
+A multiplier captures an input with the first register of its chain that is in use (input, then
+pipeline, then output register, as its REG_*_CLK parameters select); a multiplier without any
+register passes its inputs on with its minimum combinational delay.
+
 Paths between two clocks are not checked here; they are the crossings of the crossing table.
 Pad inputs are not start points; the interface timing budgets cover them.
 """
@@ -53,7 +65,7 @@ def database_cells(speed):
     return path, families
 
 
-def run(ctx, out_path, speed=8, residual_skew=0.10, worst=20):
+def run(ctx, out_path, speed=8, residual_skew=0.10, worst=20, common_branch=True):
     database, families = database_cells(speed)
 
     def family_figures(name):
@@ -93,6 +105,7 @@ def run(ctx, out_path, speed=8, residual_skew=0.10, worst=20):
                  "IOLOGIC": max(iologic["hold"].values()), "SIOLOGIC": max(iologic["hold"].values()),
                  "TRELLIS_COMB": max(dpram["hold"].values())}
     ram_write_min = min(ram_write["comb"].values())
+    mult_comb_min = min(mult["comb"].values())
     not_data = ("TRELLIS_IO", "DCCA", "DCSC", "EHXPLLL", "DQSBUFM", "DDRDLLA", "ECLKSYNCB", "CLKDIVF",
                 "ECLKBRIDGECS", "OSCG", "TRELLIS_ECLKBUF", "DLLDELD", "DDRDLL")
 
@@ -101,6 +114,12 @@ def run(ctx, out_path, speed=8, residual_skew=0.10, worst=20):
 
     def note_unknown(kind):
         unknown_types[kind] = unknown_types.get(kind, 0) + 1
+
+    def param(cell, key, default="NONE"):
+        try:
+            return str(cell.params[key])
+        except (KeyError, IndexError):
+            return default
 
     def cell_clocks(cell):
         """Map of clock port to clock net name for a clocked cell."""
@@ -122,6 +141,16 @@ def run(ctx, out_path, speed=8, residual_skew=0.10, worst=20):
             return ["WCK"] if re.match(r"^(WD|WAD|WRE)", port) and "WCK" in clocks else []
         if port in CLOCK_PORTS:
             return []
+        if kind == "MULT18X18D":
+            match = re.match(r"^(CE|RST)([0-3])$", port)
+            if match:
+                return ["CLK" + match.group(2)] if "CLK" + match.group(2) in clocks else []
+            side = "C" if port.startswith("C") else ("B" if port.startswith(("B", "SIGNEDB", "SOURCEB")) else "A")
+            for key in (f"REG_INPUT{side}_CLK", "REG_PIPELINE_CLK", "REG_OUTPUT_CLK"):
+                clock = param(cell, key)
+                if clock != "NONE":
+                    return [clock] if clock in clocks else [clock + " (not connected)"]
+            return []
         return sorted(clocks)  # every clock of another clocked cell may capture the input
 
     def hold_of(cell, port):
@@ -132,8 +161,9 @@ def run(ctx, out_path, speed=8, residual_skew=0.10, worst=20):
         note_unknown(cell.type)
         return hold_any
 
-    def route_delay(net, user):
-        """Minimum and maximum routed delay from the driver of a net to one user, in ns."""
+    def route_delay(net, user, with_source=False):
+        """Minimum and maximum routed delay from the driver of a net to one user, in ns, and with
+        with_source the wire where the routed path starts."""
         wire = ctx.getBelPinWire(user.cell.bel, user.port)
         low = high = 0.0
         for _ in range(100000):
@@ -142,7 +172,7 @@ def run(ctx, out_path, speed=8, residual_skew=0.10, worst=20):
             except (KeyError, IndexError, TypeError, ValueError):
                 return None
             if pip is None:
-                return low, high
+                return (low, high, str(wire)) if with_source else (low, high)
             quad = ctx.getPipDelay(pip)
             low += ctx.getDelayNS(quad.minDelay())
             high += ctx.getDelayNS(quad.maxDelay())
@@ -156,26 +186,45 @@ def run(ctx, out_path, speed=8, residual_skew=0.10, worst=20):
     for name, net in ctx.nets:
         nets[name] = net
 
-    # routed clock arrival at every clock pin
+    # routed clock arrival at every clock pin, and the branch wire where its routed path starts
     clock_nets = set()
     for cell in cells:
         for net_name in cell_clocks(cell).values():
             clock_nets.add(net_name)
     clock_arrival = {}
+    clock_branch = {}
     for net_name in sorted(clock_nets):
         net = nets[net_name]
         for user in net.users:
             if user.port not in CLOCK_PORTS or user.cell.type in not_data:
                 continue
-            delay = route_delay(net, user)
+            delay = route_delay(net, user, with_source=True)
             if delay is None:
                 problems.append(f"clock net {net_name}: no routed path to {user.cell.name}.{user.port}")
                 continue
-            clock_arrival[(user.cell.name, user.port)] = delay
+            clock_arrival[(user.cell.name, user.port)] = delay[:2]
+            clock_branch[(user.cell.name, user.port)] = delay[2]
 
-    # start points: outputs of clocked cells, at the earliest clock arrival plus clock-to-out
+    # For each net and clock, the two earliest arrivals from different branch wires: a list of
+    # (time, branch, origin).
     arrival = {}
     heap = []
+
+    def offer(net_name, domain, time_ns, branch, origin):
+        kept = arrival.setdefault((net_name, domain), [])
+        for entry in kept:
+            if entry[1] == branch:
+                if entry[0] <= time_ns:
+                    return
+                kept.remove(entry)
+                break
+        kept.append((time_ns, branch, origin))
+        kept.sort()
+        del kept[2:]
+        if any(entry[1] == branch for entry in kept):
+            heapq.heappush(heap, (time_ns, net_name, domain, branch, origin))
+
+    # start points: outputs of clocked cells, at the earliest clock arrival plus clock-to-out
     for cell in cells:
         clocks = cell_clocks(cell)
         if not clocks or cell.type in not_data:
@@ -183,28 +232,27 @@ def run(ctx, out_path, speed=8, residual_skew=0.10, worst=20):
         if cell.type not in start_arrival:
             note_unknown(cell.type)
         launch = start_arrival.get(cell.type, 0.0)
-        by_domain = {}
+        by_branch = {}
         for port, net_name in clocks.items():
             edge = clock_arrival.get((cell.name, port), (0.0, 0.0))[0]
-            by_domain[net_name] = min(by_domain.get(net_name, 1e9), edge)
+            branch = clock_branch.get((cell.name, port), f"{cell.name}.{port}")
+            key = (net_name, branch)
+            by_branch[key] = min(by_branch.get(key, 1e9), edge)
         for kv in cell.ports:
             port = kv.second
             if str(port.type) != "PortType.PORT_OUT" or port.net is None or port.net.name in clock_nets:
                 continue
             if cell.type in ("IOLOGIC", "SIOLOGIC") and kv.first == "INDD":
                 continue  # pad data passed through the I/O cell unregistered: an interface path
-            for domain, edge in by_domain.items():
-                key = (port.net.name, domain)
-                if launch + edge < arrival.get(key, 1e9):
-                    arrival[key] = launch + edge
-                    heapq.heappush(heap, (launch + edge, port.net.name, domain, f"{cell.name}.{kv.first}"))
+            for (domain, branch), edge in by_branch.items():
+                offer(port.net.name, domain, launch + edge, branch, f"{cell.name}.{kv.first}")
 
     # shortest-path walk through the combinational cells
     route_cache = {}
     endpoints = {}
     while heap:
-        time_ns, net_name, domain, origin = heapq.heappop(heap)
-        if time_ns > arrival.get((net_name, domain), 1e9):
+        time_ns, net_name, domain, branch, origin = heapq.heappop(heap)
+        if not any(entry[:2] == (time_ns, branch) for entry in arrival.get((net_name, domain), [])):
             continue
         net = nets[net_name]
         for index, user in enumerate(net.users):
@@ -218,15 +266,22 @@ def run(ctx, out_path, speed=8, residual_skew=0.10, worst=20):
             at_pin = time_ns + route_cache[key][0]
             cell = user.cell
             clocks = cell_clocks(cell)
-            captured = [port for port in capture_ports(cell, user.port, clocks) if clocks[port] == domain]
+            ports = capture_ports(cell, user.port, clocks)
+            if any(port not in clocks for port in ports):
+                problems.append(f"{cell.name}.{user.port}: captured by {ports}, not all connected")
+            captured = [port for port in ports if clocks.get(port) == domain]
             if captured:
-                edge = max(clock_arrival.get((cell.name, port), (0.0, 0.0))[1] for port in captured)
+                edge_port = max(captured, key=lambda port: clock_arrival.get((cell.name, port), (0.0, 0.0))[1])
+                edge = clock_arrival.get((cell.name, edge_port), (0.0, 0.0))[1]
+                common = common_branch and clock_branch.get((cell.name, edge_port)) == branch
+                skew = 0.0 if common else residual_skew
+                margin = at_pin - edge - hold_of(cell, user.port) - skew
                 end = (f"{cell.name}.{user.port}", domain)
-                if end not in endpoints or at_pin - edge < endpoints[end][0] - endpoints[end][1]:
-                    endpoints[end] = (at_pin, edge, hold_of(cell, user.port), cell.type, origin)
+                if end not in endpoints or margin < endpoints[end][0]:
+                    endpoints[end] = (margin, at_pin, edge, hold_of(cell, user.port), skew, cell.type, origin, common)
                 continue
-            if clocks and cell.type != "TRELLIS_COMB":
-                continue  # the unclocked inputs of a hard block end here
+            if clocks and cell.type not in ("TRELLIS_COMB", "MULT18X18D"):
+                continue  # the other inputs of a clocked hard block end at its registers
             if cell.type in not_data:
                 continue
             for kv in cell.ports:
@@ -237,35 +292,43 @@ def run(ctx, out_path, speed=8, residual_skew=0.10, worst=20):
                     delay_cell = comb_out.get(re.sub(r"\d+$", "", kv.first), comb_any)
                 elif cell.type == "TRELLIS_RAMW":
                     delay_cell = ram_write_min
+                elif cell.type == "MULT18X18D":
+                    delay_cell = mult_comb_min
                 else:
                     note_unknown(cell.type)
                     delay_cell = 0.0
-                nxt = at_pin + delay_cell
-                out_key = (port.net.name, domain)
-                if nxt < arrival.get(out_key, 1e9):
-                    arrival[out_key] = nxt
-                    heapq.heappush(heap, (nxt, port.net.name, domain, origin))
+                offer(port.net.name, domain, at_pin + delay_cell, branch, origin)
 
     # margin of every clocked input, per clock
     domains = {}
     rows = []
-    for (endpoint, domain), (at_pin, edge, hold, kind, origin) in endpoints.items():
-        margin = at_pin - edge - hold - residual_skew
-        rows.append((margin, endpoint, domain, at_pin, edge, hold, kind, origin))
-        entry = domains.setdefault(domain, {"endpoints": 0, "worst_margin_ns": None, "failing": 0})
+    common_count = 0
+    for (endpoint, domain), (margin, at_pin, edge, hold, skew, kind, origin, common) in endpoints.items():
+        rows.append((margin, endpoint, domain, at_pin, edge, hold, skew, kind, origin))
+        common_count += common
+        entry = domains.setdefault(domain, {"endpoints": 0, "worst_margin_ns": None, "failing": 0,
+                                            "worst_without_residual_ns": None})
         entry["endpoints"] += 1
         if entry["worst_margin_ns"] is None or margin < entry["worst_margin_ns"]:
             entry["worst_margin_ns"] = round(margin, 3)
+        plain = margin + skew
+        if entry["worst_without_residual_ns"] is None or plain < entry["worst_without_residual_ns"]:
+            entry["worst_without_residual_ns"] = round(plain, 3)
         if margin < 0:
             entry["failing"] += 1
     rows.sort()
+    by_type = {}
+    for row in rows:
+        by_type[row[7]] = by_type.get(row[7], 0) + 1
     report = {"database": database, "speed": speed, "residual_skew_ns": residual_skew,
+              "common_branch_removal": common_branch,
               "ff_clk_to_q_min_ns": ff_clk_q, "ff_hold_ns": ff_hold_pin, "comb_min_ns": comb_out,
-              "clock_pins": len(clock_arrival), "domains": domains, "unknown_types": unknown_types,
+              "mult_comb_min_ns": mult_comb_min, "clock_pins": len(clock_arrival),
+              "common_branch_inputs": common_count, "inputs_by_type": by_type, "domains": domains, "unknown_types": unknown_types,
               "problems": problems[:50], "problem_count": len(problems),
               "worst": [{"margin_ns": round(r[0], 3), "endpoint": r[1], "clock": r[2], "data_ns": round(r[3], 3),
-                         "clock_ns": round(r[4], 3), "hold_ns": round(r[5], 3), "type": r[6], "from": r[7]}
-                        for r in rows[:worst]]}
+                         "clock_ns": round(r[4], 3), "hold_ns": round(r[5], 3), "skew_ns": r[6], "type": r[7],
+                         "from": r[8]} for r in rows[:worst]]}
     with open(out_path, "w") as handle:
         json.dump(report, handle, indent=1)
     print(f"hold: {len(endpoints)} clocked inputs in {len(domains)} clocks, report {out_path}")

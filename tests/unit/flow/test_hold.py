@@ -1,7 +1,13 @@
 #!/usr/bin/env python3
-"""Hold check on a small routed image: it passes with the default residual skew, and fails with a
-residual skew larger than the shortest register-to-register path, on a missing image and on an
-image with one connection unrouted."""
+"""Hold check on two small routed images.
+
+The first (a shift register, a counter and a distributed RAM) passes with the default residual skew,
+and fails with a residual skew larger than the shortest register-to-register path, on a missing image
+and on an image with one connection unrouted. The second (a distributed-RAM queue read into the
+flip-flops of its own slices, a fully registered multiplier and a multiplier without registers)
+passes with the residual skew removed where launch and capture share a branch wire, counts the
+multiplier inputs and the flip-flops behind the unregistered multiplier, and fails when the residual
+skew is added on every input."""
 
 import argparse
 import json
@@ -11,6 +17,7 @@ import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 CASE = os.path.join(ROOT, "tests", "cases", "hold", "shift_ram.v")
+CASE_MULT = os.path.join(ROOT, "tests", "cases", "hold", "fifo_mult.v")
 DEVICE = ["--85k", "--package", "CABGA756", "--speed", "8"]
 
 
@@ -69,10 +76,35 @@ def main():
     if cut is None or code == 0:
         failed.append(f"unrouted net {cut}: expected a failure")
 
+    # queue and multipliers
+    netlist = os.path.join(args.out, "fifo_mult.json")
+    routed = os.path.join(args.out, "fifo_mult_routed.json")
+    subprocess.run(["yosys", "-q", "-p", f"synth_ecp5 -top fifo_mult -json {netlist}", CASE_MULT], check=True)
+    subprocess.run(["nextpnr-ecp5", *DEVICE, "--json", netlist, "--lpf-allow-unconstrained", "--seed", "1",
+                    "--write", routed, "-q", "-l", os.path.join(args.out, "nextpnr_fifo_mult.log")], check=True)
+    code, text = check(routed, report)
+    print(text, end="")
+    if code != 0 or "check_hold: PASS" not in text:
+        failed.append("queue and multipliers, default residual skew: expected a pass")
+    else:
+        with open(report) as handle:
+            figures = json.load(handle)
+        kinds = figures["inputs_by_type"]
+        if kinds.get("MULT18X18D", 0) < 36:
+            failed.append(f"expected the 36 data inputs of the registered multiplier, got {kinds}")
+        if kinds.get("TRELLIS_FF", 0) < 8 + 36:
+            failed.append(f"expected the 8 queue and 36 product flip-flops, got {kinds}")
+        if figures["common_branch_inputs"] < 8:
+            failed.append(f"expected the 8 queue reads on a shared branch wire, got {figures['common_branch_inputs']}")
+    code, text = check(routed, report, ["--no-common-branch"])
+    if code == 0 or "inputs miss hold" not in text:
+        failed.append("queue and multipliers, residual skew on every input: expected a miss")
+
     for item in failed:
         print(f"test_hold: FAIL: {item}")
-    print("test_hold: " + ("FAIL" if failed else "PASS: passes on the image, fails on a large skew, "
-                                                 "a missing image and an unrouted net"))
+    print("test_hold: " + ("FAIL" if failed else "PASS: passes on both images, fails on a large skew, "
+                                                 "a missing image, an unrouted net and the queue reads without "
+                                                 "common-branch removal"))
     sys.exit(1 if failed else 0)
 
 
