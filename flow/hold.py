@@ -101,9 +101,9 @@ def run(ctx, out_path, speed=8, residual_skew=0.10, worst=20, common_branch=True
                      "IOLOGIC": min(iologic["clk_out"] + list(iologic["comb"].values())),
                      "SIOLOGIC": min(iologic["clk_out"] + list(iologic["comb"].values())),
                      "TRELLIS_COMB": min(dpram["clk_out"])}
-    type_hold = {"DP16KD": max(ebr["hold"].values()), "MULT18X18D": max(mult["hold"].values()),
-                 "IOLOGIC": max(iologic["hold"].values()), "SIOLOGIC": max(iologic["hold"].values()),
-                 "TRELLIS_COMB": max(dpram["hold"].values())}
+    # hold time per input pin (bus index dropped), the largest over the cell's modes
+    type_hold = {"DP16KD": ebr["hold"], "MULT18X18D": mult["hold"], "IOLOGIC": iologic["hold"],
+                 "SIOLOGIC": iologic["hold"], "TRELLIS_COMB": dpram["hold"]}
     ram_write_min = min(ram_write["comb"].values())
     mult_comb_min = min(mult["comb"].values())
     not_data = ("TRELLIS_IO", "DCCA", "DCSC", "EHXPLLL", "DQSBUFM", "DDRDLLA", "ECLKSYNCB", "CLKDIVF",
@@ -157,7 +157,8 @@ def run(ctx, out_path, speed=8, residual_skew=0.10, worst=20, common_branch=True
         if cell.type == "TRELLIS_FF":
             return ff_hold_pin[port]
         if cell.type in type_hold:
-            return type_hold[cell.type]
+            pins = type_hold[cell.type]
+            return max(pins.get(re.sub(r"\d+$", "", port), max(pins.values())), 0.0)
         note_unknown(cell.type)
         return hold_any
 
