@@ -19,7 +19,8 @@ NEXTPNR_DEVICE := --85k --package CABGA756 --speed 8
 
 .PHONY: all test lint model-test unit flow-checks top synth check-shell pack pnr ooc release clean mutants \
         $(addprefix synth-,$(VARIANTS)) $(addprefix pack-,$(VARIANTS)) \
-        $(addprefix pnr-,$(VARIANTS)) $(addprefix top-,$(VARIANTS)) synth-shell full shell-lock netlist-smoke coverage four-state netlist-units
+        $(addprefix pnr-,$(VARIANTS)) $(addprefix top-,$(VARIANTS)) synth-shell full shell-lock netlist-smoke coverage four-state netlist-units \
+        $(addprefix netlist-smoke-,$(VARIANTS))
 
 all: test
 
@@ -116,9 +117,10 @@ full:
 	$(PYTHON) tests/top/run_full.py --variant both
 
 # the linked netlist of each variant under the top-level testbench, outside CI
-netlist-smoke: synth
-	$(PYTHON) tests/top/run_top.py --variant range --rows 16 --frames 1 --netlist $(BUILD)/synth/range/linked.json --work $(BUILD)/netlist
-	$(PYTHON) tests/top/run_top.py --variant fast --rows 16 --frames 1 --netlist $(BUILD)/synth/fast/linked.json --work $(BUILD)/netlist
+netlist-smoke: $(addprefix netlist-smoke-,$(VARIANTS))
+
+$(addprefix netlist-smoke-,$(VARIANTS)): netlist-smoke-%: synth-%
+	$(PYTHON) tests/top/run_top.py --variant $* --rows 16 --frames 1 --jobs 4 --netlist $(BUILD)/synth/$*/linked.json --work $(BUILD)/netlist
 
 # block RAM model, HyperRAM subsystem and shell netlists at gate level, and
 # the same runs with the blackbox block RAM, which must fail
@@ -137,8 +139,10 @@ four-state: synth-shell
 	$(PYTHON) tests/netlist/run_four_state.py --top rsld_shell --netlist $(BUILD)/synth/shell/shell.json --out $(BUILD)/four_state --limit-us 400 --plant > $(BUILD)/four_state/plant.log; \
 	  test $$? -eq 1 && grep -q "laser_en is x" $(BUILD)/four_state/plant.log
 
-# every full-size result from committed files
-release: test pnr ooc full coverage four-state netlist-units netlist-smoke
+# every full-size result from committed files: synthesis, then every stage side by side
+# (flow/release.py), with a table of the stages in build/release/summary.md
+release:
+	$(PYTHON) flow/release.py --root $(ROOT) --out $(BUILD)/release
 
 clean:
 	rm -rf $(BUILD)/*

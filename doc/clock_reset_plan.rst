@@ -99,6 +99,15 @@ ECLK and SCLK            2:1 from one CLKDIVF, aligned at start-up. The PHY cros
 
 ctrl, core and ECLK come from one oscillator, so their frequencies are locked (core is 9/5 of ctrl), but nothing relies on their phase. Every signal between them passes a synchronizer as if they were unrelated. pclk, usb and guard have their own sources. Every crossing between unrelated clocks, with its synchronizer and its routed-delay bound, is listed in the depth camera FPGA specification, section Clock crossings.
 
+Hold inside each clock
+~~~~~~~~~~~~~~~~~~~~~~
+
+nextpnr-ecp5 0.11.1 checks setup only. ``flow/check_hold.py`` checks hold on every routed image of ``make pnr``: it loads the image into nextpnr and runs ``flow/hold.py``, which finds the earliest data at every clocked input of each clock from the minimum delay of each routed pip and the minimum cell delays of the Trellis timing database for speed grade 8 (flip-flop clock-to-Q 0.328 ns, LUT 0.153 ns, distributed-RAM write clock to read data 0.328 ns, multiplier 2.205 ns without registers). Each input must see its data no earlier than the latest routed clock arrival at its own clock pin plus its largest hold time (0.232 ns at DI and M).
+
+nextpnr routes each clock in detail only from the branch wire of a tile down to the slice, about 0.13 ns, so the skew between two branches is not in the routed delays. The check adds a residual skew for it, 0.20 ns, which is assumed and not a data sheet figure. Where the launching and the capturing clock pins hang from the same branch wire of one tile, the path above that wire is common to both, and the residual skew is not added (common clock path pessimism removal). The pips below the shared wire still count, with their minimum delay at the launch and their maximum at the capture. This is the case of a distributed RAM read into a flip-flop of its own slice: the write clock reaches the RAM through the tile's clock wire and one pip, and the flip-flop through the same wire and two pips.
+
+A multiplier captures an input with the first of its registers in use (input, then pipeline, then output register, as its ``REG_*_CLK`` parameters select). A multiplier without registers passes its inputs on with its minimum combinational delay. Paths between clocks are the crossings of the specification and are not checked for hold here. The check fails on a missing image or report, an unrouted connection, a cell type without a timing model and an input that misses. Its test in CI (``tests/unit/flow/test_hold.py``) passes on two small routed images and fails on a residual skew of 1.0 ns, a missing image, an unrouted net, and on the distributed-RAM reads when the residual skew is added on every input.
+
 Resets
 ------
 

@@ -8,7 +8,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import shell_lock  # noqa: E402
 
-LANE_NAME = re.compile(r"^u_core\.u_correlator\.g_lane\[(\d+)\]\.u_lane\.")
+# the correlator alone (out of context) names its lanes without the core prefix
+LANE_NAME = re.compile(r"^(?:u_core\.u_correlator\.)?g_lane\[(\d+)\]\.u_lane\.")
 LOGIC_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D"}
 HARD_TYPES = {"DP16KD", "MULT18X18D"}
 

@@ -5,6 +5,7 @@ import argparse
 import glob
 import json
 import os
+import signal
 import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
@@ -12,10 +13,13 @@ from concurrent.futures import ThreadPoolExecutor
 UNITS = ["rsld_capture", "rsld_scene", "rsld_refstream", "rsld_correlator", "rsld_peak", "rsld_output"]
 VARIANTS = {"range": 0, "fast": 1}
 FREQUENCY = 120
+# Units placed with the lane floorplan of the full device: placed alone without it, the correlator's
+# lanes pack into a small area that router2 could not route in over an hour.
+LANE_FLOORPLAN = {"rsld_correlator"}
 CELLS = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True).stdout.strip() + "/lattice"
 
 
-def run_unit(root, out, unit, variant):
+def run_unit(root, out, unit, variant, timeout_minutes=None):
     folder = os.path.join(out, f"{unit}_{variant}")
     os.makedirs(folder, exist_ok=True)
     sources = [os.path.join(root, "rtl/common/rsld_pkg.sv")]
@@ -37,9 +41,24 @@ def run_unit(root, out, unit, variant):
     command = ["nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8", "--out-of-context",
                "--json", f"{folder}/netlist.json", "--freq", str(FREQUENCY), "--placer", "heap", "--router", "router2",
                "--report", f"{folder}/report.json", "--timing-allow-fail", "--seed", "1"]
+    if unit in LANE_FLOORPLAN:
+        pre_place = os.path.join(folder, "pre_place.py")
+        with open(pre_place, "w") as handle:
+            handle.write(f"import sys\nsys.path.insert(0, {os.path.join(root, 'flow')!r})\nimport floorplan\n"
+                         f"floorplan.apply(ctx, shell_region=False, lock=None, lanes=True, "
+                         f"report_path={os.path.join(folder, 'floorplan.json')!r})\n")
+        command += ["--pre-place", pre_place]
+    if os.path.exists(f"{folder}/report.json"):
+        os.remove(f"{folder}/report.json")
     with open(os.path.join(folder, "nextpnr.log"), "w") as log:
-        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
-    if result.returncode != 0 or not os.path.isfile(f"{folder}/report.json"):
+        process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, start_new_session=True)
+        try:
+            code = process.wait(timeout=timeout_minutes * 60 if timeout_minutes else None)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            return unit, variant, None, f"place and route not finished in {timeout_minutes} minutes"
+    if code != 0 or not os.path.isfile(f"{folder}/report.json"):
         return unit, variant, None, "place and route failed"
     with open(f"{folder}/report.json") as handle:
         report = json.load(handle)
@@ -54,12 +73,13 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=6)
     parser.add_argument("--units", nargs="*", default=UNITS)
+    parser.add_argument("--timeout-minutes", type=int, default=100, help="per unit place and route")
     args = parser.parse_args()
     jobs = [(unit, variant) for unit in args.units for variant in VARIANTS]
     failures = 0
     lines = []
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(run_unit, args.root, args.out, unit, variant) for unit, variant in jobs]
+        futures = [pool.submit(run_unit, args.root, args.out, unit, variant, args.timeout_minutes) for unit, variant in jobs]
         for future in futures:
             unit, variant, result, error = future.result()
             if result is None:

@@ -96,6 +96,10 @@ def main():
     if args.allow_fail:
         command.append("--timing-allow-fail")
     log_path = os.path.join(args.out, "nextpnr.log")
+    # results of an earlier run in this folder must not stand for this one
+    for name in ("routed.json", "report.json", "design.config", "design.bit", "summary.json", "placement.png"):
+        if os.path.exists(os.path.join(args.out, name)):
+            os.remove(os.path.join(args.out, name))
     print(f"pnr {args.variant} seed {args.seed}: {' '.join(command)}", flush=True)
     start = time.time()
     with open(log_path, "w") as log:
@@ -121,6 +125,15 @@ def main():
                                   if figures.get("used")}
     with open(log_path) as handle:
         log_text = handle.read()
+    if not summary.get("fmax"):
+        # no report (nextpnr stopped on a timing failure): take the last figure of each clock from the log
+        fmax = {}
+        for match in re.finditer(r"Max frequency for clock +'([^']+)': ([0-9.]+) MHz \((?:PASS|FAIL) at ([0-9.]+) MHz\)",
+                                 log_text):
+            fmax[match.group(1)] = {"achieved": float(match.group(2)), "constraint": float(match.group(3))}
+        if fmax:
+            summary["fmax"] = fmax
+            summary["fmax_source"] = "log"
     summary["log_excerpt"] = [line for line in log_text.splitlines()
                               if re.search(r"Max frequency|Critical path|hold|slack|ERROR|Warning: .*timing|"
                                            r"utilisation|Program finished|cells", line, re.I)][-60:]

@@ -4,6 +4,7 @@
 import argparse
 import json
 import os
+import signal
 import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
@@ -26,9 +27,18 @@ def clock_key(name):
     return None
 
 
-def run(command, log_path):
+def run(command, log_path, timeout=None):
+    """Run a command with its output in a log; on a time-out kill it with every process it started
+    and return None."""
     with open(log_path, "w") as log:
-        return subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
+        process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, start_new_session=True)
+        try:
+            return process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            log.write(f"\nseeds: stopped after {timeout} s\n")
+            return None
 
 
 def place(args, variant, seed):
@@ -39,7 +49,13 @@ def place(args, variant, seed):
     if args.allow_fail:
         command.append("--allow-fail")
     say(f"{variant} seed {seed}: started")
-    code = run(command, os.path.join(out, "pnr.out"))
+    code = run(command, os.path.join(out, "pnr.out"), timeout=args.timeout_minutes * 60)
+    if code is None:
+        # a placer that does not converge (the heap legaliser has hung on one seed) ends the image here
+        code = "time-out"
+        with open(os.path.join(out, "summary.json"), "w") as handle:
+            json.dump({"variant": variant, "seed": seed, "exit": code, "minutes": args.timeout_minutes,
+                       "fmax": {}}, handle, indent=1)
     say(f"{variant} seed {seed}: pnr exit {code}")
     return variant, seed, code
 
@@ -71,6 +87,8 @@ def main():
                         help="exploratory: keep figures of images that fail timing (records must say so)")
     parser.add_argument("--variants", nargs="+", choices=VARIANTS, default=VARIANTS, help="images to place")
     parser.add_argument("--check-only", action="store_true", help="check and tabulate the images already placed")
+    parser.add_argument("--timeout-minutes", type=int, default=120,
+                        help="stop an image whose place and route has not ended by then")
     args = parser.parse_args()
 
     # place and route every image
@@ -97,7 +115,8 @@ def main():
             with open(summary_path) as handle:
                 summary = json.load(handle)
             exits.setdefault((variant, seed), summary.get("exit"))
-            checks = check(args, variant, seed) if os.path.isfile(os.path.join(out, "routed.json")) else {}
+            routed_ok = os.path.isfile(os.path.join(out, "routed.json")) and exits[(variant, seed)] != "time-out"
+            checks = check(args, variant, seed) if routed_ok else {}
             figures = {}
             for name, value in summary.get("fmax", {}).items():
                 key = clock_key(name)
@@ -122,7 +141,7 @@ def main():
                   {0: "pass", None: "not run"}.get(checks.get("crossings"), "FAIL"),
                   {0: "pass", None: "not run"}.get(checks.get("io_delays"), "FAIL"),
                   {0: "pass", None: "not run"}.get(checks.get("hold"), "FAIL"),
-                  f"exit {code}", "yes" if ok else "no"]
+                  code if code == "time-out" else f"exit {code}", "yes" if ok else "no"]
         lines.append("| " + " | ".join(cells) + " |")
     table = "\n".join(lines) + "\n"
     with open(os.path.join(args.out, "seeds.md"), "w") as handle:
