@@ -39,8 +39,9 @@ def run_stage(root, out, target, limit_minutes):
     log_path = os.path.join(out, f"{target}.log")
     started = time.time()
     with open(log_path, "w") as log:
-        process = subprocess.Popen(["make", "-C", root, target], stdout=log, stderr=subprocess.STDOUT,
-                                   start_new_session=True)
+        # every stage runs its scripts with the interpreter that runs this one, as CI does
+        process = subprocess.Popen(["make", "-C", root, target, f"PYTHON={sys.executable}"], stdout=log,
+                                   stderr=subprocess.STDOUT, start_new_session=True)
         try:
             code = process.wait(timeout=limit_minutes * 60)
         except subprocess.TimeoutExpired:
@@ -70,6 +71,16 @@ def main():
     unknown = [name for name in args.stages if name not in limits]
     if unknown:
         sys.exit(f"release: unknown stages {unknown}")
+
+    missing = []
+    for module in ("numpy", "pytest"):
+        try:
+            __import__(module)
+        except ImportError:
+            missing.append(module)
+    if missing:
+        sys.exit(f"release: {sys.executable} has no {', '.join(missing)}; run make release "
+                 f"PYTHON=/usr/bin/python3 after installing Debian's python3-numpy and python3-pytest, as CI does")
 
     commit = git(args.root, "rev-parse", "HEAD")
     changes = git(args.root, "status", "--porcelain", "--untracked-files=no")

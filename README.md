@@ -40,7 +40,7 @@ The flow uses the tools of the `chip` machine as installed: yosys with read_slan
 | `make ooc` | each core unit synthesized alone and timed out of context at 120 MHz, the correlator with the lane floorplan of the full device |
 | `make full` | both variants at rated frame size under Verilator, five frames with host stalls and a PCLK stop (about 80 minutes) |
 | `make coverage`, `make netlist-smoke`, `make four-state` | line coverage of the RTL under the top-level suite, the linked netlists under the top-level testbench, the Icarus four-state run |
-| `make release` | every result above from committed files: synthesis, then the CI suite, `make pnr`, `make ooc`, `make full`, coverage, the four-state run, the gate-level unit runs and both netlist smoke tests side by side, each with a time limit, and a table of the stages in build/release/summary.md (flow/release.py) |
+| `make release PYTHON=/usr/bin/python3` | every result above from committed files, with the interpreter and packages that CI uses: synthesis, then the CI suite, `make pnr`, `make ooc`, `make full`, coverage, the four-state run, the gate-level unit runs and both netlist smoke tests side by side, each with a time limit, and a table of the stages in build/release/summary.md (flow/release.py) |
 
 The test command that CI runs is `make test`. Stages rerun when the content of their inputs changes. build/ may be a link to a folder elsewhere.
 
