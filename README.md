@@ -46,43 +46,43 @@ The test command that CI runs is `make test`. Stages rerun when the content of t
 
 ## Status
 
-The figures below name the run that made them. The design figures come from the RTL of commit 52c5957 and the place-and-route figures from its netlists, placed with the flow of commit 30f3f62 (runs/pnr-30f3f62 for Range, runs/pnr-52c5957 for Fast). Those runs used `--timing-allow-fail` and are exploratory: the release target, which runs without it, was not run. The top-level test figures come from the top-level suite on 52c5957 (`tests/top/run_suite.py`), and the CI figure from a CI run (`.ci/run`) on a clean clone of commit c30ec41. Release 1.0 is not stated, because `make release` has not run from a clean checkout.
+Release 1.0 is stated from the release run of commit 2335ce7 (`make release PYTHON=/usr/bin/python3` on a clean clone, record in runs/release-2335ce7). The RTL is that of commit 52c5957, unchanged since, so the figures of the release run and of the earlier runs on 52c5957 describe the same design. Each figure below names the run that made it. The release meets every target of the table except the out-of-context margin of three unit runs; the known issues below list what is open.
 
 | Target | State | Figure and run |
 |---|---|---|
-| Bit-exact model of both variants, full frames | met | model/tests, 45 tests (CI) |
+| Bit-exact model of both variants, full frames | met | model/tests, 45 tests (release run of 2335ce7, CI) |
 | 95% of pixels within a quarter position on the generated scenes | met | 97.7% to 100% on the original cases (runs/accuracy), 97.5% to 100% in every frame of seven new cases scored with the defaults frozen at 5a4a22b (runs/accuracy-fresh) |
-| RTL agrees with the model word for word, short frames | met | top-level stream test, 24-row frames, two frames back to back, host stalls and a drifting PCLK: Range 61,285 and Fast 30,790 words, 0 failed; host-stall test in Range 61,285 words, 0 failed (top-level suite on 52c5957) |
-| RTL agrees with the model at rated frame size | met | Range 2,765,866 and Fast 1,378,824 words and checks, 0 failed, 12 of 12 runner checks in each, the cut row of the PCLK stop included (runs/full-length, RTL of 52c5957) |
-| Errors, resets and clock loss at the top level | met | resets (both variants), overflow, PCLK stop, oscillator stop (both variants), VSYNC stop, bad CRC and erased flash: 9 runs, 0 failed (top-level suite on 52c5957) |
-| Laser cut-off within 1 ms | met in simulation | LASER_EN low 8.6 us (Range) and 7.9 us (Fast) after PCLK stops in a full frame (runs/full-length, RTL of 52c5957); oscillator and VSYNC stops in the short-frame suite |
-| Last depth word within 2 ms of the last IR row | met in simulation | 182.1 us (Range) and 150.4 us (Fast) at rated frame size (runs/full-length, RTL of 52c5957) |
-| Frame rate and correlation rate | met in simulation | frame period 16,655.2 us and 11,109.0 us, passes of 3,040 and 2,016 busy cycles with no turnaround wait and PASS_OVERRUNS 0, 2.951 G and 3.097 G window correlations a second (runs/full-length, RTL of 52c5957) |
-| Bridge rate | met in simulation | one word per usb cycle (bridge unit testbench, 17,000 words in 17,000 cycles); 254.7 MB/s (Range) and 313.9 MB/s (Fast) sustained with host pauses against the stream's 147.9 and 110.8 MB/s (runs/full-length, RTL of 52c5957) |
-| Shell netlist identical in both images | met | every shell cell, parameter and connection identical in both linked netlists (check_shell, CI) |
-| Shell placed on the same sites in both images | met | 5,659 shell cells and 69 I/O registers on the same sites in the routed Range and Fast images of seeds 1, 3 and 4, and across seeds (check_sites, runs/pnr-30f3f62); it fails on images placed without the lock (runs/pnr-4a50181) |
-| Every listed clock crossing within its routed-delay bound | met in every routed image | every crossing of the table found and within its bound, no register path between clocks outside the table; worst margin 8.64 ns (Range seed 4) and 8.90 ns (Fast seed 1) (runs/pnr-30f3f62, runs/pnr-52c5957) |
-| 90 MHz core and every other clock at full size, committed seed and one other | met | Range seeds 1 and 3: core 94.5 and 96.5 MHz, PCLK 111.1 and 120.9, usb 116.6 and 127.4, HyperRAM SCLK 114.7 and 112.2, ctrl 78.3 and 73.5; seed 4 core 80.1 MHz, seed 2 not placed (runs/pnr-30f3f62). Fast seeds 1, 3 and 4: core 93.0, 98.9 and 91.4 MHz, PCLK 106.5 to 128.0, usb 121.5 to 125.2; seed 2 core 88.5 MHz (runs/pnr-52c5957). Exploratory, `--timing-allow-fail` |
-| Hold | not met | every clocked input of the Range and Fast seed-1 images holds without residual clock skew (worst 0.134 ns), but 46 (Range) and 48 (Fast) core inputs and 32 usb inputs miss by up to 0.066 ns with the assumed residual skew of 0.20 ns (runs/hold-52c5957) |
-| Bitstream packs | met | every routed image of runs/pnr-30f3f62 and runs/pnr-52c5957 packed with ecppack; every CI run packs both images without placing them |
-| Every port has its pin and I/O standard | met | check_pins, 16 checks, and the pin plan table checked against the sources (CI) |
-| Line coverage of the RTL by the top-level tests, 90% | met | 94.6% of 3,748 line points (runs/coverage, RTL of 52c5957) |
-| Netlist smoke test | met | the linked netlists of 52c5957 with the ECP5 cell models run a 16-row frame under the top-level testbench and match the model word for word: Range 20,224 and Fast 10,273 words, 0 failed (runs/netlist); block RAM shapes, HyperRAM subsystem and shell netlists also match at gate level (make netlist-units) |
-| No unknown control output after reset (Icarus) | met on the shell netlist | 65 output and pad-enable bits, 0 unknown after 20 us, and the run fails on a planted unknown (runs/netlist); the shell has not changed since |
-| Every core unit at 120 MHz out of context | not met | capture, scene, streamer and peak met; the output unit's core side at 119.8 MHz (Range) and 115.3 MHz (Fast); the correlator alone did not finish routing (runs/ooc, RTL of 52c5957 for the changed units) |
-| Resources | within the device | Range 49,848 LUT, 61,560 FF, 153 EBR, 106 multipliers; Fast 50,880 LUT, 62,703 FF, 117 EBR, 112 multipliers, of 83,640 LUT and FF, 208 EBR and 156 multipliers (synthesis of 52c5957) |
+| RTL agrees with the model word for word, short frames | met | top-level stream test, 24-row frames, two frames back to back, host stalls and a drifting PCLK: Range 61,285 and Fast 30,790 words, 0 failed; host-stall test in Range 61,285 words, 0 failed (runs/release-2335ce7) |
+| RTL agrees with the model at rated frame size | met | Range 2,765,866 and Fast 1,378,824 words and checks, 0 failed, 12 of 12 runner checks in each, the cut row of the PCLK stop included (runs/release-2335ce7) |
+| Errors, resets and clock loss at the top level | met | resets (both variants), overflow, PCLK stop, oscillator stop (both variants), VSYNC stop, bad CRC and erased flash: 9 runs, 0 failed (runs/release-2335ce7) |
+| Laser cut-off within 1 ms | met in simulation | LASER_EN low 8.6 us (Range) and 7.9 us (Fast) after PCLK stops in a full frame (runs/release-2335ce7); oscillator and VSYNC stops in the short-frame suite |
+| Last depth word within 2 ms of the last IR row | met in simulation | 182.1 us (Range) and 150.4 us (Fast) at rated frame size (runs/release-2335ce7) |
+| Frame rate and correlation rate | met in simulation | frame period 16,655.2 us and 11,109.0 us, passes of 3,040 and 2,016 busy cycles with no turnaround wait and PASS_OVERRUNS 0, 2.9512 G and 3.0972 G window correlations a second (runs/release-2335ce7) |
+| Bridge rate | met in simulation | one word per usb cycle (bridge unit testbench, 17,000 words in 17,000 cycles); 254.7 MB/s (Range) and 313.9 MB/s (Fast) sustained with host pauses against the stream's 147.9 and 110.8 MB/s (runs/release-2335ce7) |
+| Shell netlist identical in both images | met | every shell cell, parameter and connection identical in both linked netlists (check_shell, runs/release-2335ce7, CI) |
+| Shell placed on the same sites in both images | met | 5,659 shell cells and 69 I/O registers on the same sites in the routed Range and Fast images of seeds 1, 3 and 4 (check_sites, runs/release-2335ce7); it fails on images placed without the lock (runs/pnr-4a50181) |
+| Every listed clock crossing within its routed-delay bound | met in every routed image | every crossing of the table found and within its bound, no register path between clocks outside the table, in all seven routed images; worst margin 8.642 ns (Range seed 4, IR FIFO read pointer skew) and 8.902 ns (Fast seed 1, bridge FIFO read pointer skew) (runs/release-2335ce7) |
+| 90 MHz core and every other clock at full size, committed seed and one other | met | Range seeds 1 and 3: core 94.5 and 96.5 MHz, PCLK 111.1 and 120.9, usb 116.6 and 127.4, HyperRAM SCLK 114.7 and 112.2, ctrl 78.3 and 73.5; seed 4 core 80.1 MHz, seed 2 stopped in the heap legaliser. Fast seeds 1, 3 and 4: core 93.0, 98.9 and 91.4 MHz, PCLK 106.5 to 128.0, usb 121.5 to 125.2; seed 2 core 88.5 MHz (runs/release-2335ce7, without `--timing-allow-fail`) |
+| Hold inside every clock | met, with an assumed residual skew | every clocked input of the seven routed images holds (100,388 in each Range image, 100,827 in each Fast image), worst margin 0.134 ns, with an assumed residual skew of 0.20 ns between clock pins on different branch wires (runs/release-2335ce7; method in doc/clock_reset_plan.rst, section Hold inside each clock) |
+| Bitstream packs | met | the five images that meet every clock (Range seeds 1 and 3, Fast seeds 1, 3 and 4) packed with ecppack (runs/release-2335ce7) |
+| Every port has its pin and I/O standard | met | check_pins, 16 checks, and the pin plan table checked against the sources (runs/release-2335ce7, CI) |
+| Line coverage of the RTL by the top-level tests, 90% | met | 94.6% of 3,748 line points (runs/release-2335ce7; uncovered lines by file in runs/coverage) |
+| Netlist smoke test | met | the linked netlists with the ECP5 cell models run a 16-row frame under the top-level testbench and match the model word for word: Range 20,224 and Fast 10,273 words, 0 failed; block RAM shapes, HyperRAM subsystem and shell netlists also match at gate level, and fail with the blackbox block RAM (runs/release-2335ce7) |
+| No unknown control output after reset (Icarus) | met on the shell netlist | 65 output and pad-enable bits, 0 unknown from 20 us to 400 us, and the run fails on a planted unknown (runs/release-2335ce7) |
+| Every core unit at 120 MHz out of context | not met | 9 of 12 unit runs met: capture, scene, streamer, peak, and the Range correlator at 122.1 MHz with the lane floorplan; the Fast correlator at 116.2 MHz and the output unit's core side at 119.8 MHz (Range) and 115.3 MHz (Fast) (runs/release-2335ce7) |
+| Resources | within the device | Range 49,848 LUT, 61,560 FF, 153 EBR, 106 multipliers; Fast 50,880 LUT, 62,703 FF, 117 EBR, 112 multipliers, of 83,640 LUT and FF, 208 EBR and 156 multipliers (synthesis in runs/release-2335ce7) |
 | Planted faults caught by CI | met | 3 of 3 (tests/mutants/table.csv), with further planted faults in the unit testbenches |
 
-CI (`.ci/run`, then `make test`) passed every stage in 16 minutes on a clean clone of commit 048548c, which adds the hold check test. Later commits change only documents.
+CI (`.ci/run`, then `make test`) was run on a clean clone of the commit that adds this record; its result is given in the next commit. The release run of 2335ce7 passed the same `make test` in 38 minutes on a machine shared with its other stages. The commits after 2335ce7 add run records and documents only.
 
 ## Known issues
 
 Each entry gives its reason. Figures name the run that made them.
 
-1. The timing figures are exploratory. The release target, which runs the four seeds without `--timing-allow-fail`, was not run, so no release image exists. In the reported seeds Range misses the core clock on seed 4 (80.1 MHz, the streamer's row-slot search at the right edge) and seed 2 did not get past the heap legaliser in 45 minutes with the capture region, and Fast misses the core clock on seed 2 (88.5 MHz, the write side of the bridge FIFO). The Fast path runs through the ready logic of the clock-crossing FIFO of the library, which the shell shares, so a fix there needs a new shell lock (runs/pnr-30f3f62, runs/pnr-52c5957).
+1. In the release run, without `--timing-allow-fail`, Range misses the core clock on seed 4 (80.1 MHz, the streamer's row-slot search at the right edge) and seed 2 did not get past the heap legaliser and was stopped after 120 minutes, and Fast misses the core clock on seed 2 (88.5 MHz, the write side of the bridge FIFO). Both images meet every clock on the committed seed 1 and on seed 3, and Fast also on seed 4. The Fast path runs through the ready logic of the clock-crossing FIFO of the library, which the shell shares, so a fix there needs a new shell lock (runs/release-2335ce7, runs/pnr-30f3f62, runs/pnr-52c5957).
 2. The lock file comes from an unlocked heap placement of Range in which the shell crowds into the right-hand columns next to its pins (4,961 of its 5,491 slice cells in columns 110 to 124). The floorplan's shell strips are not used, because the static placer did not finish legalising them on the present netlists. A locked flip-flop whose data the packer left on DI, away from its driver, cannot be routed, so the pre-place script moves such data to M (two shell flip-flops in Range). This relies on the packing of nextpnr 0.11.1 and must be checked again with another version (runs/pnr-2cc5212, runs/pnr-5349e4d, doc/floorplan.rst).
 3. The Range capture unit's PCLK logic is held in a region beside its consumers, because without it the placer kept the input stage that drives the slot logic at the sensor pins. With the region one Range seed of four did not finish the heap legaliser in 45 minutes (runs/pnr-30f3f62). Fast does not use the region.
-4. Out of context at 120 MHz, the output unit's core side reached 119.8 MHz in Range and 115.3 MHz in Fast on seed 1, a figure that moves with placement between runs, and the correlator of either variant, placed alone, packs so densely that router2 held at thousands of overused wires for over an hour and was stopped, so it has no figure on the present RTL. Every other unit is above 120 MHz (runs/ooc).
+4. Out of context at 120 MHz, three of the twelve unit runs miss. The output unit's core side reaches 119.8 MHz in Range and 115.3 MHz in Fast; its worst path runs from the write pointer of the hold queue to the clock enables of the packet registers, 70% of it routing. The Fast correlator reaches 116.2 MHz; its worst path is a lane's best-peak compare, where one two-tile hop from the `key18` register took 3.42 ns of routing. The correlator is now placed with the lane floorplan of the full device, because placed alone it packed so densely that router2 did not finish in an hour; with it the Range correlator routes at 122.1 MHz. Every other unit is above 120 MHz. In the full images the core clock meets 90 MHz on the committed seed (runs/release-2335ce7, runs/ooc).
 5. The interface timing budgets use assumed figures throughout. With them, the bridge input hold misses by 0.3 ns, mostly from the assumed phase error of the usb PLL, and the budget gives three ways to close it. nextpnr does not time the pad-to-IOLOGIC paths, so the routed column of the budgets holds only the fabric paths that io_delays.py reports. Its hold check gives ECP5 global clocks zero delay.
 6. The bridge needs the host to hold TXE# high for at least two edges once it raises it. A one-edge refusal makes the host take the word behind the refused one first, and the FPGA does not detect or flag it (design review T5).
 7. The HyperRAM read path has no read training. Its window closes statically on assumed figures (1.05 ns setup and 0.70 ns hold margin), but the read pulse is not positioned at start-up (READCLKSEL fixed, BURSTDET unused), the DLL updates do not use PAUSE, and simulation uses behavioural models of the DQS primitives, so the DATAVALID framing and the real window are unverified.
@@ -96,5 +96,5 @@ Each entry gives its reason. Figures name the run that made them.
 15. The scene provider holds a store read while a merger column is in its data stage, and a simulation check stops on a read and a write of one column in one cycle, but no test produces a same-column request, so the hold itself is not exercised (design review T13).
 16. The Fast streamer needs 103 of the 112 cycles of a group from a load to its next ready in its unit test, and the retiming adds up to two more, so a slower reference at full size would make groups wait (design review T16). The full-length runs of 5349e4d had no pass wait beyond the turnaround budget (runs/full-length).
 17. A pixel that the filter emits while it completes a row cut in the middle is sent with reason 1, the border reason, so it reads like a border pixel, and FRAME_END bit 3 tells the two apart (design review T24). No test sweeps the cut point across the end of a row and the filter's pad steps (design review T25).
-18. Release 1.0 is not stated. `make release` has not run from a clean checkout, because its parts (eight full-size images, the out-of-context units, the full-length runs, coverage and the two netlist smoke tests) take longer together than the time left in this round, and the release place and route runs without `--timing-allow-fail`. Each part has run separately on the RTL of 52c5957, as the table above shows.
-19. Hold is not met with the assumed residual clock skew of 0.20 ns. The failing inputs are distributed-RAM reads into the flip-flop of the same slice (the output unit's skid buffer and the library's clock-crossing FIFOs), at -0.066 ns. The 0.20 ns is assumed because nextpnr models only about 0.13 ns of routed clock delay, and the check models the multipliers' capture clocks in Range as unknown (900 inputs). Only seed 1 of each image has been checked (runs/hold-52c5957).
+18. Release 1.0 was made from a clean clone with `make release PYTHON=/usr/bin/python3`. Its stage table (runs/release-2335ce7) records the out-of-context stage as failed, for the three unit runs under 120 MHz of known issue 4, and the seeds that miss, as in known issue 1; every other stage passed.
+19. The hold check adds an assumed residual clock skew of 0.20 ns, not a data sheet figure, between clock pins that start from different branch wires, because nextpnr routes clocks in detail only from the branch wire of a tile down (about 0.13 ns). Between pins on one branch wire it adds none. With it every clocked input of every routed image holds, the closest being the distributed-RAM reads into the flip-flops of their own slices at 0.134 ns, which missed by 0.066 ns when the skew was added on every input (runs/hold-52c5957, runs/hold-eee8d1f). On the Range seed-1 image the check still passes with a residual skew of 0.38 ns and fails 101 inputs at 0.39 ns (register-to-register shifts of the correlator, among others), so a real skew between branches above about 0.38 ns would break hold; nextpnr's data cannot tell (runs/hold-eee8d1f).

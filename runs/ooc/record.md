@@ -67,3 +67,33 @@ The capture, streamer and output units were timed again on the RTL of commit 52c
 | rsld_output | Fast | 3,204 | 4,774 | 14 | 0 | core 115.3, usb 151.7 | not met |
 
 The correlators of both variants were run with `--out build/ooc4 --units rsld_correlator`. Placed alone, the lanes pack into a small area, and the placer estimated 75.0 MHz (Range) and 85.8 MHz (Fast). router2 then held at about 8,000 (Range, 13 iterations) and 6,000 (Fast, 26 iterations) overused wires after more than an hour, and both runs were stopped, so the correlator has no out-of-context figure on this RTL. In the full device the lanes are spread over their slots, and the core clock, correlator included, met 90 MHz on the committed seed of both images (runs/pnr-52c5957, runs/pnr-30f3f62).
+
+## Release run of commit 2335ce7
+
+`make ooc` ran inside the release run (`make release` on a clean clone of 2335ce7, RTL of 52c5957) with router2 and seed 1, on a machine shared with the other release stages. The correlator is now placed with the lane floorplan of the full device (`flow/floorplan.py` called from the pre-place script with the lane slots only, no shell and no lock), because placed alone without it the lanes packed into a small area that router2 could not route. Each unit has a time limit of 100 minutes.
+
+| Unit | Variant | LUT | FF | EBR | MULT | Fmax (MHz) | Against 120 MHz |
+|---|---|---|---|---|---|---|---|
+| rsld_capture | Range | 1,229 | 1,155 | 7 | 0 | core 191.9, pclk 140.3, usb 170.4 | met |
+| rsld_capture | Fast | 866 | 780 | 2 | 0 | core 167.4, pclk 137.2 | met |
+| rsld_scene | Range | 2,127 | 3,900 | 10 | 2 | 137.9 | met |
+| rsld_scene | Fast | 2,131 | 3,986 | 10 | 2 | 133.4 | met |
+| rsld_refstream | Range | 2,695 | 3,917 | 9 | 1 | 137.9 | met |
+| rsld_refstream | Fast | 2,677 | 4,009 | 9 | 1 | 137.4 | met |
+| rsld_correlator | Range | 34,251 | 38,968 | 107 | 102 | 122.1 | met |
+| rsld_correlator | Fast | 35,675 | 40,312 | 76 | 108 | 116.2 | not met |
+| rsld_peak | both | 4,069 | 6,277 | 4 | 1 | 165.4 | met |
+| rsld_output | Range | 3,219 | 4,774 | 14 | 0 | core 119.8, usb 159.6 | not met |
+| rsld_output | Fast | 3,204 | 4,774 | 14 | 0 | core 115.3, usb 151.7 | not met |
+
+The same correlator runs made before the release, on the same netlists, gave the same figures (122.1 and 116.2 MHz). The output unit's figures equal those of the run of 52c5957 above.
+
+Worst paths of the three runs below 120 MHz:
+
+```
+rsld_correlator fast  8.61 ns  g_lane[16].u_lane key18 register -> compare carry chain -> peak_hit (6.25 ns routing, 3.42 ns of it on one two-tile hop)
+rsld_output range     8.35 ns  u_queue.wr_pointer -> clock enable of a packet register (5.87 ns routing)
+rsld_output fast      8.67 ns  u_queue.wr_pointer -> clock enable of a packet register (6.19 ns routing)
+```
+
+The scene unit's figures differ slightly from the run of 5349e4d (137.9 and 133.4 MHz against 136.1 and 134.9 MHz), and so do its cell counts (2,127 against 2,134 LUTs in Range); the cause of the difference was not looked into.
