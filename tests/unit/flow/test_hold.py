@@ -28,28 +28,39 @@ def check(routed, report, extra=()):
     return result.returncode, result.stdout
 
 
+def route(case, top, out):
+    """Synthesize and place and route one test case; return the routed image."""
+    netlist = os.path.join(out, f"{top}.json")
+    routed = os.path.join(out, f"{top}_routed.json")
+    subprocess.run(["yosys", "-q", "-p", f"synth_ecp5 -top {top} -json {netlist}", case], check=True)
+    subprocess.run(["nextpnr-ecp5", *DEVICE, "--json", netlist, "--lpf-allow-unconstrained", "--seed", "1",
+                    "--write", routed, "-q", "-l", os.path.join(out, f"nextpnr_{top}.log")], check=True)
+    return routed
+
+
+def passing_figures(routed, report, failed, label):
+    """Run the check with its defaults; it must pass. Return its report, or None after noting a failure."""
+    code, text = check(routed, report)
+    print(text, end="")
+    if code != 0 or "check_hold: PASS" not in text:
+        failed.append(f"{label}, default residual skew: expected a pass")
+        return None
+    with open(report) as handle:
+        return json.load(handle)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
-    netlist = os.path.join(args.out, "shift_ram.json")
-    routed = os.path.join(args.out, "routed.json")
     report = os.path.join(args.out, "hold.json")
-    subprocess.run(["yosys", "-q", "-p", f"synth_ecp5 -top shift_ram -json {netlist}", CASE], check=True)
-    subprocess.run(["nextpnr-ecp5", *DEVICE, "--json", netlist, "--lpf-allow-unconstrained", "--seed", "1",
-                    "--write", routed, "-q", "-l", os.path.join(args.out, "nextpnr.log")], check=True)
+    routed = route(CASE, "shift_ram", args.out)
 
     failed = []
-    code, text = check(routed, report)
-    print(text, end="")
-    if code != 0 or "check_hold: PASS" not in text:
-        failed.append("default residual skew: expected a pass")
-    else:
-        with open(report) as handle:
-            figures = json.load(handle)
-        if not any(entry["endpoints"] >= 40 for entry in figures["domains"].values()):
-            failed.append("expected at least 40 clocked inputs on the one clock")
+    figures = passing_figures(routed, report, failed, "shift register and RAM")
+    if figures and not any(entry["endpoints"] >= 40 for entry in figures["domains"].values()):
+        failed.append("expected at least 40 clocked inputs on the one clock")
 
     code, text = check(routed, report, ["--residual-skew", "1.0"])
     if code == 0 or "inputs miss hold" not in text:
@@ -77,18 +88,9 @@ def main():
         failed.append(f"unrouted net {cut}: expected a failure")
 
     # queue and multipliers
-    netlist = os.path.join(args.out, "fifo_mult.json")
-    routed = os.path.join(args.out, "fifo_mult_routed.json")
-    subprocess.run(["yosys", "-q", "-p", f"synth_ecp5 -top fifo_mult -json {netlist}", CASE_MULT], check=True)
-    subprocess.run(["nextpnr-ecp5", *DEVICE, "--json", netlist, "--lpf-allow-unconstrained", "--seed", "1",
-                    "--write", routed, "-q", "-l", os.path.join(args.out, "nextpnr_fifo_mult.log")], check=True)
-    code, text = check(routed, report)
-    print(text, end="")
-    if code != 0 or "check_hold: PASS" not in text:
-        failed.append("queue and multipliers, default residual skew: expected a pass")
-    else:
-        with open(report) as handle:
-            figures = json.load(handle)
+    routed = route(CASE_MULT, "fifo_mult", args.out)
+    figures = passing_figures(routed, report, failed, "queue and multipliers")
+    if figures:
         kinds = figures["inputs_by_type"]
         if kinds.get("MULT18X18D", 0) < 36:
             failed.append(f"expected the 36 data inputs of the registered multiplier, got {kinds}")
