@@ -73,7 +73,7 @@ Release 1.0 is stated from the release run of commit 2335ce7 (`make release PYTH
 | Resources | within the device | Range 49,848 LUT, 61,560 FF, 153 EBR, 106 multipliers; Fast 50,880 LUT, 62,703 FF, 117 EBR, 112 multipliers, of 83,640 LUT and FF, 208 EBR and 156 multipliers (synthesis in runs/release-2335ce7) |
 | Planted faults caught by CI | met | 3 of 3 (tests/mutants/table.csv), with further planted faults in the unit testbenches |
 
-CI (`.ci/run`, then `make test`) was run on a clean clone of the commit that adds this record; its result is given in the next commit. The release run of 2335ce7 passed the same `make test` in 38 minutes on a machine shared with its other stages. The commits after 2335ce7 add run records and documents only.
+CI (`.ci/run`, then `make test`) passed every stage in 6 minutes on a clean clone of commit ca1a0ca, on an otherwise idle machine. The release run of 2335ce7 passed the same `make test` in 38 minutes on a machine shared with its other stages. The commits after 2335ce7 add run records and documents, and share two repeated steps of the hold check's test in helpers (ca1a0ca).
 
 ## Known issues
 
@@ -81,7 +81,7 @@ Each entry gives its reason. Figures name the run that made them.
 
 1. In the release run, without `--timing-allow-fail`, Range misses the core clock on seed 4 (80.1 MHz, the streamer's row-slot search at the right edge) and seed 2 did not get past the heap legaliser and was stopped after 120 minutes, and Fast misses the core clock on seed 2 (88.5 MHz, the write side of the bridge FIFO). Both images meet every clock on the committed seed 1 and on seed 3, and Fast also on seed 4. The Fast path runs through the ready logic of the clock-crossing FIFO of the library, which the shell shares, so a fix there needs a new shell lock (runs/release-2335ce7, runs/pnr-30f3f62, runs/pnr-52c5957).
 2. The lock file comes from an unlocked heap placement of Range in which the shell crowds into the right-hand columns next to its pins (4,961 of its 5,491 slice cells in columns 110 to 124). The floorplan's shell strips are not used, because the static placer did not finish legalising them on the present netlists. A locked flip-flop whose data the packer left on DI, away from its driver, cannot be routed, so the pre-place script moves such data to M (two shell flip-flops in Range). This relies on the packing of nextpnr 0.11.1 and must be checked again with another version (runs/pnr-2cc5212, runs/pnr-5349e4d, doc/floorplan.rst).
-3. The Range capture unit's PCLK logic is held in a region beside its consumers, because without it the placer kept the input stage that drives the slot logic at the sensor pins. With the region one Range seed of four did not finish the heap legaliser in 45 minutes (runs/pnr-30f3f62). Fast does not use the region.
+3. The Range capture unit's PCLK logic is held in a region beside its consumers, because without it the placer kept the input stage that drives the slot logic at the sensor pins. With the region one Range seed of four (seed 2) does not finish the heap legaliser: it was stopped after 45 minutes in runs/pnr-30f3f62 and after 120 minutes in the release run (runs/release-2335ce7). Fast does not use the region.
 4. Out of context at 120 MHz, three of the twelve unit runs miss. The output unit's core side reaches 119.8 MHz in Range and 115.3 MHz in Fast; its worst path runs from the write pointer of the hold queue to the clock enables of the packet registers, 70% of it routing. The Fast correlator reaches 116.2 MHz; its worst path is a lane's best-peak compare, where one two-tile hop from the `key18` register took 3.42 ns of routing. The correlator is now placed with the lane floorplan of the full device, because placed alone it packed so densely that router2 did not finish in an hour; with it the Range correlator routes at 122.1 MHz. Every other unit is above 120 MHz. In the full images the core clock meets 90 MHz on the committed seed (runs/release-2335ce7, runs/ooc).
 5. The interface timing budgets use assumed figures throughout. With them, the bridge input hold misses by 0.3 ns, mostly from the assumed phase error of the usb PLL, and the budget gives three ways to close it. nextpnr does not time the pad-to-IOLOGIC paths, so the routed column of the budgets holds only the fabric paths that io_delays.py reports. Its hold check gives ECP5 global clocks zero delay.
 6. The bridge needs the host to hold TXE# high for at least two edges once it raises it. A one-edge refusal makes the host take the word behind the refused one first, and the FPGA does not detect or flag it (design review T5).
@@ -96,5 +96,5 @@ Each entry gives its reason. Figures name the run that made them.
 15. The scene provider holds a store read while a merger column is in its data stage, and a simulation check stops on a read and a write of one column in one cycle, but no test produces a same-column request, so the hold itself is not exercised (design review T13).
 16. The Fast streamer needs 103 of the 112 cycles of a group from a load to its next ready in its unit test, and the retiming adds up to two more, so a slower reference at full size would make groups wait (design review T16). The full-length runs of 5349e4d had no pass wait beyond the turnaround budget (runs/full-length).
 17. A pixel that the filter emits while it completes a row cut in the middle is sent with reason 1, the border reason, so it reads like a border pixel, and FRAME_END bit 3 tells the two apart (design review T24). No test sweeps the cut point across the end of a row and the filter's pad steps (design review T25).
-18. Release 1.0 was made from a clean clone with `make release PYTHON=/usr/bin/python3`. Its stage table (runs/release-2335ce7) records the out-of-context stage as failed, for the three unit runs under 120 MHz of known issue 4, and the seeds that miss, as in known issue 1; every other stage passed.
+18. Release 1.0 was made from a clean clone with `make release PYTHON=/usr/bin/python3`. Its stage table (runs/release-2335ce7) records the out-of-context stage as failed, for the three unit runs under 120 MHz of known issue 4. Every other stage passed; the place-and-route stage passed with the seeds that miss of known issue 1, because its rule is the committed seed and one other.
 19. The hold check adds an assumed residual clock skew of 0.20 ns, not a data sheet figure, between clock pins that start from different branch wires, because nextpnr routes clocks in detail only from the branch wire of a tile down (about 0.13 ns). Between pins on one branch wire it adds none. With it every clocked input of every routed image holds, the closest being the distributed-RAM reads into the flip-flops of their own slices at 0.134 ns, which missed by 0.066 ns when the skew was added on every input (runs/hold-52c5957, runs/hold-eee8d1f). On the Range seed-1 image the check still passes with a residual skew of 0.38 ns and fails 101 inputs at 0.39 ns (register-to-register shifts of the correlator, among others), so a real skew between branches above about 0.38 ns would break hold; nextpnr's data cannot tell (runs/hold-eee8d1f).
