@@ -116,9 +116,12 @@ Word    Bits     Contents
 0       15:12    variant, 0 Range, 1 Fast
 0       11:9     0
 0       8:0      rows of the frame, 16 to 480
-1       31:8     0
+1       31:16    0
+1       15:8     disparity positions D, 160 in Range, 120 in Fast
 1       7:0      frame number, bits 7:0
 ======  =======  ======================================================
+
+The image searches positions 0 to D-1, and a valid pixel has its best position in 1 to D-2 (the search-edge rule), so its subpixel disparity ``dsub`` lies from 8 to 16 x (D-2) + 8 in sixteenths of a position. Its depth therefore lies from ``floor(A / (16 x (D-2) + 8 + B))`` to ``floor(A / (8 + B))``, with A and B from DEPTH_A and DEPTH_B. With A = 480,000 and B = 160 (a 50 mm baseline, a 600-pixel focal length and the reference plane at 3 m) that is 178 mm to 2,857 mm in Range and 233 mm to 2,857 mm in Fast. Fast images built for 112 positions sent 0 in word 1 bits 15:8, and they searched 0 to 111.
 
 DEPTH_ROW
 ~~~~~~~~~
@@ -229,7 +232,7 @@ The registers are 32 bits wide in the ctrl domain, at byte addresses. Address bi
      - 31:0
      - RO
      - 0x000100vv
-     - bits 7:0 variant from the core: 0 Range, 1 Fast, 0xFF while the core is in reset
+     - bits 7:0 variant from the core: 0 Range, 1 Fast, 0xFF while the core is in reset. The disparity positions of the image are in FRAME_START.
    * - 0x008
      - CONTROL
      - 0

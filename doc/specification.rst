@@ -9,11 +9,12 @@ Figure                              Range       Fast
 Sensor readout                      1280x960    640x480
 Frame rate                          60 fps      90 fps
 Matching grid                       640x480     640x480
-Disparity positions D               160         112
-Correlator lanes L                  34          36
-Column groups per row, ceil(640/L)  19          18
+Disparity positions D               160         120
+Correlator lanes L                  34          38
+Column groups per row, ceil(640/L)  19          17
 Cycles per group                    D           D
-Pass limit (groups x D + 32)        3,072       2,048
+Turnaround budget per pass          32          13
+Pass limit (groups x D + budget)    3,072       2,053
 Sensor line (PCLK at 96 MHz)        1,640       2,190
 Sensor lines per frame              975         487
 ==================================  ==========  ==========
@@ -132,7 +133,7 @@ With aligned roots ``vB > 0`` and ``v2 = max(0, aligned root of K2)`` (0 when th
 Depth
 ~~~~~
 
-``den = dsub + B``, with B the signed calibration offset in sixteenths. When den <= 0 the pixel is invalid. Otherwise ``depth = min(65535, floor(A / den))`` with A the 32-bit unsigned calibration numerator. With the example calibration of the model (A = 480,000, B = 160, a 50 mm baseline, a 600-pixel focal length and the reference plane at 3 m) position 0 reads 3,000 mm and position 159 reads 177 mm.
+``den = dsub + B``, with B the signed calibration offset in sixteenths. When den <= 0 the pixel is invalid. Otherwise ``depth = min(65535, floor(A / den))`` with A the 32-bit unsigned calibration numerator. With the example calibration of the model (A = 480,000, B = 160, a 50 mm baseline, a 600-pixel focal length and the reference plane at 3 m) position 0 reads 3,000 mm, position 119 reads 233 mm and position 159 reads 177 mm.
 
 Invalidation
 ------------
@@ -177,9 +178,9 @@ Pass schedule
 Passes and groups
 ~~~~~~~~~~~~~~~~~
 
-A frame has ``rows`` passes (480 in operation, fewer in short-frame tests). Pass p enters row p and removes row p-9. A pass is G groups of D cycles, and lane k of group g owns column ``c = g*L + k``. Columns 640 and above are padding and their products are 0, so a pass covers 646 columns in Range and 648 in Fast. During a group every lane steps through all D positions for its own column, and all lanes are at the same position in the same cycle.
+A frame has ``rows`` passes (480 in operation, fewer in short-frame tests). Pass p enters row p and removes row p-9. A pass is G groups of D cycles, and lane k of group g owns column ``c = g*L + k``. Columns 640 and above are padding and their products are 0, so a pass covers 646 columns in both variants. During a group every lane steps through all D positions for its own column, and all lanes are at the same position in the same cycle.
 
-Each lane reads the column sum ``C(c, d)`` from its own block RAM at address ``slot*D + d``, adds the entering product, subtracts the leaving product and writes the sum back. The same address is read again only one pass later, so the read-add-write is a pipeline and not a one-cycle loop. Column-sum storage per lane is G slots of D words: 19 x 160 = 3,040 words in 3 EBR (Range) and 18 x 112 = 2,016 words in 2 EBR (Fast). Each EBR holds a bank of 1,024 words, and its output goes straight into a register of its own, which is cleared unless that bank holds the address and the pass reads the stored sum. The adder takes the OR of the bank registers, so no multiplexer sits between an EBR output and a register. The two 5x5-bit products are formed in LUTs, because ``synth_ecp5`` would otherwise map them to MULT18X18D.
+Each lane reads the column sum ``C(c, d)`` from its own block RAM at address ``slot*D + d``, adds the entering product, subtracts the leaving product and writes the sum back. The same address is read again only one pass later, so the read-add-write is a pipeline and not a one-cycle loop. Column-sum storage per lane is G slots of D words: 19 x 160 = 3,040 words in 3 EBR (Range) and 17 x 120 = 2,040 words in 2 EBR (Fast). Each EBR holds a bank of 1,024 words, and its output goes straight into a register of its own, which is cleared unless that bank holds the address and the pass reads the stored sum. The adder takes the OR of the bank registers, so no multiplexer sits between an EBR output and a register. The two 5x5-bit products are formed in LUTs, because ``synth_ecp5`` would otherwise map them to MULT18X18D.
 
 Warm-up rule
 ~~~~~~~~~~~~
@@ -189,7 +190,7 @@ Passes 0 to 8 have no leaving row and skip the subtraction. Pass 0 writes the en
 Turnaround against the sensor line
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Everything that is not a group (row turnaround, pipeline fill, chain reloads) must fit in 32 core cycles a pass. The pace of the core is set by the sensor line, not by the frame period, because the sensor delivers a binned row every two lines in Range and every line in Fast.
+Everything that is not a group (row turnaround, pipeline fill, chain reloads) must fit in the turnaround budget of a pass, 32 core cycles in Range and 13 in Fast. The pace of the core is set by the sensor line, not by the frame period, because the sensor delivers a binned row every two lines in Range and every line in Fast.
 
 ==========================================  ===================  ===================
 Figure                                      Range                Fast
@@ -198,16 +199,17 @@ Sensor time per matching row                2 x 1,640 = 3,280    2,190 PCLK
                                             PCLK
 The same at 96 MHz                          34.17 us             22.81 us
 The same in 90 MHz core cycles              3,075                2,053
-Groups x D                                  3,040                2,016
-Pass limit, groups x D + 32                 3,072 (34.13 us)     2,048 (22.76 us)
-Spare cycles per pass                       3                    5
+Groups x D                                  3,040                2,040
+Turnaround budget                           32                   13
+Pass limit, groups x D + budget             3,072 (34.13 us)     2,053 (22.81 us)
+Spare cycles per pass                       3                    0
 Sensor frame, lines x line                  975 x 17.08 us =     487 x 22.81 us =
                                             16.656 ms            11.110 ms
 Frame period                                16.667 ms            11.111 ms
 Vertical blanking                           15 lines, 0.26 ms    7 lines, 0.16 ms
 ==========================================  ===================  ===================
 
-The shortest sensor line that the core keeps up with at 96 MHz is 1,639 PCLK in Range and 2,185 PCLK in Fast. The scene store absorbs short-term jitter between sensor rows and core passes (see Scene store), but over a frame the core must not fall behind. The sequencer counts in ``PASS_OVERRUNS`` every pass after the first of a frame whose group-0 load waits more than the 32-cycle turnaround for its reference row after its scene rows are ready. The first pass of a frame waits for the streamer's first rows and is not counted. A pass that waits for the sensor is not counted either, because the sensor paces the core. The counter saturates at 0xFFFF.
+Fast keeps the 2,190-PCLK line and 487 lines of the 112-position image, and its turnaround budget is what is left of the line, 2,053 - 2,040 = 13 cycles. The other choice, a 2,211-PCLK line with 482 lines, would keep a 32-cycle budget but leave only 2 lines (46 us) of vertical blanking and need a LINE_PCLK value that the register file does not give as its default. The sequencer needs no cycles beyond the groups when the providers are ready, so the budget covers the provider's registered ready flags and leaves room for jitter. The shortest sensor line that the core keeps up with at 96 MHz is 1,639 PCLK in Range and 2,190 PCLK in Fast. The scene store absorbs short-term jitter between sensor rows and core passes (see Scene store), but over a frame the core must not fall behind. The sequencer counts in ``PASS_OVERRUNS`` every pass after the first of a frame whose group-0 load waits more than the turnaround budget for its reference row after its scene rows are ready. The first pass of a frame waits for the streamer's first rows and is not counted. A pass that waits for the sensor is not counted either, because the sensor paces the core. The counter saturates at 0xFFFF.
 
 Chain return path
 ~~~~~~~~~~~~~~~~~
@@ -219,7 +221,7 @@ The correlator's shared memory is 5 EBR: the pixel return (1), the centre and re
 Frame-end drain
 ~~~~~~~~~~~~~~~
 
-Results of a group leave through a result chain during the next group. After the last pass of a frame the correlator drains its result chain at once, without waiting for another group, and then raises ``res_frame_end``. The correlator unit testbench (``tests/unit/correlator/run_correlator.py``) measures ``res_frame_end`` 222 cycles after the last group load in Range (limit 234) and 176 cycles in Fast (limit 188). Each lane multiplier has a register on both sides, so the key takes 16 cycles from the window sum.
+Results of a group leave through a result chain during the next group. After the last pass of a frame the correlator drains its result chain at once, without waiting for another group, and then raises ``res_frame_end``. The correlator unit testbench (``tests/unit/correlator/run_correlator.py``) measures ``res_frame_end`` 224 cycles after the last group load in Range (limit 234) and 188 cycles in Fast (limit 198). Each lane multiplier has a register on both sides, so the key takes 16 cycles from the window sum.
 
 Core pipeline
 -------------
@@ -229,7 +231,7 @@ The core is split into units with the ports listed in ``rtl/core/rsld_core.sv``.
 Group loads
 ~~~~~~~~~~~
 
-The correlator contains the sequencer. It drives ``next_pass`` and ``next_group``, the group that will be loaded next, and ``seq_frame_start`` for one cycle when it begins pass 0 of a new frame. Each provider (scene and reference) raises its ready (``scene_ready``, ``ref_ready``) when its vectors for (next_pass, next_group) are valid and holds them stable for two cycles after ``group_load``. The sequencer pulses ``group_load`` for one cycle when both are ready and advances to the next group. The lanes take the load through a registered fan-out tree and capture the vectors two cycles after ``group_load``. Groups of one pass are loaded every D cycles with no gap. The providers must therefore have the vectors of group g+1 ready within D cycles of the load of group g. The only gaps are between passes, at most 32 cycles when the data is ready.
+The correlator contains the sequencer. It drives ``next_pass`` and ``next_group``, the group that will be loaded next, and ``seq_frame_start`` for one cycle when it begins pass 0 of a new frame. Each provider (scene and reference) raises its ready (``scene_ready``, ``ref_ready``) when its vectors for (next_pass, next_group) are valid and holds them stable for two cycles after ``group_load``. The sequencer pulses ``group_load`` for one cycle when both are ready and advances to the next group. The lanes take the load through a registered fan-out tree and capture the vectors two cycles after ``group_load``. Groups of one pass are loaded every D cycles with no gap. The providers must therefore have the vectors of group g+1 ready within D cycles of the load of group g. The only gaps are between passes, within the turnaround budget when the data is ready.
 
 For lane k of group g in pass p, with ``c = g*L + k`` (values 0 for columns outside 0 to 639, and for rows below 0):
 
@@ -259,7 +261,7 @@ Two frames can meet in the store when the core is late at the end of a frame and
 Reference rows
 ~~~~~~~~~~~~~~
 
-The streamer fetches one reference row (2,560 bytes, row ``y+4`` of the pass) per pass from HyperRAM and keeps pixels for 11 rows and sums for 6 rows, because the sums of a row are needed four passes after its pixels. It fills a group one lane every two cycles, 68 cycles in Range and 72 in Fast, within the D cycles of a group. Requests carry the row number, and the streamer discards any returned word whose row number is not the one it waits for. A row with a missing word is requested again. When a row is still missing D + 32 cycles after the sequencer wanted it, STATUS bit 9 (streamer error) is set until the next frame start. On ``ref_abort`` (hram reset) and while depth is disabled the streamer drops every row it holds.
+The streamer fetches one reference row (2,560 bytes, row ``y+4`` of the pass) per pass from HyperRAM and keeps pixels for 11 rows and sums for 6 rows, because the sums of a row are needed four passes after its pixels. It fills a group one lane every two cycles, 68 cycles in Range and 76 in Fast, within the D cycles of a group. Requests carry the row number, and the streamer discards any returned word whose row number is not the one it waits for. A row with a missing word is requested again. When a row is still missing D + 32 cycles after the sequencer wanted it, STATUS bit 9 (streamer error) is set until the next frame start. On ``ref_abort`` (hram reset) and while depth is disabled the streamer drops every row it holds.
 
 Results
 ~~~~~~~
@@ -320,10 +322,10 @@ The requirement is that a frame's last depth word leaves within 2 ms of its last
      - Fast
    * - Three passes at the pass limit
      - 102.4 us
-     - 68.3 us
+     - 68.4 us
    * - Frame-end drain of the result chain
-     - 2.5 us (222 cycles)
-     - 2.0 us (176 cycles)
+     - 2.5 us (224 cycles)
+     - 2.1 us (188 cycles)
    * - Peak stage, four bottom border rows of 644 cycles
      - 28.6 us
      - 28.6 us

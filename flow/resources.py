@@ -11,11 +11,11 @@ BUDGET = {
     "rsld_capture":    (2500, (4, 2), (0, 0)),
     "rsld_scene":      (4000, (12, 12), (2, 2)),
     "rsld_refstream":  (3500, (16, 16), (2, 2)),
-    "rsld_correlator": (None, (105, 75), (102, 108)),
+    "rsld_correlator": (None, (105, 79), (102, 114)),
     "rsld_peak":       (4500, (4, 4), (8, 8)),
     "rsld_output":     (5000, (14, 11), (0, 0)),
 }
-TOTAL = {"range": (52600, 157, 114), "fast": (54400, 122, 120)}
+TOTAL = {"range": (52600, 157, 114), "fast": (56200, 126, 126)}
 
 
 def cells_of(path):
@@ -49,7 +49,7 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     column = 0 if args.variant == "range" else 1
-    lanes = 34 if args.variant == "range" else 36
+    lanes = 34 if args.variant == "range" else 38
 
     lines = [f"Resources of the {args.variant} variant after synthesis (synth_ecp5 -nowidelut).",
              "LUT is LUT4 plus 2 per CCU2C. LUTRAM is 4 LUTs per DPR16X4, listed apart.", "",

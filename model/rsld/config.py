@@ -3,7 +3,7 @@
 from dataclasses import dataclass, asdict
 
 VARIANTS = {"range": 0, "fast": 1}
-POSITIONS = {"range": 160, "fast": 112}
+POSITIONS = {"range": 160, "fast": 120}
 
 # Example calibration for a 50 mm baseline and a 600 px focal length on the
 # matching grid, with the reference plane at 3 m. Depth in mm is

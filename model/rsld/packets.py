@@ -2,6 +2,8 @@
 
 import numpy as np
 
+from .config import POSITIONS, VARIANTS
+
 FRAME_START = 0xA1
 DEPTH_ROW = 0xA2
 IR_ROW = 0xA3
@@ -28,10 +30,15 @@ def header(kind, frame, low):
     return ((kind & 0xFF) << 24) | ((frame & 0xFF) << 16) | (low & 0xFFFF)
 
 
+def positions_of(variant):
+    return next(POSITIONS[name] for name, number in VARIANTS.items() if number == variant)
+
+
 def frame_start(frame, variant, rows):
-    # The core counts frames in 8 bits, so the payload repeats frame[7:0].
+    # The core counts frames in 8 bits, so the payload repeats frame[7:0]
+    # after the number of disparity positions.
     return [header(FRAME_START, frame, ((variant & 0xF) << 12) | (rows & 0x1FF)),
-            frame & 0xFF]
+            (positions_of(variant) << 8) | (frame & 0xFF)]
 
 
 def frame_end(frame, status, rows_sent, ir_lost=0):
@@ -87,6 +94,7 @@ def parse(stream):
         if kind == FRAME_START:
             packet["variant"] = (word >> 12) & 0xF
             packet["rows"] = word & 0x1FF
+            packet["positions"] = (packet["payload"][0] >> 8) & 0xFF
         packets.append(packet)
         index += 1 + length
     return packets
@@ -99,7 +107,7 @@ def depth_words(packets):
     for packet in packets:
         if packet["kind"] == FRAME_START:
             current = {"frame": packet["frame"], "rows": packet["rows"],
-                       "variant": packet["variant"], "words": {}}
+                       "variant": packet["variant"], "positions": packet["positions"], "words": {}}
         elif packet["kind"] == DEPTH_ROW:
             if current is None or packet["frame"] != current["frame"]:
                 raise PacketError(f"DEPTH_ROW of frame {packet['frame']} outside its frame")

@@ -12,7 +12,7 @@ def test_depth_stream_round_trip():
     words = rng.integers(0, 1 << 32, size=(24, 640), dtype=np.uint64).astype(np.uint32)
     stream = packets.depth_stream(257, 1, words, packets.STATUS_COMPLETE | packets.STATUS_REPLACED)
     assert len(stream) == 2 + 24 * 641 + 2
-    assert stream[0] == 0xA1011018 and stream[1] == 1
+    assert stream[0] == 0xA1011018 and stream[1] == (120 << 8) | 1
     assert stream[2] == 0xA2010000 and stream[-2] == 0xA4010003 and stream[-1] == 24
     frames = packets.depth_words(packets.parse(stream))
     assert len(frames) == 1

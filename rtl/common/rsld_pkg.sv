@@ -7,15 +7,21 @@ package rsld_pkg;
   localparam int VARIANT_FAST  = 1;
 
   function automatic int positions(int variant);
-    return (variant == VARIANT_RANGE) ? 160 : 112;
+    return (variant == VARIANT_RANGE) ? 160 : 120;
   endfunction
 
   function automatic int lanes(int variant);
-    return (variant == VARIANT_RANGE) ? 34 : 36;
+    return (variant == VARIANT_RANGE) ? 34 : 38;
   endfunction
 
   function automatic int groups(int variant);
     return (640 + lanes(variant) - 1) / lanes(variant);
+  endfunction
+
+  // Pass cycles beyond groups x D that fit in one sensor row. Fast keeps the
+  // 2,190-PCLK line of the sensor, 2,053 core cycles, over a 2,040-cycle pass.
+  function automatic int turnaround(int variant);
+    return (variant == VARIANT_RANGE) ? 32 : 13;
   endfunction
 
   // matching grid

@@ -69,7 +69,7 @@ module rsld_correlator #(
   logic          issue_frame_first, issue_frame_last, issue_abort;
   logic [7:0]    issue_frame;
 
-  rsld_sequencer #(.D(D), .L(L), .G(G)) u_sequencer (
+  rsld_sequencer #(.D(D), .L(L), .G(G), .TURNAROUND(turnaround(VARIANT))) u_sequencer (
     .clk, .rst_n,
     .cfg_rows (cfg.rows),
     .scene_ready, .ref_ready, .scene_frame, .scene_new_frame, .scene_abort,

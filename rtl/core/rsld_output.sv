@@ -419,7 +419,7 @@ module rsld_output #(
           row_open       <= 1'b0;
           frame_open     <= frame_fits;
           second_word    <= frame_fits;
-          pending_word   <= {24'd0, skid[17:10]};
+          pending_word   <= {16'd0, 8'(positions(VARIANT)), skid[17:10]};
           if (!frame_fits) frames_discarded <= frames_discarded + 1'b1;
         end
 

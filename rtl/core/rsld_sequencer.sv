@@ -4,6 +4,7 @@ module rsld_sequencer #(
   parameter int D = 160,
   parameter int L = 34,
   parameter int G = 19,
+  parameter int TURNAROUND = 32,
   localparam int AW = $clog2(G * D)
 ) (
   input  logic          clk,
@@ -167,7 +168,7 @@ module rsld_sequencer #(
   // row after its scene rows are ready. A pass that waits for the sensor is
   // normal, because the sensor paces the core, and is not counted. Nor is the
   // first pass of a frame, which waits for the streamer's first rows.
-  localparam logic [5:0] WAIT_LIMIT = 6'(rsld_pkg::TURNAROUND + 1);
+  localparam logic [5:0] WAIT_LIMIT = 6'(TURNAROUND + 1);
 
   logic       slot_open;
   logic       waiting;

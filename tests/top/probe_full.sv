@@ -11,6 +11,7 @@ module probe_full #(
   localparam int D = positions(VARIANT);
   localparam int L = lanes(VARIANT);
   localparam int G = groups(VARIANT);
+  localparam int TURNAROUND = turnaround(VARIANT);
   localparam int COLUMNS = 640;
 
   function automatic real now_us();

@@ -20,11 +20,10 @@ PROBE = run_top.TESTBENCH / "probe_full.sv"
 # sensor lines in Range and one in Fast, and a frame has one window correlation per pixel and position.
 VARIANT_FIGURES = {
     "range": {"fps": 60, "positions": 160, "groups": 19, "line_pclk": 1640, "lines_per_row": 2,
-              "correlations": 2.95e9},
-    "fast": {"fps": 90, "positions": 112, "groups": 18, "line_pclk": 2190, "lines_per_row": 1,
-             "correlations": 3.10e9},
+              "correlations": 2.95e9, "turnaround": 32},
+    "fast": {"fps": 90, "positions": 120, "groups": 17, "line_pclk": 2190, "lines_per_row": 1,
+             "correlations": 3.32e9, "turnaround": 13},
 }
-TURNAROUND = 32
 LATENCY_LIMIT_US = 2000.0
 LASER_LIMIT_US = 1000.0
 USB_PERIOD_NS = 10.001
@@ -189,10 +188,11 @@ def judge(variant, rows, log_path, code):
 
     # passes of the clean frames
     core = [entry for entry in run["core"] if entry["frame"] in clean and entry["how"] == "end"]
-    pass_limit = figures["groups"] * figures["positions"] + TURNAROUND
+    turnaround = figures["turnaround"]
+    pass_limit = figures["groups"] * figures["positions"] + turnaround
     busy_max = max((entry["busy_max"] for entry in core), default=None)
-    check("busy cycles per pass", f"max {busy_max}, turnaround {busy_max - pass_limit + TURNAROUND}"
-          if busy_max is not None else "none", f"at most {pass_limit}, turnaround at most {TURNAROUND}",
+    check("busy cycles per pass", f"max {busy_max}, turnaround {busy_max - pass_limit + turnaround}"
+          if busy_max is not None else "none", f"at most {pass_limit}, turnaround at most {turnaround}",
           len(core) == len(clean) and busy_max is not None and busy_max <= pass_limit)
     span = [entry["span_mean"] for entry in core]
     check("mean pass span", f"{min(span):.1f} to {max(span):.1f} cycles" if span else "none",

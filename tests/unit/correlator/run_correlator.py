@@ -11,10 +11,10 @@ import numpy as np
 ROWS_CASE = 20
 FRAMES_MAX = 8
 COLS = 640
-POSITIONS = {"range": 160, "fast": 112}
-LANES = {"range": 34, "fast": 36}
+POSITIONS = {"range": 160, "fast": 120}
+LANES = {"range": 34, "fast": 38}
 VARIANT_ID = {"range": 0, "fast": 1}
-TURNAROUND = 32
+TURNAROUND = {"range": 32, "fast": 13}
 
 RTL = ["rtl/common/rsld_pkg.sv", "sim/ecp5/prim_mult18x18d.sv", "rtl/core/rsld_multiplier.sv",
        "rtl/core/rsld_keep_reg.sv", "rtl/core/rsld_fanout.sv", "rtl/core/rsld_key.sv", "rtl/core/rsld_lane.sv",
@@ -84,6 +84,7 @@ def make_scene(rng, ref_pixel, rows, frame_index, normalize):
 
 def make_delays(rng, variant, plan):
     d, g = POSITIONS[variant], groups(variant)
+    turnaround = TURNAROUND[variant]
     delays = np.zeros((FRAMES_MAX, ROWS_CASE, 32, 2), dtype=np.int64)
     for f, (_, rows, _, _, kind, _, _) in enumerate(plan):
         delays[f] = rng.integers(1, d - 1, (ROWS_CASE, 32, 2))
@@ -92,9 +93,9 @@ def make_delays(rng, variant, plan):
             continue
         # pass gaps on both sides of the limit, and stalls inside a pass
         if f == 0:
-            delays[f, 3, 0, 0] = d - 1 + TURNAROUND
-            delays[f, 5, 0, 1] = d - 1 + TURNAROUND + 1
-            delays[f, 7, 0, 1] = d - 1 + TURNAROUND
+            delays[f, 3, 0, 0] = d - 1 + turnaround
+            delays[f, 5, 0, 1] = d - 1 + turnaround + 1
+            delays[f, 7, 0, 1] = d - 1 + turnaround
             delays[f, 8, 7, 0] = d - 1 + 20
             delays[f, 9, 0, 1] = d - 1 + 13
         if f == 2:
@@ -117,7 +118,7 @@ def expected_overruns(variant, plan, delays):
         for p in range(1, rows):
             scene, reference = (int(value) for value in delays[f, p, 0])
             wait = (reference + 1) - max(d, scene + 1)
-            if wait > TURNAROUND:
+            if wait > TURNAROUND[variant]:
                 count += 1
     return count
 

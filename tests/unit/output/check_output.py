@@ -210,7 +210,7 @@ def main():
         header = frame["header"]
         tally.check(header == (0xA1 << 24 | number << 16 | want["variant"] << 12 | rows),
                     f"frame {number}: FRAME_START header {header:08x}")
-        tally.check(frame["payload"] == number, f"frame {number}: FRAME_START payload")
+        tally.check(frame["payload"] == (want["positions"] << 8 | number), f"frame {number}: FRAME_START payload")
 
         status = frame["end"]["header"] & 0xFFFF
         rows_sent = frame["end"]["payload"][0]

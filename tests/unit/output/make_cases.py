@@ -16,8 +16,8 @@ sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "model"))
 import golden  # noqa: E402
 
 KEY_INVALID = golden.KEY_INVALID
-POSITIONS = {"range": 160, "fast": 112}
-LANES = {"range": 34, "fast": 36}
+POSITIONS = {"range": 160, "fast": 120}
+LANES = {"range": 34, "fast": 38}
 VARIANT_CODE = {"range": 0, "fast": 1}
 
 BASE_CONFIG = {
@@ -231,7 +231,8 @@ def build(case, seed):
             if agreement[0] != agreement[2] or agreement[1] != agreement[2]:
                 raise SystemExit("make_cases: reference and project model disagree")
         frames.append({
-            "frame": frame, "rows": rows, "variant": VARIANT_CODE[variant], "config": cfg,
+            "frame": frame, "rows": rows, "variant": VARIANT_CODE[variant], "positions": positions,
+            "config": cfg,
             "cut": "cut_at" in spec or spec.get("cut", False),
             "reset": "core_reset_at" in spec or "usb_reset_at" in spec,
             "overflow_allowed": spec.get("overflow_allowed", False),

@@ -14,7 +14,7 @@ from rsld import arith  # noqa: E402
 
 COLS = 640
 SUM_MIN, SUM_MAX, SQ_MAX = -1296, 1215, 20736
-VARIANTS = {"range": (160, 34), "fast": (112, 36)}
+VARIANTS = {"range": (160, 34), "fast": (120, 38)}
 
 
 def make_words(rows, seed):

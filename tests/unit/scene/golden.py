@@ -3,8 +3,8 @@
 import numpy as np
 
 COLS = 640
-LANES = {0: 34, 1: 36}
-POSITIONS = {0: 160, 1: 112}
+LANES = {0: 34, 1: 38}
+POSITIONS = {0: 160, 1: 120}
 SENSOR_COLS = {0: 1280, 1: 640}
 IR_ROW = 0xA3
 
