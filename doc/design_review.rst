@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed against the requirements before design work. Each finding below came with a concrete failing case, and each changed the plan as stated. No requirement was eased. Rows R1 to R11 are the findings of that review. Rows C1 to C5 come from a later reading of the plan, and each of them held. Rows T1 to T10 come from the review of the changes made for timing closure and the full-rate bridge, rows T11 to T18 from the review of the core retiming, and rows T19 to T27 from the review of the changes that closed Range.
+The architecture was reviewed against the requirements before design work. Each finding below came with a concrete failing case, and each changed the plan as stated. No requirement was eased. Rows R1 to R11 are the findings of that review. Rows C1 to C5 come from a later reading of the plan, and each of them held. Rows T1 to T10 come from the review of the changes made for timing closure and the full-rate bridge, rows T11 to T18 from the review of the core retiming, rows T19 to T27 from the review of the changes that closed Range, and rows F1 to F10 from the review of Fast at 120 positions and of its two retiming changes.
 
 Architecture review
 -------------------
@@ -69,7 +69,7 @@ Architecture review
      - minor
      - Fast at 120 positions: a pass of 2,040 + 32 cycles is longer than a 2,190-PCLK line (2,053 core cycles), so the core falls 4.4 rows behind over a frame.
      - The sensor line is the binding figure. The change holds turnaround to 13 cycles or lengthens the line to 2,211 PCLK (482 lines at 90 fps).
-     - Not yet covered. The 120-position build has not been made.
+     - Full-length run of Fast at 120 positions (busy cycles and turnaround per pass, PASS_OVERRUNS), row F1
 
 Later reading
 -------------
@@ -131,8 +131,8 @@ The changes made for timing closure and for the full-rate bridge were reviewed a
    * - T2
      - major
      - Fast at 120 positions needs about 195 of 208 block RAMs. A shell region that covers block RAM sites in the rows next to the multiplier rows leaves too few of them for the grown lanes.
-     - The floorplan document counts the block RAMs, multipliers and slices that the shell region leaves to the core. The Fast image at 120 positions is not built, so the check against it is open.
-     - Floorplan, section Shell region, and the README known issues
+     - The floorplan document counts the block RAMs, multipliers and slices that the shell region leaves to the core. Fast at 120 positions needs 121 EBRs and 118 multipliers with the shell, of 208 and 156, and every lane slot keeps at least 3 free EBRs (row F10).
+     - Floorplan, sections Shell in use and Lane order, synthesis of both variants, locked seed runs of Fast at 120 positions
    * - T3
      - major
      - yosys has no simulation model of MULT18X18D, so the lanes with the registered multipliers cannot be simulated, and nextpnr does not time the internal pipeline register.
@@ -171,8 +171,8 @@ The changes made for timing closure and for the full-rate bridge were reviewed a
    * - T10
      - minor
      - At 120 positions Fast needs three rows of lanes, and the return path from the last lane to lane 0 crosses the die.
-     - Not built. The return path of the grown image will need register stages with a fixed latency in the pass schedule.
-     - README known issues
+     - The ring puts the last lane directly above lane 0, 24 rows apart, and the return stores are registered at both ends, so no register stage was added.
+     - Floorplan, section Lane order, locked seed runs of Fast at 120 positions
 
 Core retiming
 -------------
@@ -202,7 +202,7 @@ The second round of timing changes registered the providers' ready flags, gave e
      - major
      - A provider read released after the merger's data stage meets the write of that column in the next cycle.
      - Does not hold. The read port is decided a cycle ahead, so a read held while a column is in its data stage would have taken place in that column's write cycle.
-     - Scene check that stops on a read and a write of one column in one cycle (fails on a planted write address). No test produces a same-column request, so the hold itself is not exercised.
+     - ``tests/unit/scene`` ``range_merger_meet`` and ``fast_merger_meet``. The group loads are timed so that provider reads wait on the data stage of their own column (14 times in each case under Verilator, counted by the testbench, which fails a case without one), and every lane vector is checked against the golden model. With the hold removed both cases fail (``tests/unit/scene/check_hold.sh``), at the scene check below and, with that check also removed, at the testbench's count of reads that meet a write of their column. The lane vectors alone do not show the fault, because the simulated store returns the old word. Scene check that stops on a read and a write of one column in one cycle (fails on a planted write address).
    * - T14
      - major
      - Local reset registers clocked by the core clock release PCLK and usb flip-flops at an arbitrary phase.
@@ -277,7 +277,7 @@ The third round of timing changes split each lane's column-sum store into banks 
      - major
      - A cut after the last pixel of a row but before the filter's pad steps end would leave a short DEPTH_ROW.
      - Does not hold. The filter takes no item during its pad steps, so such a cut is seen at the next row start and sends only complete rows.
-     - ``tests/unit/output`` cut case (mid-row); a sweep of cut points was not run
+     - ``tests/unit/output`` ``cut_sweep_range`` and ``cut_sweep_fast``, ten cut frames each, checked by the checker's cut rules and by the filter step that each cut reached. The cuts fall after columns 629, 634 and 637 of row 7, on each of the three pad steps after its last pixel and on the first step of row 8, after the first pixel of row 8, after the last result of row 7 and after the last pixel of the frame. The four cuts from the first pad step to the first step of row 8 send rows 0 to 4 complete. The peak stage pauses four cycles after the last pixel of a row, so the cuts on the pad steps are placed at the output unit's input. A filter that ends its pad steps when a cut is waiting fails the sweep (``check_fails.sh``). ``tests/unit/output`` cut case (mid-row)
    * - T26
      - major
      - A registered response held for a cycle would carry a match across the change of the fetch row.
@@ -288,4 +288,69 @@ The third round of timing changes split each lane's column-sum store into banks 
      - The simulation checks of the registered compares never see the two compares differ in normal traffic.
      - No change. The checks compare on every cycle in which the result is used, and each stops its test on a planted fault (the streamer compare inverted, the capture's offset difference formed without the learned offset).
      - ``tests/unit/refpath`` ``refstream_range``, ``tests/unit/scene`` ``range_model_scene`` with the planted faults
+
+Fast at 120 positions
+---------------------
+
+Fast grew from 112 to 120 positions with 38 lanes in 17 groups, on the shell of release 1.0. The plan for it (pass schedule, block RAMs and multipliers against the locked shell, lane order and return path, reference rate, host interface) was reviewed against the requirements without the RTL, and so were the two retiming changes made with it: the lane's peak decision one stage after its key compare, and a registered fill flag in the synchronous FIFO of the peak and output units. The review found the pass timing at the 2,190-PCLK line, the block RAM and multiplier counts per slot, the chain hops and the reference rate sound, with the figures given in the specification. Each row was then checked against the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 27 30 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - major
+     - Range needs a line of at most 1,667 PCLK, so the line period default cannot sit in a shell that is one netlist in both images, and the reason given for keeping 2,190 PCLK does not hold.
+     - Does not hold. The register file holds both sets of defaults and takes one by the variant byte that the core reports, so the shell netlist is the same in both images. That byte must stay 1 in Fast for the Fast defaults, so a 2,211-PCLK line would need a host write of LINE_PCLK. Fast keeps 2,190 PCLK with a 13-cycle turnaround budget.
+     - ``flow/check_shell.py`` on both linked netlists, ``tests/unit/control`` ``tb_registers`` (LINE_PCLK 2,190 in Fast), full-length run of Fast (busy cycles and turnaround per pass)
+   * - F2
+     - minor
+     - Passes 478 and 479 find their scene rows ready thousands of cycles before their group-0 load, so PASS_OVERRUNS counts two passes a frame that are on time.
+     - Does not hold. The sequencer counts the wait only from the cycle in which the load slot is open, which is the end of the previous pass, and only while the reference row is missing.
+     - ``tests/unit/correlator/run_correlator.py`` (waits of 13 and 14 cycles in Fast, 32 and 33 in Range), full-length runs (PASS_OVERRUNS 0)
+   * - F3
+     - minor
+     - The store entry rule ``r <= next_pass + 6`` admits row 106 into the buffer of row 90 while pass 99 still subtracts row 90.
+     - Does not hold. ``next_pass`` advances when the last group of a pass is loaded, and a group's scene vectors are in the lanes once loaded, so row 90 is no longer read when ``next_pass`` is 100.
+     - ``tests/unit/scene`` ``fast_overrun`` and ``range_slow_core``
+   * - F4
+     - minor
+     - Eight column sums of 18 bits do not fit the delay line's three block RAMs of 36 bits.
+     - Does not hold. A column sum is 13 bits (at most 9 x 256 = 2,304 in magnitude), so eight take 104 of the 108 bits.
+     - Synthesis (5 shared correlator EBRs), ``tests/unit/correlator/run_correlator.py``
+   * - F5
+     - minor
+     - About 224 shell slices lie in columns 110 to 119, inside the slots of lanes 0, 36 and 37.
+     - No change. The slots bind only the lane EBRs and multipliers, and the lane logic takes free slices around them. The routed images show whether the right edge is congested.
+     - Locked seed runs of Fast at 120 positions (core clock and worst paths)
+   * - F6
+     - minor
+     - The delay line from lanes 30 to 37 (right end of the upper bands) to lanes 0 to 7 (bottom band) spans about 80 columns, and a group load from the streamer to the top band about 70 rows.
+     - No change. Both paths are registered at each end (the delay line EBR output and three more stages, and the registered fan-out tree of the lane control), as in Range, which has the same ten bottom slots.
+     - Locked seed runs of Fast at 120 positions (core clock and worst paths)
+   * - F7
+     - major
+     - A pixel whose d = 0 is not a peak resets best and second, but the early compare of a peak at d = 1 is made against the previous pixel's best, so that peak would be lost.
+     - Does not hold. The update reads the none flags in its own cycle, and the reset sets them, so a peak at d = 1 wins on ``best_none`` whatever the early compare says.
+     - Lane check of the early compares, ``tests/unit/correlator/run_correlator.py`` (every result of six frames compared with the model)
+   * - F8
+     - minor
+     - A best peak at d = 0 or d = D-1 would store the neighbouring pixel's key as its outer neighbour.
+     - Does not hold. ``left_none`` and ``right_none`` are set from the first and last flags when the best is taken, and the result carries ``KEY_INVALID`` for them.
+     - ``tests/unit/correlator/run_correlator.py``, model ``test_bitexact``
+   * - F9
+     - minor
+     - The FIFO's fill flag adds the ready input, the read pointer increment and a compare in front of one register, which can be longer than the path it replaces.
+     - Changed. Both outcomes of the read are compared from registers, and the read only selects one.
+     - Simulation check of the flag against the pointers, ``tests/unit/output``, top-level suite, out-of-context run of the output unit
+   * - F10
+     - minor
+     - R11 asked the Fast at 120 positions to hold turnaround to 13 cycles or lengthen the line, and T2 and T10 left the block RAM count and the return path open.
+     - Fast keeps the 2,190-PCLK line with a 13-cycle budget (F1). It needs 121 EBRs and 118 multipliers of 208 and 156 with the shell, and its last lane sits directly above lane 0 (floorplan, section Lane order).
+     - Synthesis of both variants (``flow/resources.py``), full-length run of Fast, locked seed runs
 

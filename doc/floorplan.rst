@@ -77,8 +77,10 @@ Each step of the chain then goes to a neighbouring slot, and lanes 0 and N-1 mee
 Variant  Lanes  Bottom slots  Upper pairs  Slot width
 =======  =====  ============  ===========  ==============
 Range    34     10            12           9 to 14 columns
-Fast     36     12            12           9 to 11 columns
+Fast     38     10            14           6 to 14 columns
 =======  =====  ============  ===========  ==============
+
+In Fast the upper slots are 6 to 9 columns wide and hold 3 or 4 multipliers and 3 or 4 EBRs, two more than a lane needs at most. The shell EBR at column 82 of row 46 falls in the slot of lane 29 (columns 81 to 87 of the middle band), which keeps 3 free EBRs. Lane 37 takes columns 113 to 119 of the middle band and lane 0 columns 110 to 119 of the bottom band, so the return path from the last lane to lane 0 spans 24 rows and no columns. The 112-position Fast of release 1.0 had 36 lanes in 12 bottom slots and 12 column pairs.
 
 The columns between the shell strips (6 to 119) are split at the multiplier sites of each band, so that each slot holds 4 or 5 multipliers and 4 to 6 EBRs. The pre-place script stops with an error if a slot holds fewer than 3 multipliers or fewer EBRs than the largest lane uses. The number of lanes and the EBRs per lane are counted in the netlist, so the same code places 34, 36 or 38 lanes.
 

@@ -221,7 +221,7 @@ The correlator's shared memory is 5 EBR: the pixel return (1), the centre and re
 Frame-end drain
 ~~~~~~~~~~~~~~~
 
-Results of a group leave through a result chain during the next group. After the last pass of a frame the correlator drains its result chain at once, without waiting for another group, and then raises ``res_frame_end``. The correlator unit testbench (``tests/unit/correlator/run_correlator.py``) measures ``res_frame_end`` 224 cycles after the last group load in Range (limit 234) and 188 cycles in Fast (limit 198). Each lane multiplier has a register on both sides, so the key takes 16 cycles from the window sum.
+Results of a group leave through a result chain during the next group. After the last pass of a frame the correlator drains its result chain at once, without waiting for another group, and then raises ``res_frame_end``. The correlator unit testbench (``tests/unit/correlator/run_correlator.py``) measures ``res_frame_end`` 225 cycles after the last group load in Range (limit 234) and 189 cycles in Fast (limit 198). Each lane multiplier has a register on both sides, so the key takes 16 cycles from the window sum.
 
 Core pipeline
 -------------
@@ -324,8 +324,8 @@ The requirement is that a frame's last depth word leaves within 2 ms of its last
      - 102.4 us
      - 68.4 us
    * - Frame-end drain of the result chain
-     - 2.5 us (224 cycles)
-     - 2.1 us (188 cycles)
+     - 2.5 us (225 cycles)
+     - 2.1 us (189 cycles)
    * - Peak stage, four bottom border rows of 644 cycles
      - 28.6 us
      - 28.6 us

@@ -73,9 +73,10 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=6)
     parser.add_argument("--units", nargs="*", default=UNITS)
+    parser.add_argument("--variants", nargs="*", default=list(VARIANTS))
     parser.add_argument("--timeout-minutes", type=int, default=100, help="per unit place and route")
     args = parser.parse_args()
-    jobs = [(unit, variant) for unit in args.units for variant in VARIANTS]
+    jobs = [(unit, variant) for unit in args.units for variant in VARIANTS if variant in args.variants]
     failures = 0
     lines = []
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:

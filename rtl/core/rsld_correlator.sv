@@ -56,7 +56,7 @@ module rsld_correlator #(
   localparam int AW = $clog2(G * D);
   localparam int PW = $clog2(D);
   localparam int RESULT_W = 8 + 4 * 24 + 21;
-  localparam int STAGES = 27;
+  localparam int STAGES = 28;
 
   // sequencer
   logic          load_next;
@@ -322,13 +322,13 @@ module rsld_correlator #(
   // result chain output
   rsld_result_chain #(.L(L)) u_result_chain (
     .clk, .rst_n,
-    .capture             (stage[26].valid && stage[26].last),
-    .capture_pass        (stage[26].pass),
-    .capture_column      (stage[26].column),
-    .capture_frame_first (stage[26].frame_first),
-    .capture_frame_last  (stage[26].frame_last),
-    .capture_frame       (stage[26].frame),
-    .abort_marker        (stage[26].abort_marker),
+    .capture             (stage[27].valid && stage[27].last),
+    .capture_pass        (stage[27].pass),
+    .capture_column      (stage[27].column),
+    .capture_frame_first (stage[27].frame_first),
+    .capture_frame_last  (stage[27].frame_last),
+    .capture_frame       (stage[27].frame),
+    .abort_marker        (stage[27].abort_marker),
     .chain_head          (result[0]),
     .res_valid, .res_row, .res_col, .res_best,
     .res_kb, .res_kl, .res_kr, .res_k2, .res_dev,

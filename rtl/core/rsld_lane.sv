@@ -257,25 +257,33 @@ module rsld_lane #(
   );
 
   // One compare per position serves both neighbours, since K[d] >= K[d+1] is the inverse of K[d+1] > K[d].
-  logic signed [23:0] key18, key19;
+  // The compare is registered before the peak decision, because a compare
+  // feeding the decision in the same cycle was the slowest path of the lane.
+  logic signed [23:0] key18, key19, key20;
   logic               valid18, first18, last18, invalid18;
-  logic [7:0]         position18;
-  logic               rising, rose18, peak;
-
-  assign rising = key > key18;
+  logic               valid19, first19, last19, invalid19;
+  logic [7:0]         position18, position19;
+  logic               rising18, rose19, peak;
 
   always_ff @(posedge clk) begin
     key18      <= key;
     key19      <= key18;
+    key20      <= key19;
+    rising18   <= key > key18;
+    rose19     <= rising18;
     invalid18  <= key_invalid;
-    rose18     <= rising;
+    invalid19  <= invalid18;
     valid18    <= valid17;
+    valid19    <= valid18;
     first18    <= first17;
+    first19    <= first18;
     last18     <= last17;
+    last19     <= last18;
     position18 <= position17;
+    position19 <= position18;
   end
 
-  assign peak = valid18 && (first18 ? !invalid18 : rose18) && (last18 || !rising);
+  assign peak = valid19 && (first19 ? !invalid19 : rose19) && (last19 || !rising18);
 
   // register the peak candidate with its raw neighbours
   logic signed [23:0] peak_key, peak_left, peak_right;
@@ -294,16 +302,16 @@ module rsld_lane #(
   // position does not use the compares, and the none flags are read in the
   // update cycle itself, so a reset between compare and use does no harm.
   always_ff @(posedge clk) begin
-    peak_key      <= key18;
-    peak_left     <= key19;
-    peak_right    <= key;
+    peak_key      <= key19;
+    peak_left     <= key20;
+    peak_right    <= key18;
     peak_hit      <= peak;
-    peak_valid    <= valid18;
-    peak_first    <= first18 && valid18;
-    peak_last     <= last18 && valid18;
-    peak_position <= position18;
-    above_best    <= key18 > best_key;
-    above_second  <= key18 > second_key;
+    peak_valid    <= valid19;
+    peak_first    <= first19 && valid19;
+    peak_last     <= last19 && valid19;
+    peak_position <= position19;
+    above_best    <= key19 > best_key;
+    above_second  <= key19 > second_key;
   end
 
   // track the best and second peaks, flags stand for KEY_INVALID

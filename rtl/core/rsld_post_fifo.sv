@@ -24,12 +24,18 @@ module rsld_post_fifo #(
   logic             stage_valid, out_valid;
   logic [WIDTH-1:0] stage_data, out_data;
   logic             fetch, stage_move, pop;
-  logic [AW:0]      stored;
+  logic             filled;
+  logic [AW:0]      stored, wr_next;
 
   // Words in the two read registers still count as used, so free stays exact.
+  // The memory's fill state is kept in a register of its own, because the
+  // pointer compare in front of the read-register enables was the slowest
+  // path of the output unit. Both outcomes of the read are compared ahead,
+  // so fetch only selects one.
   assign pop        = out_valid && rd_ready;
   assign stage_move = stage_valid && (!out_valid || pop);
-  assign fetch      = (rd_pointer != wr_pointer) && (!stage_valid || stage_move);
+  assign fetch      = filled && (!stage_valid || stage_move);
+  assign wr_next    = wr_valid ? wr_pointer + 1'b1 : wr_pointer;
   assign stored     = wr_pointer - rd_pointer;
   assign free       = (AW+1)'(DEPTH) - stored - (AW+1)'(stage_valid) - (AW+1)'(out_valid);
 
@@ -43,11 +49,13 @@ module rsld_post_fifo #(
     if (!rst_n) begin
       wr_pointer  <= '0;
       rd_pointer  <= '0;
+      filled      <= 1'b0;
       stage_valid <= 1'b0;
       out_valid   <= 1'b0;
     end else begin
       if (wr_valid) wr_pointer <= wr_pointer + 1'b1;
       if (fetch)    rd_pointer <= rd_pointer + 1'b1;
+      filled <= fetch ? (wr_next != rd_pointer + 1'b1) : (wr_next != rd_pointer);
 
       if (fetch)           stage_valid <= 1'b1;
       else if (stage_move) stage_valid <= 1'b0;
@@ -56,6 +64,14 @@ module rsld_post_fifo #(
       else if (pop)   out_valid <= 1'b0;
     end
   end
+
+`ifndef SYNTHESIS
+  // check the fill register against the pointers
+  always_ff @(posedge clk) begin
+    if (filled != (rd_pointer != wr_pointer))
+      $fatal(1, "post fifo: fill flag disagrees with the pointers");
+  end
+`endif
 
   assign rd_valid = out_valid;
   assign rd_data  = out_data;

@@ -59,5 +59,11 @@ sed 's/status\[5\] = frames_ir_lost\[frame_number\[1:0\]\] != .0;/status[5] = 1'
   "$root/rtl/core/rsld_output.sv" > "$bad/ir_lost/rsld_output.sv"
 expect_failure "lost IR rows without status bit 5" \
   env RTL_OVERRIDE="$bad/ir_lost" RUN_TAG=bad_ir_lost "$root/tests/unit/output/run_case.sh" $case_name 0
+mkdir -p "$bad/pad"
+sed "s/if (x == 10'd642) begin/if (x == 10'd642 || (mode == MODE_PAD \&\& in_valid \&\& item_kind == ITEM_ABORT)) begin/" \
+  "$root/rtl/core/rsld_post_filter.sv" > "$bad/pad/rsld_post_filter.sv"
+grep -q "mode == MODE_PAD && in_valid" "$bad/pad/rsld_post_filter.sv" || { echo "pad fault not planted"; status=1; }
+expect_failure "filter cuts its pad steps short for a waiting cut" \
+  env RTL_OVERRIDE="$bad/pad" RUN_TAG=bad_pad "$root/tests/unit/output/run_case.sh" cut_sweep_range 0
 
 exit $status

@@ -15,6 +15,7 @@ COLS = 640
 BORDER_WORD = 1 << 4
 IR_WORDS = 321
 LATENCY_LIMIT_US = 150.0
+FILTER_MODES = ["run", "pad", "flush", "finish", "end", "abort"]
 
 
 class Tally:
@@ -45,12 +46,17 @@ def read_peak(path):
                 continue
             if field[0] == "FS":
                 current = {"frame": int(field[1]), "rows": int(field[2]),
-                           "reason": int(field[3]), "pixels": [], "close": None}
+                           "reason": int(field[3]), "pixels": [], "close": None, "lands": None}
                 frames.append(current)
             elif field[0] == "P":
                 current["pixels"].append(tuple(int(value) for value in field[1:]))
             elif field[0] in ("FE", "FA"):
                 current["close"] = field[0]
+            elif field[0] == "CUT" and current is not None:
+                # filter mode, step column and step row when the cut reached the filter
+                mode = int(field[1])
+                current["lands"] = [FILTER_MODES[mode] if mode < len(FILTER_MODES) else str(mode),
+                                    int(field[2]), int(field[3])]
             elif field[0] in ("RE", "RA"):
                 events.append((field[0], int(field[1])))
             elif field[0] == "COUNT":
@@ -152,6 +158,11 @@ def main():
             same = reason == ref[0] and (reason != 0 or (dsub == ref[1] and conf == ref[2]))
             tally.check(same, f"frame {want['frame']} pixel {row},{col}: got reason {reason} "
                               f"dsub {dsub} conf {conf}, want {ref}")
+        if want.get("lands"):
+            tally.check(got["lands"] == want["lands"],
+                        f"frame {want['frame']}: cut reached the filter at {got['lands']}, want {want['lands']}")
+            print(f"check: frame {want['frame']}: cut reached the filter at step {got['lands']} "
+                  f"after pixel {got['pixels'][-1][:2] if got['pixels'] else None}")
         for label, row, col in want["known"]:
             pixel = got["pixels"][row * COLS + col]
             print(f"check: known keys, {label}: dsub {pixel[2]} conf {pixel[3]} reason {pixel[4]}, "

@@ -121,7 +121,7 @@ def known_keys(positions):
     ]
 
 
-def emit_frame(lines, results, rows, variant, frame, inserts, stop_at=None, first_wait=0):
+def emit_frame(lines, results, rows, variant, frame, inserts, stop_at=None, first_wait=0, close="E"):
     positions, lanes = POSITIONS[variant], LANES[variant]
     lines.append(f"S {frame}")
     if first_wait:
@@ -138,7 +138,7 @@ def emit_frame(lines, results, rows, variant, frame, inserts, stop_at=None, firs
             lines.append(f"W {positions - lanes}")
         lines.append("W 32")
     lines.append("W 2")
-    lines.append("E")
+    lines.append(close)
 
 
 def model_agreement(results, rows, cfg, grid, words):
@@ -182,6 +182,8 @@ def build(case, seed):
     rows = case["rows"]
     positions = POSITIONS[variant]
     lines = [f"V {VARIANT_CODE[variant]}"]
+    if "time_limit_us" in case:
+        lines.append(f"T {case['time_limit_us']}")
     frames = []
 
     for number, spec in enumerate(case["frames"]):
@@ -203,6 +205,8 @@ def build(case, seed):
             inserts[stop_at] = ["W 3", "K 20"]
         if "usb_reset_at" in spec:
             inserts[tuple(spec["usb_reset_at"])] = ["U 30"]
+        if "inject" in spec:
+            lines.append("X {} {} {}".format(*spec["inject"]))
 
         # The next frame's results come at least eight passes after the
         # previous frame's last result.
@@ -216,7 +220,8 @@ def build(case, seed):
             lines.append(f"L {frame} {spec['ir_lost']}")
         for command in spec.get("before", []):
             lines.append(command)
-        emit_frame(lines, results, rows, variant, frame, inserts, stop_at, spec.get("first_wait", 0))
+        emit_frame(lines, results, rows, variant, frame, inserts, stop_at, spec.get("first_wait", 0),
+                   "A" if spec.get("abort_at_end") else "E")
         for command in spec.get("after", []):
             lines.append(command)
 
@@ -233,7 +238,8 @@ def build(case, seed):
         frames.append({
             "frame": frame, "rows": rows, "variant": VARIANT_CODE[variant], "positions": positions,
             "config": cfg,
-            "cut": "cut_at" in spec or spec.get("cut", False),
+            "cut": "cut_at" in spec or "abort_at_end" in spec or spec.get("cut", False),
+            "lands": spec.get("lands"),
             "reset": "core_reset_at" in spec or "usb_reset_at" in spec,
             "overflow_allowed": spec.get("overflow_allowed", False),
             "ir_lost": spec.get("ir_lost", 0),
@@ -303,6 +309,34 @@ CASES = {
         ],
     },
 }
+
+
+def cut_sweep(variant):
+    # Cuts across the end of row 7 and through the filter's pad steps. A cut at the
+    # output unit's input (inject: row, column, cycles after that pixel) also cuts the
+    # results later, so the peak stage closes its frame.
+    later = [9, 4]
+    frames = [
+        {"cut_at": [7, 630], "lands": ["run", 630, 7]},
+        {"cut_at": [7, 635], "lands": ["run", 635, 7]},
+        {"inject": [7, 637, 1], "cut_at": later, "lands": ["run", 638, 7]},
+        {"inject": [7, 639, 1], "cut_at": later, "lands": ["pad", 640, 7]},
+        {"inject": [7, 639, 2], "cut_at": later, "lands": ["pad", 641, 7]},
+        {"inject": [7, 639, 3], "cut_at": later, "lands": ["pad", 642, 7]},
+        {"inject": [7, 639, 4], "cut_at": later, "lands": ["run", 0, 8]},
+        {"inject": [8, 0, 1], "cut_at": later, "lands": ["run", 1, 8]},
+        {"cut_at": [8, 4], "lands": ["run", 4, 8]},
+        {"abort_at_end": True, "lands": ["run", 0, 12]},
+        {},
+    ]
+    # Start each frame soon after the last one, once the peak stage's frame gap is over.
+    for frame in frames[1:]:
+        frame["gap_before"] = 6000
+    return {"variant": variant, "rows": 16, "time_limit_us": 5000, "frames": frames}
+
+
+CASES["cut_sweep_range"] = cut_sweep("range")
+CASES["cut_sweep_fast"] = cut_sweep("fast")
 
 
 def main():

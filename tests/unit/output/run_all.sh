@@ -6,7 +6,8 @@ mkdir -p "$build"
 simulator=${1:-icarus}
 status=0
 
-for entry in reasons_range:0 region_fast:1 backlog_fast:1 overflow_fast:1 cut_range:0 reset_fast:1; do
+for entry in reasons_range:0 region_fast:1 backlog_fast:1 overflow_fast:1 cut_range:0 reset_fast:1 \
+             cut_sweep_range:0 cut_sweep_fast:1; do
   name=${entry%%:*}
   variant=${entry##*:}
   echo "== running $name (variant $variant, $simulator)"

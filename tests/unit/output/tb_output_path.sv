@@ -68,10 +68,42 @@ module tb_output_path;
     .pk_frame_start, .pk_frame, .pk_frame_end, .pk_frame_abort
   );
 
+  // A cut can also be placed at the output unit's input, at points that the peak stage
+  // never produces. From the chosen pixel on, the rest of the peak stage's frame is held back.
+  logic       cut_armed = 1'b0;
+  logic [8:0] cut_row = '0;
+  logic [9:0] cut_col = '0;
+  int         cut_delay = 1;
+  int         cut_left = 0;
+  logic       cut_gate = 1'b0;
+  logic       cut_pulse = 1'b0;
+  logic       output_valid, output_frame_end, output_frame_abort;
+
+  assign output_valid       = pk_valid && !cut_gate;
+  assign output_frame_end   = pk_frame_end && !cut_gate;
+  assign output_frame_abort = (pk_frame_abort && !cut_gate) || cut_pulse;
+
+  always @(posedge core_clk) begin
+    cut_pulse <= 1'b0;
+    if (pk_frame_start) cut_gate <= 1'b0;
+    if (cut_left != 0) begin
+      cut_left  <= cut_left - 1;
+      cut_pulse <= cut_left == 1;
+    end
+    if (cut_armed && output_valid && pk_row == cut_row && pk_col == cut_col) begin
+      cut_armed <= 1'b0;
+      cut_gate  <= 1'b1;
+      cut_left  <= cut_delay - 1;
+      cut_pulse <= cut_delay == 1;
+      $display("[%0t] output input cut %0d cycles after pixel %0d,%0d", $time, cut_delay, cut_row, cut_col);
+    end
+  end
+
   rsld_output #(.VARIANT(VARIANT)) u_output (
     .clk(core_clk), .rst_n(core_rst_n), .cfg,
-    .pk_valid, .pk_row, .pk_col, .pk_dsub, .pk_best, .pk_conf, .pk_reason,
-    .pk_frame_start, .pk_frame, .pk_frame_end, .pk_frame_abort, .frames_replaced(4'b0000), .frames_ir_lost,
+    .pk_valid(output_valid), .pk_row, .pk_col, .pk_dsub, .pk_best, .pk_conf, .pk_reason,
+    .pk_frame_start, .pk_frame, .pk_frame_end(output_frame_end), .pk_frame_abort(output_frame_abort),
+    .frames_replaced(4'b0000), .frames_ir_lost,
     .depth_row_toggle, .frame_count, .frames_discarded,
     .usb_clk, .usb_rst_n,
     .ir_valid, .ir_ready, .ir_data, .ir_last,
@@ -91,6 +123,9 @@ module tb_output_path;
   longint last_activity = 0;
   int    out_words = 0;
   int    pixels = 0;
+
+  // a long case raises the time limit with its first stimulus line
+  longint limit_us = 2000;
 
   int  row_toggles = 0;
   logic toggle_seen = 1'b0;
@@ -214,7 +249,14 @@ module tb_output_path;
           $display("[%0t] host %s", $time, a[0] ? "reading" : "stopped");
         end
         "I": ir_enable = a[0];
+        "T": limit_us = a;
         "L": frames_ir_lost[a[1:0]] <= 10'(b);
+        "X": begin
+          cut_row   = 9'(a);
+          cut_col   = 10'(b);
+          cut_delay = c;
+          cut_armed = 1'b1;
+        end
         "Q": finishing = 1'b1;
         default: $fatal(1, "bad stimulus line: %s", line);
       endcase
@@ -222,18 +264,32 @@ module tb_output_path;
   end
 
   // ------------------------------------------------------------------
-  // Peak stage monitor
+  // Peak stage monitor, as the output unit sees it
   // ------------------------------------------------------------------
 
   always @(posedge core_clk) begin
-    if (pk_valid) begin
+    if (output_valid) begin
       $fdisplay(pk_file, "P %0d %0d %0d %0d %0d %0d", pk_row, pk_col, pk_dsub, pk_conf, pk_reason, pk_best);
       pixels++;
       last_activity <= core_cycle;
     end
-    if (pk_frame_start) $fdisplay(pk_file, "FS %0d %0d %0d", pk_frame, pk_row, pk_reason);
-    if (pk_frame_end)   $fdisplay(pk_file, "FE");
-    if (pk_frame_abort) $fdisplay(pk_file, "FA");
+    if (pk_frame_start)     $fdisplay(pk_file, "FS %0d %0d %0d", pk_frame, pk_row, pk_reason);
+    if (output_frame_end)   $fdisplay(pk_file, "FE");
+    if (output_frame_abort) $fdisplay(pk_file, "FA");
+  end
+
+  // record the filter step that each cut meets
+  logic abort_waiting = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && u_output.item_valid && u_output.item[33:32] == 2'd3) begin
+      if (!abort_waiting)
+        $fdisplay(pk_file, "CUT %0d %0d %0d", int'(u_output.u_filter.mode), u_output.u_filter.x,
+                  u_output.u_filter.y);
+      abort_waiting <= 1'b1;
+    end else begin
+      abort_waiting <= 1'b0;
+    end
   end
 
   // ------------------------------------------------------------------
@@ -289,7 +345,7 @@ module tb_output_path;
   end
 
   initial begin
-    #(64'd2_000_000_000);
+    while ($time < limit_us * 64'd1_000_000) #(64'd1_000_000);
     $fatal(1, "time-out");
   end
 

@@ -52,6 +52,10 @@ CASES = [
     {"name": "fast_core_reset", "variant": 1, "frames": 3, "rows": 24, "reset": (1, 1000, 3), "cut": [1]},
     # ir_stall: the IR reader stops for a while (microseconds after start, length in microseconds)
     {"name": "range_ir_stall", "variant": 0, "frames": 3, "rows": 24, "ir_stall": (1500, 200), "ir_partial": [1]},
+    # meet_merger: group loads timed so that the provider's first reads meet the merger's writes,
+    # with either load style
+    {"name": "range_merger_meet", "variant": 0, "frames": 2, "rows": 24, "meet_merger": True},
+    {"name": "fast_merger_meet", "variant": 1, "frames": 2, "rows": 24, "meet_merger": True, "load_style": 0},
 ]
 
 
@@ -99,14 +103,22 @@ def model_scene(case):
     return np.stack([raw for raw, _ in frames]).astype(np.int64)
 
 
-def build(variant):
-    target = BUILD / f"obj_{variant}"
+def sources(replacements):
+    # A file given with --rtl replaces the RTL file of the same name
+    by_name = {Path(path).name: Path(path).resolve() for path in replacements}
+    unused = set(by_name) - {Path(path).name for path in RTL}
+    if unused:
+        raise SystemExit(f"--rtl: no RTL file named {', '.join(sorted(unused))}")
+    return [str(by_name.get(Path(path).name, ROOT / path)) for path in RTL] + [str(ROOT / path) for path in BENCH]
+
+
+def build(variant, build_dir, replacements):
+    target = build_dir / f"obj_{variant}"
     binary = target / "Vtb_scene_path"
-    sources = [str(ROOT / path) for path in RTL + BENCH]
     command = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--x-assign", "unique", "--x-initial", "unique",
                f"-GVARIANT={variant}", "--top-module", "tb_scene_path", "-Mdir", str(target),
-               "-o", "Vtb_scene_path"] + sources
+               "-o", "Vtb_scene_path"] + sources(replacements)
     say(f"build: variant {variant} with verilator")
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0 or not binary.exists():
@@ -115,11 +127,10 @@ def build(variant):
     return [str(binary)]
 
 
-def build_icarus(variant):
-    target = BUILD / f"icarus_{variant}.vvp"
-    sources = [str(ROOT / path) for path in RTL + BENCH]
+def build_icarus(variant, build_dir, replacements):
+    target = build_dir / f"icarus_{variant}.vvp"
     command = ["iverilog", "-g2012", f"-Ptb_scene_path.VARIANT={variant}", "-s", "tb_scene_path",
-               "-o", str(target)] + sources
+               "-o", str(target)] + sources(replacements)
     say(f"build: variant {variant} with iverilog")
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0 or not target.exists():
@@ -134,7 +145,7 @@ def run_sim(binary, case, work, raw):
     raw.astype("<u2").tofile(pixels)
     args = list(binary) + [f"+sensor_file={pixels}", f"+frames={case['frames']}", f"+rows={case['rows']}",
             f"+out_dir={work}", f"+drift_ppm={case.get('drift', 20000)}", f"+pass_gap={case.get('pass_gap', 0)}",
-            f"+load_style={case.get('load_style', 1)}",
+            f"+load_style={case.get('load_style', 1)}", f"+meet_merger={int(case.get('meet_merger', False))}",
             "+verilator+rand+reset+2", f"+verilator+seed+{7 + len(case['name'])}"]
     if "reset" in case:
         domain, at_us, length_us = case["reset"]
@@ -265,7 +276,7 @@ def assign_runs(runs, ids):
 
 
 def read_events(path):
-    events = {"synced": [], "new": [], "abort": 0, "timeout": False, "summary": {}, "ir_lost": {}}
+    events = {"synced": [], "new": [], "abort": 0, "timeout": False, "summary": {}, "probe": {}, "ir_lost": {}}
     for line in path.read_text().split("\n"):
         parts = line.split()
         if not parts:
@@ -280,8 +291,8 @@ def read_events(path):
             events["timeout"] = True
         elif parts[0] == "irlost":
             events["ir_lost"][int(parts[1])] = int(parts[2])
-        elif parts[0] == "summary":
-            events["summary"] = {key: int(value) for key, value in (item.split("=") for item in parts[1:])}
+        elif parts[0] in ("summary", "probe"):
+            events[parts[0]] = {key: int(value) for key, value in (item.split("=") for item in parts[1:])}
     return events
 
 
@@ -370,6 +381,18 @@ def check_case(case, work, expect, tally, plant=False):
     if "stop" in case:
         tally.check(events["synced"].count(0) >= 1 and events["synced"].count(1) >= 2,
                     "capture_synced did not fall and rise again around the PCLK stop")
+
+    say(f"{case['name']}: checking store port use")
+    probe = events["probe"]
+    if tally.check(bool(probe), "probe line missing"):
+        say(f"  provider reads held {probe['provider_holds']} cycles; a pending read had the column of a merger "
+            f"read {probe['same_column_read']} times, of a merger data stage {probe['same_column_data']} times "
+            f"and of a merger write {probe['same_column_write']} times; {probe['merger_meetings']} loads timed "
+            "to the merger")
+        tally.check(probe["port_collisions"] == 0, f"{probe['port_collisions']} store reads met a write of their column")
+        if case.get("meet_merger"):
+            tally.check(probe["same_column_data"] > 0,
+                        "no provider read waited on the data stage of its own column, so the hold was not exercised")
 
     say(f"{case['name']}: checking binned stream")
     segments = read_bin(work / "bin.txt")
@@ -501,6 +524,9 @@ def main():
     parser.add_argument("--icarus", action="store_true", help="simulate with Icarus instead of Verilator")
     parser.add_argument("--plant", action="store_true",
                         help="corrupt one expected value and require the check to fail")
+    parser.add_argument("--rtl", action="append", default=[],
+                        help="use this file in place of the RTL file of the same name")
+    parser.add_argument("--out", type=Path, default=BUILD, help="build and run folder")
     args = parser.parse_args()
 
     cases = [case for case in CASES if not args.case or case["name"] in args.case]
@@ -509,15 +535,17 @@ def main():
     if not cases:
         raise SystemExit("no case selected")
 
-    BUILD.mkdir(parents=True, exist_ok=True)
+    args.out.mkdir(parents=True, exist_ok=True)
+    for path in args.rtl:
+        say(f"build: {Path(path).name} taken from {path}")
     builder = build_icarus if args.icarus else build
-    binaries = {variant: builder(variant) for variant in sorted({case["variant"] for case in cases})}
+    binaries = {variant: builder(variant, args.out, args.rtl) for variant in sorted({case["variant"] for case in cases})}
 
     total = Tally()
     results = []
     for case in cases:
         tally = Tally()
-        work = BUILD / ("runs_icarus" if args.icarus else "runs") / case["name"]
+        work = args.out / ("runs_icarus" if args.icarus else "runs") / case["name"]
         if "scene" in case:
             raw = model_scene(case)
             say(f"{case['name']}: model scene {case['scene']}, dropped lines {case['drops']}")

@@ -173,10 +173,35 @@ module tb_scene_path;
     end
   end
 
+  // count provider reads that wait on a merger write of their own column
+  int same_column_read  = 0;
+  int same_column_data  = 0;
+  int same_column_write = 0;
+  int provider_holds    = 0;
+  int port_collisions   = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && u_scene.issue_active && u_scene.issue_in_range) begin
+      if (u_scene.read_merge && u_scene.store_read_col == 10'(u_scene.issue_col)) same_column_read++;
+      if (u_scene.merge_stage && u_scene.merge_stage_col == 10'(u_scene.issue_col)) same_column_data++;
+      if (u_scene.store_write && u_scene.store_write_col == 10'(u_scene.issue_col)) same_column_write++;
+      if (!u_scene.issue_go) provider_holds++;
+    end
+    if (core_rst_n && u_scene.store_read && u_scene.store_write
+        && u_scene.store_read_col == u_scene.store_write_col) begin
+      port_collisions++;
+      if (port_collisions <= 5)
+        $display("tb: %0.3f us store read and write of column %0d in one cycle", $realtime / 1000.0,
+                 u_scene.store_write_col);
+    end
+  end
+
   // sequencer model, driving on the falling edge
 
   int   pass_gap    = 0;
   int   load_style  = 1;
+  int   meet_merger = 0;
+  int   meet_count  = 0;
   bit   new_pending = 1'b0;
   bit   abort_seen  = 1'b0;
   int   late_groups = 0;
@@ -200,6 +225,18 @@ module tb_scene_path;
 
   task automatic wait_cycles(int count);
     repeat (count) @(negedge core_clk);
+  endtask
+
+  // Hold a load until the merger reaches the given column. The merger moves one
+  // column a cycle while the provider is idle, so the wait is shorter than a group.
+  task automatic wait_for_merger(int column);
+    int waited;
+    waited = 0;
+    while (u_scene.row_busy && !u_scene.merge_read_done && int'(u_scene.merge_col) < column && waited < D) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (u_scene.row_busy && int'(u_scene.merge_col) == column) meet_count++;
   endtask
 
   task automatic run_frame(input int frame);
@@ -243,6 +280,11 @@ module tb_scene_path;
             $display("tb: %0.3f us group %0d of pass %0d ready %0d cycles late", $realtime / 1000.0, g, p, waited);
         end
 
+        // Time the load so that the next build starts while the merger writes the columns
+        // that it reads first. The offset moves the meeting a cycle or two either way.
+        if (meet_merger != 0 && g + 1 < G)
+          wait_for_merger((g + 1) * L - 8 + ((p % 5) - 2) - load_style);
+
         // Style 1 loads a cycle after the decision with the next group already shown, as the
         // sequencer does. Style 0 loads in the cycle that saw scene_ready.
         if (load_style == 1) begin
@@ -282,6 +324,7 @@ module tb_scene_path;
     void'($value$plusargs("frames=%d", frames));
     void'($value$plusargs("pass_gap=%d", pass_gap));
     void'($value$plusargs("load_style=%d", load_style));
+    void'($value$plusargs("meet_merger=%d", meet_merger));
     // assert reset with an edge, so that flops with random start values are cleared
     #1.0;
     arst_n = 1'b0;
@@ -306,8 +349,12 @@ module tb_scene_path;
     for (int i = 0; i < 4; i++) $fdisplay(event_file, "irlost %0d %0d", i, frames_ir_lost[i]);
     $fdisplay(event_file, "summary frames_done=%0d frames_cut=%0d late_groups=%0d protocol_errors=%0d lines_replaced=%0d",
               frames_done, frames_cut, late_groups, protocol_errors, lines_replaced);
+    $fdisplay(event_file, "probe merger_meetings=%0d same_column_read=%0d same_column_data=%0d same_column_write=%0d provider_holds=%0d port_collisions=%0d",
+              meet_count, same_column_read, same_column_data, same_column_write, provider_holds, port_collisions);
     $display("tb: frames done %0d, cut %0d, late groups %0d, protocol errors %0d, lines replaced %0d",
              frames_done, frames_cut, late_groups, protocol_errors, lines_replaced);
+    $display("tb: provider reads held %0d cycles, same column as a merger read %0d, data stage %0d, write %0d",
+             provider_holds, same_column_read, same_column_data, same_column_write);
     $fclose(bin_file);
     $fclose(load_file);
     $fclose(ir_file);

@@ -2,7 +2,9 @@
 
 The testbench `tb_output_path.sv` chains `rsld_peak` and `rsld_output` as the core does. A stimulus script plays the correlator's results into the peak stage, one result a cycle in bursts of L followed by D - L idle cycles and 32 cycles between rows. The bridge side has a host that drops `out_ready` one cycle in ten and, where a case asks for it, an IR source that always has a 321-word packet waiting. The count of IR rows that capture lost in each frame (`frames_ir_lost`) is set by the stimulus. The core clock runs at 90 MHz and the usb clock at 100 MHz.
 
-The testbench writes two dumps. The peak dump holds every pixel of the `pk_*` stream with the frame events, and the bridge dump holds every word that leaves `out_*` with its time. `check_output.py` then compares them with the expected frames and prints `N passed, M failed`. A case passes only when M is 0 and N is not.
+A case can also cut a frame at the output unit's input, a given number of cycles after a given pixel of the `pk_*` stream. The testbench then holds back the rest of the peak stage's frame until the next `pk_frame_start`, and the results are cut later so that the peak stage closes the frame as well. This reaches cut points that the peak stage does not produce, because it pauses four cycles after the last pixel of a row and the filter's pad steps take three.
+
+The testbench writes two dumps. The peak dump holds every pixel of the `pk_*` stream that reaches the output unit, with the frame events and the filter step at which each cut arrived, and the bridge dump holds every word that leaves `out_*` with its time. `check_output.py` then compares them with the expected frames and prints `N passed, M failed`. A case passes only when M is 0 and N is not.
 
 ## Running
 
@@ -11,9 +13,9 @@ You run every case with
     tests/unit/output/run_all.sh            # Icarus
     tests/unit/output/run_all.sh verilator
 
-and one case with `tests/unit/output/run_case.sh NAME VARIANT`, where VARIANT is 0 for Range and 1 for Fast. All output goes to `build/output/`. A case takes about a minute under Icarus.
+and one case with `tests/unit/output/run_case.sh NAME VARIANT`, where VARIANT is 0 for Range and 1 for Fast. All output goes to `build/output/`. A case takes about a minute under Icarus, and a cut sweep about 80 seconds.
 
-`check_fails.sh` shows that the checks catch faults. It corrupts the dumps of a passing run in four ways and runs the cut case three times on RTL with a planted fault (the median takes the wrong order statistic, a cut frame loses status bit 3, and a frame with lost IR rows loses status bit 5). It fails if any of these passes.
+`check_fails.sh` shows that the checks catch faults. It corrupts the dumps of a passing run in four ways and runs the cut case three times on RTL with a planted fault (the median takes the wrong order statistic, a cut frame loses status bit 3, and a frame with lost IR rows loses status bit 5). It also runs `cut_sweep_range` with a filter that ends its pad steps as soon as a cut is waiting. It fails if any of these passes.
 
 `ooc.sh TOP VARIANT` synthesizes `rsld_peak` or `rsld_output` on its own and places it out of context with the core clock at 120 MHz and the usb clock at 133 MHz.
 
@@ -27,6 +29,20 @@ and one case with `tests/unit/output/run_case.sh NAME VARIANT`, where VARIANT is
 | overflow_fast | Fast | 3 of 16 rows | a host that stops reading, so rows and then whole frames are discarded, then reading resumes |
 | cut_range | Range | 2 of 16 rows | a frame cut in row 7 at column 300, whose last DEPTH_ROW (row 4) must read reason 1 from column 297 on, then a normal frame, with IR packets, and 5 and 960 IR rows reported lost by capture |
 | reset_fast | Fast | 3 of 16 rows | a usb reset in the first frame and a core reset in the second, each followed by traffic in the first cycle after release, then a normal frame |
+| cut_sweep_range, cut_sweep_fast | Range, Fast | 11 of 16 rows | ten frames cut across the end of row 7, then a normal frame (table below) |
+
+The cut sweep places one cut in each frame. Each cut must reach the filter at the step in the table, given as mode, step column and step row, where steps 640 to 642 are the pad steps of a row.
+
+| Frame | Cut | Filter step | Rows sent |
+|---|---|---|---|
+| 0 | results cut after column 629 of row 7 | run 630, row 7 | 5, row 4 reason 1 from column 627 |
+| 1 | results cut after column 634 of row 7 | run 635, row 7 | 5, row 4 reason 1 from column 632 |
+| 2 | output input cut 1 cycle after pixel 637 of row 7 | run 638, row 7 | 5, row 4 reason 1 from column 635 |
+| 3 to 5 | output input cut 1, 2 and 3 cycles after pixel 639 of row 7 | pad 640, 641 and 642, row 7 | 5, all complete |
+| 6 | output input cut 4 cycles after pixel 639 of row 7 | run 0, row 8 | 5, all complete |
+| 7 | output input cut 1 cycle after pixel 0 of row 8 | run 1, row 8 | 6, row 5 reason 1 throughout |
+| 8 | results cut after the last result of row 7 | run 4, row 8 | 6, row 5 reason 1 from column 1 |
+| 9 | results cut after the last result of the frame | run 0, row 12 | 9, all complete |
 
 Results are synthetic. Each pixel's keys come from an NCC parabola around a plane or step, with some pixels given a wrong position, low correlation, low texture, a second peak near the best, a negative peak, no candidate or an invalid neighbour key. Eight hand-made key sets sit in row 4 of the first frame of `reasons_range`, and the checker prints their fit and confidence.
 
@@ -49,6 +65,7 @@ A usb reset empties the bridge FIFO, so the host loses the packet in flight and 
 | FRAME_END | status 0x01 (0x11 with depth disabled) and all rows for a whole frame, 0x04 and fewer rows after an overflow, 0x08 and rows up to the cut for a cut frame, plus bit 5 and the count in bits 15:6 when the frame has IR rows reported lost |
 | IR packets | sequence numbers without gaps and payload intact, and never two depth packets in a row while IR packets wait |
 | Latency | FRAME_END leaves at most 150 us after the correlator's frame end |
+| Cut step | the filter mode, step column and step row at which the cut reached the filter, where the case gives them |
 | Counters | `frame_count` equals the frames started, `frames_discarded` the frames with an overflow or without a FRAME_START, and `depth_row_toggle` changes once per DEPTH_ROW received |
 
 The latency limit covers the peak stage's four bottom border rows (4 x 644 cycles, 28.6 us at 90 MHz), the three flush rows of the region test and median (3 x 643 cycles, 21.4 us), the division pipeline, and the bridge time for the last DEPTH_ROW behind one IR packet with a host that reads nine cycles in ten. It is well inside the requirement that the last depth word leave within 2 ms of the last IR row.
