@@ -85,6 +85,7 @@ module bridge_host (
   logic [15:0] end_status [int];
   logic [31:0] end_rows [int];
   realtime last_row_time [int];
+  realtime start_time [int];
   int      frame_order [$];
 
   // packet being received
@@ -339,6 +340,7 @@ module bridge_host (
       FRAME_START: begin
         frame_order.push_back(frame);
         depth_rows[frame] = 0;
+        start_time[frame] = $realtime;
       end
       DEPTH_ROW: begin
         if (depth_rows.exists(frame)) depth_rows[frame]++;

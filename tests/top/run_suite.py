@@ -21,7 +21,7 @@ SUITE = [
     ("range", "stream"), ("fast", "stream"),
     ("range", "resets"), ("fast", "resets"),
     ("fast", "overflow"), ("range", "pclk_stop"), ("range", "osc_stop"), ("fast", "osc_stop"),
-    ("range", "vsync_stop"), ("fast", "bad_crc"), ("range", "erased"),
+    ("range", "vsync_stop"), ("fast", "bad_crc"), ("range", "erased"), ("range", "i2c"), ("fast", "watchdog"),
     ("range", "stream", "host_stalls", HOST_STALLS),
 ]
 

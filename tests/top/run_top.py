@@ -21,12 +21,17 @@ TESTBENCH = ROOT / "tests" / "top"
 BUILD = ROOT / "build" / "top"
 
 VARIANTS = {"range": 0, "fast": 1}
-TESTS = ["stream", "overflow", "pclk_stop", "osc_stop", "vsync_stop", "resets", "bad_crc", "erased"]
+TESTS = ["stream", "overflow", "pclk_stop", "osc_stop", "vsync_stop", "resets", "bad_crc", "erased", "i2c",
+         "watchdog"]
 FRAMES = {"stream": 2, "overflow": 3, "pclk_stop": 6, "osc_stop": 5, "vsync_stop": 6, "resets": 11,
-          "bad_crc": 2, "erased": 2}
+          "bad_crc": 2, "erased": 2, "i2c": 4, "watchdog": 12}
+
+# Shorter frames and reference for the tests that need many frames of no particular size
+ROWS = {"i2c": 16, "watchdog": 16}
 SETTINGS = ["depth_a", "depth_b", "texture_min", "ncc_min", "confidence_min", "region_min"]
 FLASH_BASE = 0x400000
-TB_FILES = ["sensor_model.sv", "hyperram_model.sv", "spi_flash_model.sv", "bridge_host.sv", "tb_top.sv"]
+TB_FILES = ["sensor_model.sv", "hyperram_model.sv", "spi_flash_model.sv", "i2c_sensor_model.sv", "bridge_host.sv",
+            "tb_top.sv"]
 
 
 def say(text):
@@ -204,7 +209,7 @@ def main():
     parser = argparse.ArgumentParser(description="Run the top-level testbench against the model")
     parser.add_argument("--variant", choices=VARIANTS, required=True)
     parser.add_argument("--case", default="short_tilted")
-    parser.add_argument("--rows", type=int, default=24)
+    parser.add_argument("--rows", type=int, help="matching rows per frame, 24 unless the test sets it")
     parser.add_argument("--frames", type=int)
     parser.add_argument("--test", choices=TESTS, default="stream")
     parser.add_argument("--seed", type=int, default=1)
@@ -224,6 +229,7 @@ def main():
     parser.add_argument("--work", type=Path, default=BUILD, help="folder for builds and runs")
     args = parser.parse_args()
 
+    args.rows = args.rows or ROWS.get(args.test, 24)
     if not 16 <= args.rows <= 480:
         fail("--rows must be 16 to 480")
     if not 1.0 <= args.tckd_ns <= 7.0:

@@ -12,6 +12,7 @@ module tb_top #(
   localparam logic [15:0] REG_SOFT_RESET     = 16'h00C;
   localparam logic [15:0] REG_STATUS         = 16'h010;
   localparam logic [15:0] REG_LASER_CAUSE    = 16'h014;
+  localparam logic [15:0] REG_WATCHDOG       = 16'h018;
   localparam logic [15:0] REG_FRAME_LIMIT    = 16'h01C;
   localparam logic [15:0] REG_DEPTH_A        = 16'h020;
   localparam logic [15:0] REG_DEPTH_B        = 16'h024;
@@ -26,6 +27,9 @@ module tb_top #(
   localparam logic [15:0] REG_FRAMES_DISCARDED = 16'h048;
   localparam logic [15:0] REG_LINES_REPLACED = 16'h04C;
   localparam logic [15:0] REG_PASS_OVERRUNS  = 16'h050;
+  localparam logic [15:0] REG_I2C_CMD        = 16'h070;
+  localparam logic [15:0] REG_I2C_STATUS     = 16'h074;
+  localparam logic [15:0] REG_I2C_DATA       = 16'h078;
 
   localparam int SOFT_PCLK = 0;
   localparam int SOFT_CORE = 1;
@@ -39,11 +43,14 @@ module tb_top #(
 
   localparam int PIXELS_IR = 1280;
 
+  localparam logic [6:0] SENSOR_I2C = 7'h36;
+
   // Pulse from 100 us to 600 us after each VSYNC rise, which covers the middle of a short frame
   // in both variants, so the oscillator stop comes while laser_pulse is high.
   localparam logic [31:0] LASER_PULSE = {16'd500, 16'd100};
 
   localparam real LASER_LIMIT_NS   = 1.0e6;
+  localparam real LASER_RETURN_NS  = 20.0e3;
   localparam real LATENCY_LIMIT_NS = 2.0e6;
 
   // board clocks
@@ -118,6 +125,8 @@ module tb_top #(
     .sck(dut.u_shell.flash_cclk), .cs_n(flash_cs_n), .dq(flash_dq)
   );
 
+  i2c_sensor_model #(.ADDRESS(SENSOR_I2C)) u_i2c (.scl(sensor_scl), .sda(sensor_sda));
+
   bridge_host u_host (
     .clk(usb_clk), .data(usb_data), .be(usb_be), .txe_n(usb_txe_n), .rxf_n(usb_rxf_n),
     .wr_n(usb_wr_n), .rd_n(usb_rd_n), .oe_n(usb_oe_n), .reset_n(usb_reset_n)
@@ -138,14 +147,19 @@ module tb_top #(
   int      setting_region_min = -1;
   int      expected_frames [$];
   bit      finished;
+  int      watchdog_ms = 1;
+  realtime watchdog_written = -1.0;
+  bit      feeding;
 
   // laser history
   realtime laser_fall_time = -1.0;
+  realtime laser_rise_time = -1.0;
   realtime pulse_high_time = -1.0;
 
   always @(laser_en) begin
     $display("tb: %0.3f us laser_en %b", $realtime / 1000.0, laser_en);
     if (laser_en !== 1'b1) laser_fall_time = $realtime;
+    else laser_rise_time = $realtime;
   end
 
   always @(posedge laser_pulse) pulse_high_time = $realtime;
@@ -369,13 +383,15 @@ module tb_top #(
     finished = 1'b1;
     u_host.count_missing();
     u_host.show_totals();
-    u_host.failed += u_host.violations + u_hram.violations + u_flash.violations;
+    u_host.failed += u_host.violations + u_hram.violations + u_flash.violations + u_i2c.violations;
     $display("tb: %0.3f us %0d packets, %0d words in, %0d command words out",
              now_us(), u_host.packets, u_host.words_in, u_host.words_out);
     $display("tb: HyperRAM %0d transactions, %0d words written, %0d read; flash %0d bytes read",
              u_hram.transactions, u_hram.words_written, u_hram.words_read, u_flash.bytes_read);
-    $display("tb: protocol violations: host %0d, HyperRAM %0d, flash %0d",
-             u_host.violations, u_hram.violations, u_flash.violations);
+    $display("tb: I2C %0d starts, %0d stops, %0d bytes written, %0d read, %0d address NACKs",
+             u_i2c.starts, u_i2c.stops, u_i2c.bytes_written, u_i2c.bytes_read, u_i2c.address_nacks);
+    $display("tb: protocol violations: host %0d, HyperRAM %0d, flash %0d, I2C %0d",
+             u_host.violations, u_hram.violations, u_flash.violations, u_i2c.violations);
     $display("%0d passed, %0d failed", u_host.passed, u_host.failed);
     if (u_host.failed != 0 || u_host.passed == 0) $fatal(1, "test %s failed", test_name);
     $finish;
@@ -387,6 +403,7 @@ module tb_top #(
     bit laser_ok;
     int fault_frame;
     realtime stop_time;
+    realtime restart_time;
 
     sensor_start = 1'b0;
     void'($value$plusargs("test=%s", test_name));
@@ -399,6 +416,7 @@ module tb_top #(
     void'($value$plusargs("ncc_min=%d", setting_ncc_min));
     void'($value$plusargs("confidence_min=%d", setting_confidence_min));
     void'($value$plusargs("region_min=%d", setting_region_min));
+    void'($value$plusargs("watchdog_ms=%d", watchdog_ms));
     #1;
     frame_ns = 1.0e3 / 96.0 * u_sensor.line_pclk * u_sensor.slots_per_frame;
     timeout_us = int'((frames + 2) * frame_ns / 1000.0) + 3000;
@@ -529,11 +547,240 @@ module tb_top #(
         check_reset_frames();
       end
 
+      "i2c": begin
+        configure(1'b1);
+        sensor_start = 1'b1;
+        i2c_accesses();
+        wait_for_stream(timeout_us * 1000.0);
+        check_latency();
+      end
+
+      "watchdog": begin
+        configure(1'b1);
+        sensor_start = 1'b1;
+        wait_laser_on("watchdog", laser_ok);
+        if (laser_ok) begin
+          watchdog_lapse(restart_time);
+          feeding = 1'b1;
+          fork
+            feed_watchdog();
+          join_none
+          wait_for_stream(timeout_us * 1000.0);
+          feeding = 1'b0;
+          check("laser_en stayed high after the restart", laser_en === 1'b1 && laser_fall_time < restart_time,
+                $sformatf("(last fall at %0.3f us)", laser_fall_time / 1000.0));
+          check_frames_after(restart_time, 2, "the watchdog restart");
+        end
+      end
+
       default: check($sformatf("test %s", test_name), 1'b0, "is not known");
     endcase
 
     finish_run();
   end
+
+  // One I2C transfer through the registers, returning I2C_STATUS after busy has cleared and the
+  // counts of bytes and address NACKs that the sensor model saw
+  task automatic i2c_transfer(input logic [6:0] device, input logic [15:0] register, input bit read,
+                              input bit wide, input bit fast, input logic [15:0] data,
+                              output logic [31:0] status, output int written, output int bytes_read,
+                              output int nacks);
+    string   what;
+    realtime start;
+    int      starts;
+    int      stops;
+    int      periods;
+    int      violations;
+
+    what = $sformatf("I2C %0d-bit %s of device %02h register %04h", wide ? 16 : 8, read ? "read" : "write",
+                     device, register);
+    if (fast) what = {what, " in fast mode"};
+    else what = {what, " at 100 kHz"};
+    $display("tb: %0.3f us %s, sensor frame %0d", now_us(), what, u_sensor.frame_index);
+    u_i2c.fast = fast;
+    written    = u_i2c.bytes_written;
+    bytes_read = u_i2c.bytes_read;
+    nacks      = u_i2c.address_nacks;
+    starts     = u_i2c.starts;
+    stops      = u_i2c.stops;
+    periods    = u_i2c.periods_timed;
+    violations = u_i2c.violations;
+
+    // start, and busy must show at once
+    if (!read) u_host.reg_write(REG_I2C_DATA, 32'(data));
+    u_host.reg_write(REG_I2C_CMD, {1'b1, 4'b0, fast, wide, read, 1'b0, device, register});
+    start = $realtime;
+    read_register(REG_I2C_STATUS, status);
+    check($sformatf("%s busy after the start", what), status[16] === 1'b1,
+          $sformatf("(I2C_STATUS %05h)", status[17:0]));
+
+    // poll until the transfer ends
+    while (status[16] === 1'b1 && $realtime - start < 3.0e6) begin
+      #(fast ? 10000 : 25000);
+      read_register(REG_I2C_STATUS, status);
+    end
+    written    = u_i2c.bytes_written - written;
+    bytes_read = u_i2c.bytes_read - bytes_read;
+    nacks      = u_i2c.address_nacks - nacks;
+    check($sformatf("%s ends with the bus free", what),
+          status[16] === 1'b0 && !u_i2c.bus_busy && sensor_scl === 1'b1 && sensor_sda === 1'b1
+          && u_i2c.starts > starts && u_i2c.stops > stops,
+          $sformatf("(I2C_STATUS %05h after %0.1f us, %0d starts, %0d stops)", status[17:0],
+                    ($realtime - start) / 1000.0, u_i2c.starts - starts, u_i2c.stops - stops));
+    check($sformatf("%s: SCL period timed", what), u_i2c.periods_timed > periods,
+          $sformatf("(%0d periods)", u_i2c.periods_timed - periods));
+    if (u_i2c.violations > violations)
+      $display("tb: %0.3f us %0d I2C bus violations in this transfer", now_us(), u_i2c.violations - violations);
+  endtask
+
+  // Sensor register writes and reads in both modes, and a device that does not answer
+  task automatic i2c_accesses();
+    logic [31:0] status;
+    logic [15:0] value;
+    int          written;
+    int          bytes_read;
+    int          nacks;
+    int          first_frame;
+
+    first_frame = u_sensor.frame_index;
+
+    // 100 kHz write and read-back
+    u_i2c.clear_figures();
+    i2c_transfer(SENSOR_I2C, 16'h3012, 1'b0, 1'b1, 1'b0, 16'h5A3C, status, written, bytes_read, nacks);
+    value = {u_i2c.memory[16'h3012], u_i2c.memory[16'h3013]};
+    check("I2C write acknowledged", status[17] === 1'b0 && nacks == 0 && written == 2,
+          $sformatf("(I2C_STATUS %05h, %0d bytes written)", status[17:0], written));
+    check("I2C write reached the sensor", value === 16'h5A3C,
+          $sformatf("(registers 3012 and 3013 hold %04h)", value));
+    i2c_transfer(SENSOR_I2C, 16'h3012, 1'b1, 1'b1, 1'b0, 16'h0000, status, written, bytes_read, nacks);
+    check("I2C 16-bit read-back", status[17:0] === {2'b00, 16'h5A3C} && bytes_read == 2 && written == 0,
+          $sformatf("(I2C_STATUS %05h, expected 05a3c)", status[17:0]));
+    $display("tb: %0.3f us 100 kHz SCL: shortest low %0.3f us, high %0.3f us, period %0.3f to %0.3f us",
+             now_us(), u_i2c.shortest_low / 1000.0, u_i2c.shortest_high / 1000.0,
+             u_i2c.shortest_period / 1000.0, u_i2c.longest_period / 1000.0);
+
+    // fast mode: a device that does not answer, then a read that clears the NACK
+    u_i2c.clear_figures();
+    value = {u_i2c.memory[16'h3012], u_i2c.memory[16'h3013]};
+    i2c_transfer(SENSOR_I2C + 7'd1, 16'h3012, 1'b0, 1'b0, 1'b1, 16'h00FF, status, written, bytes_read, nacks);
+    check("I2C NACK reported in I2C_STATUS bit 17", status[17] === 1'b1 && nacks == 1,
+          $sformatf("(I2C_STATUS %05h)", status[17:0]));
+    check("I2C NACK left the sensor untouched",
+          written == 0 && {u_i2c.memory[16'h3012], u_i2c.memory[16'h3013]} === value,
+          $sformatf("(%0d bytes written)", written));
+    i2c_transfer(SENSOR_I2C, 16'h0A2F, 1'b1, 1'b0, 1'b1, 16'h0000, status, written, bytes_read, nacks);
+    check("I2C NACK cleared by the next start", status[17] === 1'b0, $sformatf("(I2C_STATUS %05h)", status[17:0]));
+    check("I2C 8-bit read", status[7:0] === u_i2c.memory[16'h0A2F] && bytes_read == 1,
+          $sformatf("(%02h, sensor holds %02h)", status[7:0], u_i2c.memory[16'h0A2F]));
+
+    // fast mode write and 16-bit read across it
+    i2c_transfer(SENSOR_I2C, 16'h0301, 1'b0, 1'b0, 1'b1, 16'h00C5, status, written, bytes_read, nacks);
+    check("I2C 8-bit write acknowledged",
+          status[17] === 1'b0 && written == 1 && u_i2c.memory[16'h0301] === 8'hC5,
+          $sformatf("(I2C_STATUS %05h, register 0301 holds %02h)", status[17:0], u_i2c.memory[16'h0301]));
+    value = {u_i2c.memory[16'h0300], 8'hC5};
+    i2c_transfer(SENSOR_I2C, 16'h0300, 1'b1, 1'b1, 1'b1, 16'h0000, status, written, bytes_read, nacks);
+    check("I2C 16-bit read", status[17:0] === {2'b00, value} && bytes_read == 2,
+          $sformatf("(I2C_STATUS %05h, expected %05h)", status[17:0], {2'b00, value}));
+    $display("tb: %0.3f us fast SCL: shortest low %0.3f us, high %0.3f us, period %0.3f to %0.3f us",
+             now_us(), u_i2c.shortest_low / 1000.0, u_i2c.shortest_high / 1000.0,
+             u_i2c.shortest_period / 1000.0, u_i2c.longest_period / 1000.0);
+
+    // 100 kHz read from a device that does not answer
+    i2c_transfer(7'h10, 16'h0000, 1'b1, 1'b1, 1'b0, 16'h0000, status, written, bytes_read, nacks);
+    check("I2C NACK on a read", status[17] === 1'b1 && nacks == 1 && bytes_read == 0,
+          $sformatf("(I2C_STATUS %05h, %0d bytes read)", status[17:0], bytes_read));
+
+    check("I2C accesses while frames stream", u_sensor.frames_sent < frames,
+          $sformatf("(sensor frames %0d to %0d of %0d)", first_frame, u_sensor.frame_index, frames));
+    check("I2C clock stretched by the sensor", u_i2c.stretches > 0, $sformatf("(%0d times)", u_i2c.stretches));
+  endtask
+
+  // Write WATCHDOG and note when the bridge took the write
+  task automatic write_watchdog();
+    bit ok;
+    u_host.reg_write(REG_WATCHDOG, watchdog_ms);
+    u_host.drain_commands(100000.0, ok);
+    watchdog_written = $realtime;
+    if (!ok) check("WATCHDOG write taken", 1'b0, "(not within 100 us)");
+  endtask
+
+  task automatic feed_watchdog();
+    while (feeding) begin
+      #(watchdog_ms * 250000.0);
+      if (feeding) write_watchdog();
+    end
+  endtask
+
+  // Watchdog enabled while the laser is on, written for twice its timeout, left to lapse, then
+  // written again. Returns the time of the write that restarted it.
+  task automatic watchdog_lapse(output realtime restart_time);
+    logic [31:0] cause;
+    realtime     enable_time;
+    realtime     lapse_time;
+    realtime     timeout_ns;
+
+    // Write WATCHDOG just before the enable so that the enable finds a fresh timer
+    timeout_ns = watchdog_ms * 1.0e6;
+    enable_time = $realtime;
+    u_host.reg_write(REG_LASER_CAUSE, 32'h1ff);
+    write_watchdog();
+    u_host.reg_write(REG_CONTROL, 32'hb);
+    expect_register(REG_WATCHDOG, 32'hffff, watchdog_ms, "WATCHDOG");
+    expect_register(REG_CONTROL, 32'h1f, 32'hb, "CONTROL");
+    $display("tb: %0.3f us watchdog enabled with %0d ms, written every %0.0f us", now_us(), watchdog_ms,
+             timeout_ns / 4000.0);
+
+    // keep it written for twice the timeout
+    while ($realtime - enable_time < 2.0 * timeout_ns) begin
+      #(timeout_ns / 4.0);
+      write_watchdog();
+    end
+    check("laser_en held while WATCHDOG is written", laser_en === 1'b1 && laser_fall_time < enable_time,
+          $sformatf("(last fall at %0.3f us)", laser_fall_time / 1000.0));
+    read_register(REG_LASER_CAUSE, cause);
+    check("no watchdog cause while WATCHDOG is written", cause[4] === 1'b0,
+          $sformatf("(LASER_CAUSE %03h)", cause));
+
+    // stop writing
+    lapse_time = watchdog_written + timeout_ns;
+    $display("tb: %0.3f us host stops writing WATCHDOG, lapse due at %0.3f us", now_us(), lapse_time / 1000.0);
+    check_laser_cut("the watchdog lapse", lapse_time, LASER_LIMIT_NS);
+
+    // The cut comes at the timeout, within 1 us for the resolution of the ctrl timers and 5 us
+    // for the write's way through the register bus
+    check("laser_en fell at the watchdog lapse",
+          laser_fall_time >= lapse_time - 1000.0 && laser_fall_time <= lapse_time + 5000.0,
+          laser_fall_time > watchdog_written
+            ? $sformatf("(fell %0.3f us after the last write, timeout %0d ms)",
+                        (laser_fall_time - watchdog_written) / 1000.0, watchdog_ms)
+            : "(no fall after the last write)");
+    read_register(REG_LASER_CAUSE, cause);
+    check("LASER_CAUSE bit 4 after the lapse", cause[4] === 1'b1, $sformatf("(LASER_CAUSE %03h)", cause));
+    #(timeout_ns / 4.0);
+    check("laser_en held low until WATCHDOG is written", laser_en !== 1'b1);
+
+    // restart the timer, and the laser returns with the cause kept until it is cleared
+    write_watchdog();
+    restart_time = watchdog_written;
+    while (laser_en !== 1'b1 && $realtime - restart_time < LASER_RETURN_NS) #100;
+    check("laser_en high again after the WATCHDOG write", laser_en === 1'b1,
+          laser_en === 1'b1 ? $sformatf("(%0.3f us after the write)", (laser_rise_time - restart_time) / 1000.0)
+                            : $sformatf("(still low %0.1f us after the write)", LASER_RETURN_NS / 1000.0));
+    read_register(REG_LASER_CAUSE, cause);
+    check("LASER_CAUSE bit 4 kept until cleared", cause[4] === 1'b1, $sformatf("(LASER_CAUSE %03h)", cause));
+    u_host.reg_write(REG_LASER_CAUSE, 32'h010);
+    read_register(REG_LASER_CAUSE, cause);
+    check("LASER_CAUSE bit 4 cleared", cause[4] === 1'b0, $sformatf("(LASER_CAUSE %03h)", cause));
+  endtask
+
+  // Frames that started after an event and ended with FRAME_END
+  task automatic check_frames_after(input realtime event_time, input int least, input string what);
+    int count;
+    foreach (u_host.start_time[frame])
+      if (u_host.start_time[frame] > event_time && u_host.end_status.exists(frame)) count++;
+    check($sformatf("whole frames after %s", what), count >= least, $sformatf("(%0d)", count));
+  endtask
 
   // Soft reset of one domain in the middle of a frame, then an access in its first cycle
   task automatic mid_frame_reset(input int frame, input int domain, input string name);

@@ -97,3 +97,30 @@ rsld_output fast      8.67 ns  u_queue.wr_pointer -> clock enable of a packet re
 ```
 
 The scene unit's figures differ slightly from the run of 5349e4d (137.9 and 133.4 MHz against 136.1 and 134.9 MHz), and so do its cell counts (2,127 against 2,134 LUTs in Range); the cause of the difference was not looked into.
+
+## Fast at 120 positions, commits ec2f090 and 46bb839
+
+The correlator of Fast at 120 positions (38 lanes, 17 groups) and the output unit of both variants were timed with `flow/ooc.py` (router2, seed 1, lane floorplan for the correlator) on a machine that was also running eight full-size place-and-route runs. The correlator ran twice: on ec2f090, with the lane of release 1.0, and on 46bb839, where the lane registers its key compare a stage before the peak decision. The output unit ran on 46bb839, whose synchronous FIFO keeps its fill state in a register.
+
+```
+python3 flow/ooc.py --root . --out build/ooc_base --units rsld_correlator --variants fast   (ec2f090)
+python3 flow/ooc.py --root . --out build/ooc_new --units rsld_correlator --variants fast    (46bb839)
+python3 flow/ooc.py --root . --out build/ooc_out --units rsld_output --jobs 2              (46bb839)
+```
+
+| Unit | Variant | LUT | FF | EBR | MULT | Before (MHz) | After (MHz) | Against 120 MHz |
+|---|---|---|---|---|---|---|---|---|
+| rsld_correlator | Fast, 120 positions | 37,637 | 43,896 | 80 | 114 | 111.8 (ec2f090) | 122.0 | met |
+| rsld_output | Range | 3,217 | 4,776 | 14 | 0 | core 119.8 (2335ce7) | core 131.3, usb 138.9 | met |
+| rsld_output | Fast | 3,227 | 4,776 | 14 | 0 | core 115.3 (2335ce7) | core 122.0, usb 144.7 | met |
+
+Worst core paths:
+
+```
+rsld_correlator ec2f090  8.95 ns  g_lane[17] peak_right -> key compare carry chain -> rising -> peak_hit (6.42 ns routing)
+rsld_correlator 46bb839  8.20 ns  g_lane[1] peak_right -> above_second compare carry chain (5.69 ns routing)
+rsld_output range        7.62 ns  u_bridge_fifo.wr_pointer -> FIFO memory (5.40 ns routing)
+rsld_output fast         8.19 ns  u_queue.wr_pointer -> pk_valid register (5.71 ns routing)
+```
+
+With two more lanes the compare that fed the peak decision in the same cycle fell to 111.8 MHz, against 116.2 MHz with 36 lanes in the release run. Registered a stage earlier, it leaves the lane's worst path at the early best and second compares. The other units were not timed in these runs; the release run times all of them.

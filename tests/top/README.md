@@ -1,6 +1,6 @@
 # Top-level testbench
 
-The testbench runs `rsld_top` under Verilator with models of the sensor, the HyperRAM, the SPI flash and the bridge host, and compares every packet that reaches the host with the bit-exact model in `model/`. All of it is SystemVerilog built with `verilator --binary --timing`. The devices are timing models (a DDR strobe with a clock-to-data delay, a drifting pixel clock, clocks that stop), and these are plain delays in SystemVerilog that share one event queue with the design. A C++ harness would have to step the models at picosecond resolution to do the same.
+The testbench runs `rsld_top` under Verilator with models of the sensor and its I2C port, the HyperRAM, the SPI flash and the bridge host, and compares every packet that reaches the host with the bit-exact model in `model/`. All of it is SystemVerilog built with `verilator --binary --timing`. The devices are timing models (a DDR strobe with a clock-to-data delay, a drifting pixel clock, clocks that stop), and these are plain delays in SystemVerilog that share one event queue with the design. A C++ harness would have to step the models at picosecond resolution to do the same.
 
 ## Running a test
 
@@ -17,7 +17,7 @@ The runner calls `python3 -m rsld.run` for the case, converts its sensor frames,
 |---|---|---|
 | `--variant` | | `range` or `fast` |
 | `--case` | `short_tilted` | scene in `tests/cases/` |
-| `--rows` | 24 | matching rows per frame, 16 to 480 |
+| `--rows` | 24, 16 for `i2c` and `watchdog` | matching rows per frame, 16 to 480 |
 | `--frames` | per test | frames streamed back to back |
 | `--test` | `stream` | test from the table under Directed tests |
 | `--tckd-ns` | 1.0 | HyperRAM CK-to-data delay, 1 to 7 ns |
@@ -46,12 +46,15 @@ host:   column 141 got depth 483 conf 131 reason 0, expected depth 483 conf 127 
 |---|---|---|---|
 | Sensor | `sensor_model.sv` | frames from the model's raw data, VSYNC for the first two line slots, HSYNC while pixels are valid, data changed on the falling PCLK edge | none |
 | HyperRAM | `hyperram_model.sv` | 8 MB of random words, fixed latency 2 x 6 CK, RWDS edge-aligned with read data, RWDS as write mask, CR0 and CR1 | see below |
+| I2C sensor | `i2c_sensor_model.sv` | device address 0x36, 16-bit register addresses high byte first, one byte per register with auto-increment, SCL held low for 8 us after the register address | bus rules, see below |
 | SPI flash | `spi_flash_model.sv` | 16 MB, the model's image at 0x400000, commands 0x03, 0x0B, 0x05, 0x06, 0x04, 0x02, 0x20, 0x9F | mode 0, HOLD# high, SCK period, commands while busy, write enable |
 | Bridge host | `bridge_host.sv` | register commands, packet assembly and comparison, random stalls on `usb_txe_n` and `usb_rxf_n` | bus rules of the bridge |
 
 The sensor line is 1,640 PCLK in Range (1,280 pixels) and 2,190 PCLK in Fast (640 pixels), with 15 and 7 blanking lines a frame. PCLK starts each frame at 96 MHz, slows smoothly to 96 MHz / 1.04 in mid-frame and returns, because the requirements allow no faster pixel clock. A line that the model marks as missing in `lines_N.txt` keeps its slot with no HSYNC and no data. The flash clock has no top-level port, so the flash model takes `dut.u_shell.flash_cclk`.
 
 The HyperRAM model counts the initial latency from the rising CK edge of the third command-address clock. With the power-on latency of 6 and fixed double latency, the first data byte of a read leaves the device after the rising edge of CK 15, counting the first command-address clock as CK 1, and the first byte of a write is taken on that edge. It fails the test when CS# stays low longer than 4 us, when CS# falls while RESET# is low or within 150 us of power-up, when CS# rises inside the command-address, the latency or a 16-bit word, when DQ or RWDS break 1 ns setup or hold at a CK edge during command-address or write data, when CK is faster than 100 MHz or CK# is not its complement, and when reserved CA bits or an address beyond 8 MB are used. `+hram_early_clocks=1` moves the data one CK earlier, which no device does, and is meant only for finding further faults behind a latency mismatch.
+
+The I2C sensor model takes its limits from the mode that the testbench sets for each transfer, with the fast-mode figure in parentheses. It fails the test when SCL is low for less than 4.7 us (1.3 us) or high for less than 4.0 us (0.6 us), when SDA changes less than 0.25 us (0.1 us) before an SCL rise or more than 3.45 us (0.9 us) after an SCL fall, and when the start hold, repeated-start setup, stop setup or bus free time is below the bus standard's minimum. A start or stop inside a byte fails, and so does a read that ends without a NACK on its last byte. Every bit period that the model did not stretch must be four quarter periods of the master, 10.0 us (2.72 us), plus at most 0.2 us for its synchronizer. Both lines are open drain, so a line that reads high while the model pulls it low shows a driven high level and fails the test.
 
 The host takes a word from the FPGA at each rising edge where `usb_wr_n` and `usb_txe_n` are both low, and offers its own words while the FPGA holds `usb_oe_n` and `usb_rd_n` low. It samples the FPGA outputs half a cycle before each edge and changes its own outputs 1 ns after it. A strobe that rises between that sample and the edge, which only a reset does, moves no word. A violation is reported when `usb_oe_n` and `usb_wr_n` are low together, when `usb_wr_n` falls without an idle edge after `usb_oe_n` rises, when `usb_rd_n` is low without `usb_oe_n`, and when `usb_be` is not 4'hF on a data word. It holds both flags high while `usb_reset_n` is low.
 
@@ -71,6 +74,8 @@ The first register read (ID) is queued at time 0, so the bridge must take it in 
 | `resets` | 11 | soft resets of core, usb, hram and pclk in the middle of frames 2, 4, 6 and 9, each followed by a DEPTH_B write and read | each read returns the value just written, `laser_en` falls within 1 ms of each reset, the frames between the resets and the last frame match exactly, and each reset frame ends as described below |
 | `bad_crc` | 2 | one payload byte of the reference flipped | STATUS bit 1, laser never on, depth words with reason 9, FRAME_END bit 4 |
 | `erased` | 2 | flash all 0xFF | STATUS bit 2, the rest as for `bad_crc` |
+| `i2c` | 4 | sensor register accesses through I2C_CMD, I2C_DATA and I2C_STATUS from the first frame on: a 16-bit write and its read-back at 100 kHz, an 8-bit read, an 8-bit write and a 16-bit read in fast mode, and an unanswered device address in each mode | every word matches, busy shows after each start, a write reaches the sensor model and is acknowledged, a read returns what the model holds, the unanswered address sets I2C_STATUS bit 17 and the next start clears it, the bus is free when busy clears, the model saw no bus violation, and the sensor had frames left to send when the accesses ended |
+| `watchdog` | 12 | once `laser_en` is high, WATCHDOG set to 1 ms and enabled with CONTROL bit 3, written every 250 us for 2 ms, then left to lapse, and written again 250 us after the cut, followed by a write-one-clear of LASER_CAUSE bit 4 | `laser_en` stays high while WATCHDOG is written and falls at the lapse, from 1 us before to 5 us after the timeout counted from the last write that the bridge took (the limit is 1 ms), LASER_CAUSE bit 4 is set, `laser_en` rises within 20 us of the next write with bit 4 still set until it is cleared, and every frame matches exactly, at least two of them started after the restart |
 
 The suite also runs `stream` in Range as `host_stalls`, with the host refusing two-edge TXE# stalls at random (`+txe_refuse_pml`, per thousand edges) and holding long stalls (`+txe_long_every`, `+txe_long_min` and `+txe_long_max`, in edges). Every TXE# refusal of the host model lasts at least two edges, as the bus rules of the bridge require, and the host prints its refusal counts at the end.
 
@@ -103,3 +108,5 @@ The reference load dominates a short run. The loader reads the flash at 25 MHz S
 The figures are wall times on one core for the simulation and two for the build, measured with the build not cached. Both whole runs include about 30 s spent waiting out the stream timeout, because neither run was clean.
 
 The `resets` test loads the reference twice and streams 11 frames, about 58 ms of simulated time in Range. It takes about 8 minutes of simulation on a shared machine, against about 4 minutes for the other tests.
+
+The `i2c` and `watchdog` tests run 16 rows, whose reference (40,992 bytes) loads in 15.3 ms. With three runs side by side and the build not cached, `i2c` in Range took 238 s in all (92 s build, 143 s simulation) and `watchdog` in Fast 267 s (91 s build, 172 s simulation). A run of `i2c` in Range with `--coverage` hits all 120 line points of `rtl/shell/rsld_i2c.sv`.
