@@ -71,16 +71,18 @@ The lanes form a ring, because the reference and column-sum chains run from lane
 * from the left end, the ring climbs through the middle and top bands in column pairs, alternately middle then top and top then middle,
 * the last lane ends at the right end of the middle band, directly above lane 0.
 
-Each step of the chain then goes to a neighbouring slot, and lanes 0 and N-1 meet, which keeps the return path of the correlator short. The number of column pairs is N/3 rounded up to the next even number, and the bottom band takes the remaining lanes:
+Each step of the chain then goes to a neighbouring slot, and lanes 0 and N-1 meet, which keeps the return path of the correlator short. The number of column pairs is the smallest even number that leaves the bottom band at most two slots more than an upper band, and the bottom band takes the remaining lanes:
 
 =======  =====  ============  ===========  ==============
 Variant  Lanes  Bottom slots  Upper pairs  Slot width
 =======  =====  ============  ===========  ==============
 Range    34     10            12           9 to 14 columns
-Fast     38     10            14           6 to 14 columns
+Fast     38     14            12           6 to 11 columns
 =======  =====  ============  ===========  ==============
 
-In Fast the upper slots are 6 to 9 columns wide and hold 3 or 4 multipliers and 3 or 4 EBRs, two more than a lane needs at most. The shell EBR at column 82 of row 46 falls in the slot of lane 29 (columns 81 to 87 of the middle band), which keeps 3 free EBRs. Lane 37 takes columns 113 to 119 of the middle band and lane 0 columns 110 to 119 of the bottom band, so the return path from the last lane to lane 0 spans 24 rows and no columns. The 112-position Fast of release 1.0 had 36 lanes in 12 bottom slots and 12 column pairs.
+In Fast the bottom slots are 6 to 9 columns wide and hold 3 or 4 multipliers and 3 or 4 EBRs, and the upper slots are those of Range. The shell EBR at column 82 of row 46 falls in the slot of lane 29 (columns 74 to 82 of the middle band), which keeps 4 free EBRs. Lane 37 takes columns 110 to 119 of the middle band and lane 0 columns 113 to 119 of the bottom band, so the return path from the last lane to lane 0 spans 24 rows. The 112-position Fast of release 1.0 had 36 lanes in 12 bottom slots and 12 column pairs.
+
+The first layout of the 38 lanes, N/3 rounded up to an even number of pairs, put 14 pairs in the upper bands and 10 lanes in the bottom band. Its upper slots were 6 to 9 columns wide, and the lanes at their right end shared columns 104 to 124 of rows 2 to 49 with the shell next to the HyperRAM pins. router2 did not converge on any of four seeds: after 100 to 350 iterations 20 to 2,200 wires were still overused, 96% to 98% of the congestion in that corner (runs/pnr-120-first).
 
 The columns between the shell strips (6 to 119) are split at the multiplier sites of each band, so that each slot holds 4 or 5 multipliers and 4 to 6 EBRs. The pre-place script stops with an error if a slot holds fewer than 3 multipliers or fewer EBRs than the largest lane uses. The number of lanes and the EBRs per lane are counted in the netlist, so the same code places 34, 36 or 38 lanes.
 

@@ -62,7 +62,9 @@ def count_sites(sites, rects):
 
 def ring_slots(lanes):
     """Lane order over three bands: the bottom band, then column pairs of the two upper bands."""
-    pairs = -(-lanes // 3)
+    # The fewest even pairs that leave the bottom band at most two slots more than an upper band. With 14
+    # pairs for 38 lanes the upper bands ran into the shell at the HyperRAM pins and did not route.
+    pairs = -(-(lanes - 2) // 3)
     pairs += pairs % 2
     bottom = lanes - 2 * pairs
     if bottom < 1 or bottom > pairs + 2:

@@ -5,7 +5,9 @@ This repository holds the FPGA design of a structured-light depth camera. A lase
 | Variant | Sensor readout | Matching grid | Disparity positions | Correlator lanes |
 |---|---|---|---|---|
 | Range (`VARIANT=0`) | 1280x960 at 60 fps, 2x2 sum in the FPGA | 640x480 | 160 | 34 |
-| Fast (`VARIANT=1`) | 640x480 at 90 fps, binned in the sensor | 640x480 | 112 | 36 |
+| Fast (`VARIANT=1`) | 640x480 at 90 fps, binned in the sensor | 640x480 | 120 | 38 |
+
+These two are the release images. Fast searched 112 positions with 36 lanes up to release 1.0 (commit 2335ce7), and that configuration is no longer built from this source. Both images now run on the shell of release 1.0: its sources, synthesis script and site lock are those of that release, and its netlist is byte for byte the same.
 
 Each image is a shell and a core. The shell holds the I/O cells and registers, clocking and resets, the HyperRAM controller, the bridge interface, the register file, the flash loader, the safety monitor and the I2C master. It is synthesized once, linked unchanged into both images and placed on the same sites in both. The core holds the depth pipeline and is the only part that differs. Both send 16-bit depth, 8-bit confidence and a reason code per pixel over a 32-bit USB 3 FIFO bridge, and Range also sends the 8-bit IR frame at full resolution.
 
