@@ -20,7 +20,7 @@ NEXTPNR_DEVICE := --85k --package CABGA756 --speed 8
 .PHONY: all test lint model-test unit flow-checks top synth check-shell pack pnr ooc release clean mutants \
         $(addprefix synth-,$(VARIANTS)) $(addprefix pack-,$(VARIANTS)) \
         $(addprefix pnr-,$(VARIANTS)) $(addprefix top-,$(VARIANTS)) synth-shell full shell-lock netlist-smoke coverage four-state netlist-units \
-        $(addprefix netlist-smoke-,$(VARIANTS))
+        $(addprefix netlist-smoke-,$(VARIANTS)) cases
 
 all: test
 
@@ -127,6 +127,10 @@ $(addprefix netlist-smoke-,$(VARIANTS)): netlist-smoke-%: synth-%
 netlist-units: synth-shell
 	$(PYTHON) tests/netlist/run_units.py --out $(BUILD)/netlist_units
 	$(PYTHON) tests/netlist/run_units.py --out $(BUILD)/netlist_units_plant --plant
+
+# the RTL against the model on 24-row crops of the accuracy cases, outside CI
+cases:
+	$(PYTHON) tests/top/run_cases.py --out $(BUILD)/top/cases
 
 # line coverage of the RTL under the top-level suite, outside CI
 coverage:

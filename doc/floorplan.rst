@@ -98,7 +98,9 @@ The rows below the bottom band (74 to 85, with EBR row 82) and the free slices i
 Capture region
 --------------
 
-In Range the capture unit's PCLK logic is held in a region of tiles (96,40) to (124,86), beside the scene unit and the IR FIFO that it feeds. The sensor pins are on the left edge, so every sensor input crosses the die. The capture unit registers the inputs three times after the I/O registers, and the last stage drives the line-slot logic. Without the region the placer kept that stage next to the pins in five of the seven routed Range images of runs/pnr-04950e0 and runs/pnr-52c5957, because a chain of single-load registers costs the same wire length wherever its long hop falls, and the slot logic then started with a 5 to 6 ns route (PCLK 74.6 to 95.2 MHz against 96).
+In Range the capture unit's PCLK logic is held in a region of tiles (80,40) to (124,86), beside the scene unit and the IR FIFO that it feeds. The sensor pins are on the left edge, so every sensor input crosses the die. The capture unit registers the inputs three times after the I/O registers, and the last stage drives the line-slot logic. Without the region the placer kept that stage next to the pins in five of the seven routed Range images of runs/pnr-04950e0 and runs/pnr-52c5957, because a chain of single-load registers costs the same wire length wherever its long hop falls, and the slot logic then started with a 5 to 6 ns route (PCLK 74.6 to 95.2 MHz against 96).
+
+Up to release 1.0 the region started at column 96. With the 34 lanes of the present Range it held about 14,000 placed cells of the output, scene, capture and peak units and of the shell in about 19,000 LUT and flip-flop sites, and the heap legaliser, which places the small region-held cells last and may not rip up clustered or locked cells, ran without end on three of four seeds (runs/release-2335ce7 had one such seed). The region therefore reaches column 80.
 
 ``flow/pnr.py`` builds the region in the pre-place script from the clock net. Every flip-flop of the capture unit clocked by PCLK joins it, except the first two input stages, which stay free so that the long hop falls between registers. A LUT joins when every cell that it drives has joined, and a LUT with the flip-flop on its DI, or a carry chain, joins as a whole. The block RAMs stay out. In the present Range netlist the region holds 1,402 of the unit's 2,305 cells. Fast does not use it (``--capture-region none``), because its PCLK met on every routed seed without it. ``--capture-region X0,Y0,X1,Y1`` sets another rectangle.
 

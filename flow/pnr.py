@@ -11,8 +11,10 @@ import time
 
 DEVICE = ["--85k", "--package", "CABGA756", "--speed", "8"]
 
-# tiles that hold the capture unit's PCLK logic next to its core-side consumers
-CAPTURE_REGION = {"range": "96,40,124,86", "fast": "none"}
+# Tiles that hold the capture unit's PCLK logic next to its core-side consumers. The region reaches
+# column 80, because with its left edge at column 96 the heap legaliser found no free site for some
+# of its cells among the output, scene and shell logic there and ran on without end.
+CAPTURE_REGION = {"range": "80,40,124,86", "fast": "none"}
 
 
 def main():

@@ -24,6 +24,7 @@ STAGES = [
     ("ooc", 120),
     ("full", 240),
     ("coverage", 180),
+    ("cases", 120),
     ("four-state", 60),
     ("netlist-units", 60),
     ("netlist-smoke-range", 300),

@@ -79,6 +79,8 @@ The first register read (ID) is queued at time 0, so the bridge must take it in 
 
 The suite also runs `stream` in Range as `host_stalls`, with the host refusing two-edge TXE# stalls at random (`+txe_refuse_pml`, per thousand edges) and holding long stalls (`+txe_long_every`, `+txe_long_min` and `+txe_long_max`, in edges). Every TXE# refusal of the host model lasts at least two edges, as the bus rules of the bridge require, and the host prints its refusal counts at the end.
 
+The suite also runs `stream` on 24-row crops of two accuracy cases whose disparities reach the top of the search range, `top_steps` in Fast and `top_plane_tilted` in Range. `tests/top/run_cases.py` (`make cases`, outside CI) runs the same comparison on the crops of every `fresh_*` and `top_*` case in both variants, three at a time, prints a PASS or FAIL line per run and ends with `N passed, M failed`. It fails on any failed or timed-out run, on a run without a summary line and on a case pattern that matches no case.
+
 The laser tests first wait up to three frame periods for `laser_en`, because the shell allows the laser only after two frames of good timing, and fail when it never rises. In that case the testbench clears LASER_CAUSE and prints the causes that remain. Frames that a fault disturbs are compared only where packets arrive, and their FRAME_END is judged by the test.
 
 In a disturbed frame a row packet that differs from the model still passes in two cases. A frame cut by a clock stop or by a core or pclk reset may hold one DEPTH_ROW or IR_ROW that matches up to some byte and is zero from there on, which is how the FPGA completes a packet that it had started. The frame of an hram reset may hold depth words that read reason 9 (0x00000090) in place of the model's words, because the reference is lost part way through it. When the oscillator stops, the HyperRAM model stops judging the bus, since the device clock comes from the oscillator.
