@@ -44,7 +44,7 @@ Architecture review
      - major
      - Each shift chain needs 193 new values every 160 cycles in Range, but the reciprocal unit makes one a cycle. Stalling would drop Range to 51 fps.
      - Each chain's tail returns to its head through a store of D+1 words, and the streamer supplies 640 positions a pass.
-     - ``tests/unit/correlator/run_correlator.py`` (pass gaps of 32 and 33 cycles, provider stalls, pass overrun count). A full-height run that reports cycles per pass is not yet covered.
+     - ``tests/unit/correlator/run_correlator.py`` (pass gaps at and one over the turnaround budget, provider stalls, pass overrun count). The full-length runs report busy cycles and turnaround per pass at 480 rows: 3,040 and 0 in Range, 2,040 and 0 in Fast at 120 positions, with PASS_OVERRUNS 0 (runs/full-length).
    * - R7
      - major
      - An erased or half-written reference still sets "loaded" and allows the laser. An erased word overflows DR, and a corrupt SR wraps NUM into a strong false key.

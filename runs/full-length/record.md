@@ -1,5 +1,24 @@
 # Full-length runs at rated frame size
 
+## Run of commit 46bb839, Fast at 120 positions
+
+`make full` ran both variants on the RTL of commit 46bb839: Fast with 120 positions, 38 lanes and a 13-cycle turnaround budget on its 2,190-PCLK line, both variants with the lane's peak decision one stage later and the FIFO fill register (Range 3,467 s and Fast 3,565 s of wall time, on a machine shared with eight place-and-route runs). Both variants passed all 12 checks of the runner, five frames each at 480 rows of the steps case with host stalls and a PCLK stop in frame 3.
+
+| Figure | Target | Range | Fast |
+|---|---|---|---|
+| Words and rule checks of the testbench | 0 failed | 2,765,866 passed, 0 failed | 1,378,824 passed, 0 failed |
+| Sensor frame period | at most 16,666.7 us (Range), 11,111.1 us (Fast) | 16,655.2 us | 11,109.0 us |
+| Output frame period, clean frames | the sensor's, within one matching row | 16,655.0 to 16,655.2 us | 11,109.0 to 11,109.5 us |
+| Busy cycles per pass, turnaround | at most 3,072 (turnaround 32) / 2,053 (turnaround 13) | 3,040, 0 | 2,040, 0 |
+| Mean pass span against the sensor's matching row | within 0.5% | 3,074.7 to 3,074.8 of 3,075.0 cycles | 2,053.4 to 2,053.5 of 2,053.1 cycles |
+| PASS_OVERRUNS after frames 0, 1, 2 | 0 | 0, 0, 0 | 0, 0, 0 |
+| Window correlations per second | 2.95 G (Range), 3.32 G (Fast) | 2.9512 G | 3.3184 G |
+| Last depth word after the last sensor line | under 2,000 us | 182.1 us at most | 151.0 us at most |
+| Bridge write rate in busy cycles, host pauses included | at least 147.9 MB/s (Range), 110.8 MB/s (Fast) | 254.7 MB/s | 313.9 MB/s |
+| LASER_EN low after PCLK stops in a full frame | under 1,000 us | 8.6 us | 7.9 us |
+
+Each Fast pass is exactly 17 groups of 120 cycles with no cycle of turnaround, and passes follow the 2,190-PCLK sensor line, so the 13 cycles of the budget are left unused. The first load of each frame comes 107 cycles after the frame start in Fast, 45 of them waiting for the reference row, and the first pass of a frame is not counted in PASS_OVERRUNS. The Range figures equal those of the run of 52c5957 below.
+
 ## Run of commit 52c5957
 
 `make full` ran both variants on the RTL of commit 52c5957, with the fan-out trees, the column-sum banks, the reciprocal chain loaded four stages later, the third sensor input stage and the rule that the pixels emitted while the filter completes a cut row are border pixels (Range 4,757 s and Fast 4,678 s of wall time, on a machine shared with place-and-route runs). Both variants passed all 12 checks of the runner.
