@@ -66,9 +66,16 @@ module rsld_post_fifo #(
   end
 
 `ifndef SYNTHESIS
-  // check the fill register against the pointers
+  // check the fill register against the pointers once out of reset
+  logic checking;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) checking <= 1'b0;
+    else        checking <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (filled != (rd_pointer != wr_pointer))
+    if (checking && filled != (rd_pointer != wr_pointer))
       $fatal(1, "post fifo: fill flag disagrees with the pointers");
   end
 `endif

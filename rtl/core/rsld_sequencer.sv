@@ -44,6 +44,7 @@ module rsld_sequencer #(
 
 
   logic       in_frame;
+  logic       group_zero;
   logic       pending;
   logic [7:0] pending_frame;
   logic [8:0] frame_rows;
@@ -81,6 +82,7 @@ module rsld_sequencer #(
       seq_frame_start <= 1'b0;
       next_pass       <= '0;
       next_group      <= '0;
+      group_zero      <= 1'b1;
     end else begin
       seq_frame_start <= start_now;
 
@@ -100,8 +102,10 @@ module rsld_sequencer #(
         frame_number <= pending_frame;
         next_pass    <= '0;
         next_group   <= '0;
+        group_zero   <= 1'b1;
       end else if (load_next) begin
         next_group <= last_group ? 5'd0 : next_group + 5'd1;
+        group_zero <= last_group;
         if (last_group) next_pass <= next_pass + 9'd1;
         if (last_group && last_pass) in_frame <= 1'b0;
       end
@@ -142,17 +146,17 @@ module rsld_sequencer #(
         issue_position    <= '0;
         issue_first       <= 1'b1;
         issue_last        <= (D == 1);
-        issue_addr        <= (next_group == '0) ? '0 : slot_base;
-        issue_column      <= (next_group == '0) ? '0 : column_base;
+        issue_addr        <= group_zero ? '0 : slot_base;
+        issue_column      <= group_zero ? '0 : column_base;
         issue_pass        <= next_pass;
         issue_pass0       <= (next_pass == '0);
         issue_skip        <= (next_pass < 9'd9);
-        issue_group0      <= (next_group == '0);
-        issue_frame_first <= (next_pass == '0) && (next_group == '0);
+        issue_group0      <= group_zero;
+        issue_frame_first <= (next_pass == '0) && group_zero;
         issue_frame_last  <= last_pass && last_group;
         issue_frame       <= frame_number;
-        slot_base         <= ((next_group == '0) ? '0 : slot_base) + AW'(D);
-        column_base       <= ((next_group == '0) ? '0 : column_base) + 10'(L);
+        slot_base         <= (group_zero ? '0 : slot_base) + AW'(D);
+        column_base       <= (group_zero ? '0 : column_base) + 10'(L);
       end else if (issue_valid && !issue_last) begin
         issue_position <= issue_position + 8'd1;
         issue_addr     <= issue_addr + AW'(1);
@@ -163,6 +167,21 @@ module rsld_sequencer #(
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // check the group-0 flag against the group count once out of reset
+  logic checking;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) checking <= 1'b0;
+    else        checking <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && group_zero != (next_group == '0))
+      $fatal(1, "sequencer: group-0 flag disagrees with next_group");
+  end
+`endif
 
   // Count a pass that waits more than the turnaround budget for its reference
   // row after its scene rows are ready. A pass that waits for the sensor is
@@ -179,7 +198,7 @@ module rsld_sequencer #(
   // counted one cycle late from a register to keep them off this path.
   assign slot_open = in_frame && !abort_now && !seq_frame_start && !group_load
                      && (!issue_valid || issue_last);
-  assign waiting   = slot_open && next_group == '0 && next_pass != '0 && scene_ready && !ref_ready;
+  assign waiting   = slot_open && group_zero && next_pass != '0 && scene_ready && !ref_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
