@@ -128,9 +128,10 @@ netlist-units: synth-shell
 	$(PYTHON) tests/netlist/run_units.py --out $(BUILD)/netlist_units
 	$(PYTHON) tests/netlist/run_units.py --out $(BUILD)/netlist_units_plant --plant
 
-# the RTL against the model on 24-row crops of the accuracy cases, outside CI
+# the RTL against the model on 24-row crops of the accuracy cases, outside CI, in a
+# folder of its own because the CI suite runs two of the same crops beside it in a release
 cases:
-	$(PYTHON) tests/top/run_cases.py --out $(BUILD)/top/cases
+	$(PYTHON) tests/top/run_cases.py --out $(BUILD)/top/cases --work $(BUILD)/top/cases/work
 
 # line coverage of the RTL under the top-level suite, outside CI
 coverage:

@@ -35,14 +35,15 @@ The flow uses the tools of the `chip` machine as installed: yosys with read_slan
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: lint, model tests, unit testbenches, the crossing and I/O checkers on a small image, the hold check on a small routed image, the top-level stream, error, reset, host-stall and clock-loss tests on short frames of both variants, synthesis of the shell once and the core per variant, the shell identity check, the pin plan check, packing for the device, and the planted faults |
+| `make test` | the CI test: lint, model tests, unit testbenches, the crossing and I/O checkers on a small image, the hold check on a small routed image, the top-level stream, error, reset, host-stall, clock-loss, I2C and watchdog tests and two scene crops on short frames of both variants, synthesis of the shell once and the core per variant, the shell identity check, the pin plan check, packing for the device, and the planted faults |
 | `make synth` | synthesis and link of both variants, resources in build/synth/VARIANT/resources.txt |
 | `make pnr` | full-size place and route of both images on seeds 1 to 4 with the shell lock, each pair checked for shell sites, crossing delays, I/O registers and hold, table in build/pnr/seeds.md (outside CI); an image whose place and route has not ended after 120 minutes is stopped and counts as not met |
 | `make shell-lock` | writes constraints/shell_sites.txt again after a change to the shell |
 | `make ooc` | each core unit synthesized alone and timed out of context at 120 MHz, the correlator with the lane floorplan of the full device |
 | `make full` | both variants at rated frame size under Verilator, five frames with host stalls and a PCLK stop (about 80 minutes) |
+| `make cases` | the RTL against the model on 24-row crops of every `fresh_*` and `top_*` scene case, both variants (outside CI) |
 | `make coverage`, `make netlist-smoke`, `make four-state` | line coverage of the RTL under the top-level suite, the linked netlists under the top-level testbench, the Icarus four-state run |
-| `make release PYTHON=/usr/bin/python3` | every result above from committed files, with the interpreter and packages that CI uses: synthesis, then the CI suite, `make pnr`, `make ooc`, `make full`, coverage, the four-state run, the gate-level unit runs and both netlist smoke tests side by side, each with a time limit, and a table of the stages in build/release/summary.md (flow/release.py) |
+| `make release PYTHON=/usr/bin/python3` | every result above from committed files, with the interpreter and packages that CI uses: synthesis, then the CI suite, `make pnr`, `make ooc`, `make full`, coverage, the crop runs, the four-state run, the gate-level unit runs and both netlist smoke tests side by side, each with a time limit, and a table of the stages in build/release/summary.md (flow/release.py) |
 
 The test command that CI runs is `make test`. Stages rerun when the content of their inputs changes. build/ may be a link to a folder elsewhere.
 
