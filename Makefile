@@ -137,12 +137,16 @@ cases:
 coverage:
 	$(PYTHON) tests/top/run_coverage.py --out $(BUILD)/coverage --jobs 3
 
-# no unknown control output after reset (Icarus, shell netlist), and the run
-# must fail on a planted unknown
-four-state: synth-shell
-	$(PYTHON) tests/netlist/run_four_state.py --top rsld_shell --netlist $(BUILD)/synth/shell/shell.json --out $(BUILD)/four_state --limit-us 400
-	$(PYTHON) tests/netlist/run_four_state.py --top rsld_shell --netlist $(BUILD)/synth/shell/shell.json --out $(BUILD)/four_state --limit-us 400 --plant > $(BUILD)/four_state/plant.log; \
-	  test $$? -eq 1 && grep -q "laser_en is x" $(BUILD)/four_state/plant.log
+# no unknown control output after reset (Icarus), the whole design of each variant
+# from a generic netlist of its RTL through one short frame, and the run must
+# fail on a core flip-flop whose reset is removed
+four-state:
+	$(PYTHON) tests/netlist/run_four_state.py --variant range --out $(BUILD)/four_state
+	$(PYTHON) tests/netlist/run_four_state.py --variant fast --out $(BUILD)/four_state
+	$(PYTHON) tests/netlist/run_four_state.py --variant fast --out $(BUILD)/four_state --plant --limit-us 60 \
+	  > $(BUILD)/four_state/plant.log; \
+	  test $$? -eq 1 && grep -q "planted: reset removed from .*u_bridge_fifo.rd_request" $(BUILD)/four_state/plant.log \
+	  && grep -q "FAIL .*usb_wr_n .*is x" $(BUILD)/four_state/plant.log
 
 # every full-size result from committed files: synthesis, then every stage side by side
 # (flow/release.py), with a table of the stages in build/release/summary.md

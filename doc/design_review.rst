@@ -326,8 +326,8 @@ Fast grew from 112 to 120 positions with 38 lanes in 17 groups, on the shell of 
    * - F5
      - minor
      - About 224 shell slices lie in columns 110 to 119, inside the slots of lanes 0, 36 and 37.
-     - No change. The slots bind only the lane EBRs and multipliers, and the lane logic takes free slices around them. The routed images show whether the right edge is congested.
-     - Locked seed runs of Fast at 120 positions (core clock and worst paths)
+     - Holds. With 14 column pairs router2 did not converge on any seed, with 96% to 98% of the overuse in columns 104 to 124 next to the HyperRAM pins. The upper bands were cut back to the 12 pairs of Range and the two extra lanes moved to the bottom band, after which Fast routed on some seeds, but the runs that did not converge still had their overuse in that corner. A lock that moves the shell out of the lane columns belongs to the shell revision.
+     - runs/pnr-120-first, runs/pnr-81bf8c7, runs/release-005009c
    * - F6
      - minor
      - The delay line from lanes 30 to 37 (right end of the upper bands) to lanes 0 to 7 (bottom band) spans about 80 columns, and a group load from the streamer to the top band about 70 rows.

@@ -828,7 +828,7 @@ The figures are LUT4 plus two for each CCU2C, block RAMs (DP16KD) and MULT18X18D
 
 The device has 83,640 LUT4, 208 EBR and 156 MULT18X18D. The design figures leave out 252 LUTs (Range) and 336 LUTs (Fast) used as distributed RAM, which ``flow/resources.py`` lists apart. A lane is about 1,150 LUTs against the 900 of the budget: the key pipeline takes about 420, the 125-bit load multiplexer of the result chain, the two 5x5-bit products and four 24-bit compares the rest. The peak stage needs one multiplier instead of eight, because its roots and dividers are built from LUTs.
 
-Fast searches 120 positions with 38 lanes in 17 groups, 2,040 cycles a pass (112 positions with 36 lanes up to release 1.0). Its column sums take 17 x 120 = 2,040 words in 2 EBR a lane, 76 in all. On the architecture budget the two extra lanes bring Fast to 56,200 LUTs, 126 EBR and 126 multipliers. The synthesis of commit 46bb839 gives 52,765 LUTs, 66,444 flip-flops, 121 EBR and 118 multipliers for the whole Fast design, and 49,975 LUTs, 62,853 flip-flops, 153 EBR and 106 multipliers for Range. The unit figures in the table above are those of the 112-position Fast and of release 1.0, except where the out-of-context record of Fast at 120 positions gives newer ones (runs/ooc).
+Fast searches 120 positions with 38 lanes in 17 groups, 2,040 cycles a pass (112 positions with 36 lanes up to release 1.0). Its column sums take 17 x 120 = 2,040 words in 2 EBR a lane, 76 in all. On the architecture budget the two extra lanes bring Fast to 56,200 LUTs, 126 EBR and 126 multipliers. The synthesis of commit 005009c gives 52,696 LUTs, 66,469 flip-flops, 121 EBR and 118 multipliers for the whole Fast design, and 49,874 LUTs, 62,854 flip-flops, 153 EBR and 106 multipliers for Range. The unit figures in the table above are those of the 112-position Fast and of release 1.0, except where the out-of-context record of Fast at 120 positions gives newer ones (runs/ooc).
 
 Known differences
 -----------------

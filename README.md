@@ -49,55 +49,56 @@ The test command that CI runs is `make test`. Stages rerun when the content of t
 
 ## Status
 
-Release 1.0 is stated from the release run of commit 2335ce7 (`make release PYTHON=/usr/bin/python3` on a clean clone, record in runs/release-2335ce7). The RTL is that of commit 52c5957, unchanged since, so the figures of the release run and of the earlier runs on 52c5957 describe the same design. Each figure below names the run that made it. The release meets every target of the table except the out-of-context margin of three unit runs; the known issues below list what is open.
+Release 1.1 is stated from the release run of commit 005009c (`make release PYTHON=/usr/bin/python3` on a clean clone, record in runs/release-005009c). Fast searches 120 positions on the shell of release 1.0: `git diff 2335ce7 005009c` is empty for rtl/shell, rtl/lib, flow/synth_shell.tcl and constraints/shell_sites.txt, and the shell netlist of the release run is byte for byte that of release 1.0. The common package changed only in the core's geometry functions. The commits after 005009c change the Makefile's crop target, documents and run records only. Each figure below names the run that made it; the known issues list what is open.
 
 | Target | State | Figure and run |
 |---|---|---|
-| Bit-exact model of both variants, full frames | met | model/tests, 45 tests (release run of 2335ce7, CI) |
-| 95% of pixels within a quarter position on the generated scenes | met | 97.7% to 100% on the original cases (runs/accuracy), 97.5% to 100% in every frame of seven new cases scored with the defaults frozen at 5a4a22b (runs/accuracy-fresh) |
-| RTL agrees with the model word for word, short frames | met | top-level stream test, 24-row frames, two frames back to back, host stalls and a drifting PCLK: Range 61,285 and Fast 30,790 words, 0 failed; host-stall test in Range 61,285 words, 0 failed (runs/release-2335ce7) |
-| RTL agrees with the model at rated frame size | met | Range 2,765,866 and Fast 1,378,824 words and checks, 0 failed, 12 of 12 runner checks in each, the cut row of the PCLK stop included (runs/release-2335ce7) |
-| Errors, resets and clock loss at the top level | met | resets (both variants), overflow, PCLK stop, oscillator stop (both variants), VSYNC stop, bad CRC and erased flash: 9 runs, 0 failed (runs/release-2335ce7) |
-| Laser cut-off within 1 ms | met in simulation | LASER_EN low 8.6 us (Range) and 7.9 us (Fast) after PCLK stops in a full frame (runs/release-2335ce7); oscillator and VSYNC stops in the short-frame suite |
-| Last depth word within 2 ms of the last IR row | met in simulation | 182.1 us (Range) and 150.4 us (Fast) at rated frame size (runs/release-2335ce7) |
-| Frame rate and correlation rate | met in simulation | frame period 16,655.2 us and 11,109.0 us, passes of 3,040 and 2,016 busy cycles with no turnaround wait and PASS_OVERRUNS 0, 2.9512 G and 3.0972 G window correlations a second (runs/release-2335ce7) |
-| Bridge rate | met in simulation | one word per usb cycle (bridge unit testbench, 17,000 words in 17,000 cycles); 254.7 MB/s (Range) and 313.9 MB/s (Fast) sustained with host pauses against the stream's 147.9 and 110.8 MB/s (runs/release-2335ce7) |
-| Shell netlist identical in both images | met | every shell cell, parameter and connection identical in both linked netlists (check_shell, runs/release-2335ce7, CI) |
-| Shell placed on the same sites in both images | met | 5,659 shell cells and 69 I/O registers on the same sites in the routed Range and Fast images of seeds 1, 3 and 4 (check_sites, runs/release-2335ce7); it fails on images placed without the lock (runs/pnr-4a50181) |
-| Every listed clock crossing within its routed-delay bound | met in every routed image | every crossing of the table found and within its bound, no register path between clocks outside the table, in all seven routed images; worst margin 8.642 ns (Range seed 4, IR FIFO read pointer skew) and 8.902 ns (Fast seed 1, bridge FIFO read pointer skew) (runs/release-2335ce7) |
-| 90 MHz core and every other clock at full size, committed seed and one other | met | Range seeds 1 and 3: core 94.5 and 96.5 MHz, PCLK 111.1 and 120.9, usb 116.6 and 127.4, HyperRAM SCLK 114.7 and 112.2, ctrl 78.3 and 73.5; seed 4 core 80.1 MHz, seed 2 stopped in the heap legaliser. Fast seeds 1, 3 and 4: core 93.0, 98.9 and 91.4 MHz, PCLK 106.5 to 128.0, usb 121.5 to 125.2; seed 2 core 88.5 MHz (runs/release-2335ce7, without `--timing-allow-fail`) |
-| Hold inside every clock | met, with an assumed residual skew | every clocked input of the seven routed images holds (100,388 in each Range image, 100,827 in each Fast image), worst margin 0.134 ns, with an assumed residual skew of 0.20 ns between clock pins on different branch wires (runs/release-2335ce7; method in doc/clock_reset_plan.rst, section Hold inside each clock) |
-| Bitstream packs | met | the five images that meet every clock (Range seeds 1 and 3, Fast seeds 1, 3 and 4) packed with ecppack (runs/release-2335ce7) |
-| Every port has its pin and I/O standard | met | check_pins, 16 checks, and the pin plan table checked against the sources (runs/release-2335ce7, CI) |
-| Line coverage of the RTL by the top-level tests, 90% | met | 94.6% of 3,748 line points (runs/release-2335ce7; uncovered lines by file in runs/coverage) |
-| Netlist smoke test | met | the linked netlists with the ECP5 cell models run a 16-row frame under the top-level testbench and match the model word for word: Range 20,224 and Fast 10,273 words, 0 failed; block RAM shapes, HyperRAM subsystem and shell netlists also match at gate level, and fail with the blackbox block RAM (runs/release-2335ce7) |
-| No unknown control output after reset (Icarus) | met on the shell netlist | 65 output and pad-enable bits, 0 unknown from 20 us to 400 us, and the run fails on a planted unknown (runs/release-2335ce7) |
-| Every core unit at 120 MHz out of context | not met | 9 of 12 unit runs met: capture, scene, streamer, peak, and the Range correlator at 122.1 MHz with the lane floorplan; the Fast correlator at 116.2 MHz and the output unit's core side at 119.8 MHz (Range) and 115.3 MHz (Fast) (runs/release-2335ce7) |
-| Resources | within the device | Range 49,848 LUT, 61,560 FF, 153 EBR, 106 multipliers; Fast 50,880 LUT, 62,703 FF, 117 EBR, 112 multipliers, of 83,640 LUT and FF, 208 EBR and 156 multipliers (synthesis in runs/release-2335ce7) |
+| Bit-exact model of both variants, full frames | met | model/tests, 45 tests (release run of 005009c) |
+| 95% of pixels within a quarter position on the generated scenes | met | 97.7% to 100% on the original cases (runs/accuracy), 97.5% to 100% in every frame of seven new cases with the defaults frozen at 5a4a22b (runs/accuracy-fresh); at 120 positions 97.6% to 100% in every frame of six cases near the top of the range and of the seven fresh cases again (runs/accuracy-120) |
+| RTL agrees with the model word for word, short frames | met | stream, resets, overflow, clock-loss, CRC, I2C, watchdog and host-stall tests of the suite, 14 runs, 0 words failed (release run of 005009c); crops of all 13 fresh and top-of-range cases in both variants, 26 runs, 0 failed (`make cases`, release run of 005009c) |
+| RTL agrees with the model at rated frame size | met | Range 2,765,866 and Fast 1,378,824 words and checks, 0 failed, 12 of 12 runner checks in each, the cut row of the PCLK stop included (release run of 005009c) |
+| Errors, resets and clock loss at the top level | met | resets (both variants), overflow, PCLK stop, oscillator stop (both variants), VSYNC stop, bad CRC, erased flash, register watchdog lapse and restart: 10 runs, 0 failed (release run of 005009c) |
+| Laser cut-off within 1 ms | met in simulation | LASER_EN low 8.6 us (Range) and 7.9 us (Fast) after PCLK stops in a full frame, and 999.7 us after the last register watchdog restart with a 1 ms timeout in Fast (release run of 005009c); oscillator and VSYNC stops in the short-frame suite |
+| Last depth word within 2 ms of the last IR row | met in simulation | 182.1 us (Range) and 151.0 us (Fast) at rated frame size (release run of 005009c) |
+| Frame rate and correlation rate | met in simulation | frame period 16,655.2 us and 11,109.0 us, passes of 3,040 and 2,040 busy cycles with no turnaround cycle (budgets 32 and 13) and PASS_OVERRUNS 0, 2.9512 G and 3.3184 G window correlations a second (release run of 005009c) |
+| Bridge rate | met in simulation | one word per usb cycle (bridge unit testbench, 17,000 words in 17,000 cycles); 254.7 MB/s (Range) and 313.9 MB/s (Fast) sustained with host pauses against the stream's 147.9 and 110.8 MB/s (release run of 005009c) |
+| Shell netlist identical in both images | met | every shell cell, parameter and connection identical in both linked netlists (check_shell, CI), and the shell netlist identical to release 1.0's (runs/release-005009c) |
+| Shell placed on the same sites in both images | SITESTBD |
+| Every listed clock crossing within its routed-delay bound | CROSSTBD |
+| 90 MHz core and every other clock at full size, committed seed and one other | CLOCKTBD |
+| Hold inside every clock | HOLDTBD |
+| Bitstream packs | PACKTBD |
+| Every port has its pin and I/O standard | met | check_pins, 16 checks, and the pin plan table checked against the sources (CI) |
+| Line coverage of the RTL by the top-level tests, 90% | met | 97.3% of 3,771 line points, the I2C master at 100% (release run of 005009c) |
+| Netlist smoke test | met | the linked netlists with the ECP5 cell models run a 16-row frame under the top-level testbench and match the model word for word: Range 20,224 and Fast 10,273 words, 0 failed; block RAM shapes, HyperRAM subsystem and shell netlists also match at gate level, and fail with the blackbox block RAM (release run of 005009c) |
+| No unknown control output after reset (Icarus) | met | whole design of each variant from a generic netlist of its RTL, every flip-flop starting unknown, through one 16-row frame: 65 control and pad-enable bits and 6 clock nets, 0 unknown from 20 us on, in Range and Fast, and the run fails on a core flip-flop whose reset is removed (runs/four-state-37b6f7c, on the RTL of 005009c, after the release run); the release run itself ran the earlier shell-only target, 65 bits, 0 unknown |
+| Every core unit at 120 MHz out of context | not met | 11 of 12 unit runs met; the Fast correlator at 114.1 MHz (release run of 005009c, known issue 4) |
+| Resources | within the device | Range 49,874 LUT, 62,854 FF, 153 EBR, 106 multipliers; Fast 52,696 LUT, 66,469 FF, 121 EBR, 118 multipliers, of 83,640 LUT and FF, 208 EBR and 156 multipliers (release run of 005009c) |
 | Planted faults caught by CI | met | 3 of 3 (tests/mutants/table.csv), with further planted faults in the unit testbenches |
 
-CI (`.ci/run`, then `make test`) passed every stage in 6 minutes on a clean clone of commit ca1a0ca, on an otherwise idle machine. The release run of 2335ce7 passed the same `make test` in 38 minutes on a machine shared with its other stages. The commits after 2335ce7 add run records and documents, and share two repeated steps of the hold check's test in helpers (ca1a0ca).
+CITBD
 
 ## Known issues
 
 Each entry gives its reason. Figures name the run that made them.
 
-1. In the release run, without `--timing-allow-fail`, Range misses the core clock on seed 4 (80.1 MHz, the streamer's row-slot search at the right edge) and seed 2 did not get past the heap legaliser and was stopped after 120 minutes, and Fast misses the core clock on seed 2 (88.5 MHz, the write side of the bridge FIFO). Both images meet every clock on the committed seed 1 and on seed 3, and Fast also on seed 4. The Fast path runs through the ready logic of the clock-crossing FIFO of the library, which the shell shares, so a fix there needs a new shell lock (runs/release-2335ce7, runs/pnr-30f3f62, runs/pnr-52c5957).
-2. The lock file comes from an unlocked heap placement of Range in which the shell crowds into the right-hand columns next to its pins (4,961 of its 5,491 slice cells in columns 110 to 124). The floorplan's shell strips are not used, because the static placer did not finish legalising them on the present netlists. A locked flip-flop whose data the packer left on DI, away from its driver, cannot be routed, so the pre-place script moves such data to M (two shell flip-flops in Range). This relies on the packing of nextpnr 0.11.1 and must be checked again with another version (runs/pnr-2cc5212, runs/pnr-5349e4d, doc/floorplan.rst).
-3. The Range capture unit's PCLK logic is held in a region beside its consumers, because without it the placer kept the input stage that drives the slot logic at the sensor pins. With the region one Range seed of four (seed 2) does not finish the heap legaliser: it was stopped after 45 minutes in runs/pnr-30f3f62 and after 120 minutes in the release run (runs/release-2335ce7). Fast does not use the region.
-4. Out of context at 120 MHz, three of the twelve unit runs miss. The output unit's core side reaches 119.8 MHz in Range and 115.3 MHz in Fast; its worst path runs from the write pointer of the hold queue to the clock enables of the packet registers, 70% of it routing. The Fast correlator reaches 116.2 MHz; its worst path is a lane's best-peak compare, where one two-tile hop from the `key18` register took 3.42 ns of routing. The correlator is now placed with the lane floorplan of the full device, because placed alone it packed so densely that router2 did not finish in an hour; with it the Range correlator routes at 122.1 MHz. Every other unit is above 120 MHz. In the full images the core clock meets 90 MHz on the committed seed (runs/release-2335ce7, runs/ooc).
+1. SEEDSTBD
+2. The lock file comes from an unlocked heap placement of Range in which the shell crowds into the right-hand columns next to its pins (4,961 of its 5,491 slice cells in columns 110 to 124). The floorplan's shell strips are not used, because the static placer did not finish legalising them on the netlists of release 1.0. A locked flip-flop whose data the packer left on DI, away from its driver, cannot be routed, so the pre-place script moves such data to M (two shell flip-flops in Range). This relies on the packing of nextpnr 0.11.1 and must be checked again with another version (runs/pnr-2cc5212, runs/pnr-5349e4d, doc/floorplan.rst). The crowded shell also takes routing from the core next to the HyperRAM pins, where the Fast runs that did not converge had 96% to 98% of their overuse (runs/pnr-120-first, runs/pnr-81bf8c7). A new lock belongs to the shell revision.
+3. The Range capture unit's PCLK logic is held in a region beside its consumers, because without it the placer kept the input stage that drives the slot logic at the sensor pins. The heap legaliser of nextpnr 0.11.1 can run without end on such a region when the small region-held cells find no free site among clustered and locked cells. With the region from column 96, three Range seeds of four stalled (runs/pnr-81bf8c7); with the region from column 80, one or two of four (runs/pnr-81bf8c7, runs/release-005009c). Fast does not use the region.
+4. Out of context at 120 MHz, the Fast correlator reaches 114.1 MHz in the release run of 005009c; its worst path is a lane's early best-key compare, where one hop from tile (97,50) to (97,49) took 4.51 ns of routing. The same RTL reached 122.0 MHz with the first lane floorplan of 38 lanes (14 column pairs), which did not route at full size, and 111.8 MHz before the lane's key compare was registered a stage ahead (runs/ooc). These are three attempts on that path: the figure follows the floorplan's slot widths and the router's detours more than the logic, which is one compare between two registers. Every other unit, the Range correlator included (130.7 MHz), is above 120 MHz, and the output unit now is too (122.0 and 131.3 MHz).
 5. The interface timing budgets use assumed figures throughout. With them, the bridge input hold misses by 0.3 ns, mostly from the assumed phase error of the usb PLL, and the budget gives three ways to close it. nextpnr does not time the pad-to-IOLOGIC paths, so the routed column of the budgets holds only the fabric paths that io_delays.py reports. Its hold check gives ECP5 global clocks zero delay.
 6. The bridge needs the host to hold TXE# high for at least two edges once it raises it. A one-edge refusal makes the host take the word behind the refused one first, and the FPGA does not detect or flag it (design review T5).
 7. The HyperRAM read path has no read training. Its window closes statically on assumed figures (1.05 ns setup and 0.70 ns hold margin), but the read pulse is not positioned at start-up (READCLKSEL fixed, BURSTDET unused), the DLL updates do not use PAUSE, and simulation uses behavioural models of the DQS primitives, so the DATAVALID framing and the real window are unverified.
-8. Some units exceed their own estimates: the streamer with the HyperRAM controller (about 4,050 LUTs against 3,500), the capture unit's EBRs in Range (7 against 4, for a 2,048-word IR FIFO) and the output unit's EBRs (14 against 11, for a 4,096-word bridge FIFO). The device totals are within the estimates (synthesis of 52c5957).
-9. The four-state run covers the shell netlist only, with the core side held at zero, because Icarus did not finish elaborating a linked netlist in an hour. The linked netlists have no net `u_shell.u_hram.hram_rst_n`, which the top-level testbench ties to X, so tests that watch it cannot run on a netlist (runs/netlist).
+8. Some units exceed their own estimates: the streamer with the HyperRAM controller (about 4,050 LUTs against 3,500), the capture unit's EBRs in Range (7 against 4, for a 2,048-word IR FIFO) and the output unit's EBRs (14 against 11, for a 4,096-word bridge FIFO). The device totals are within the estimates (release run of 005009c).
+9. The four-state run of the whole design runs the RTL before mapping to LUTs, so unknowns that the mapped netlist could add are not checked. In it the reference never loads, so the HyperRAM bus is idle and every depth word reads reason 9, and I2C, soft resets and clock stops are not exercised; the PLL, DDR and DQS models start known (runs/four-state-37b6f7c). It was run after the release run of 005009c, on the same RTL, and is not in that run's stage table. The linked netlists have no net `u_shell.u_hram.hram_rst_n`, which the top-level testbench ties to X, so tests that watch it cannot run on a netlist (runs/netlist).
 10. The no-depth-row cut-off takes two frame limits (34 ms in Range). The 1 ms requirement for stopped frames is met by the frame-overdue cut-off, and this one only backs it up.
-11. The line coverage leaves the I2C master at 29% and the register file and flash loader at 82%, because no top-level test issues an I2C command, writes every register or reloads during a load (runs/coverage, RTL of 52c5957).
-12. Not built: the Fast image at 120 positions. The review of the timing changes found that its shell region and lane return path need checking before the shell is frozen (design review T2 and T10).
-13. The register defaults of the model were chosen on the original generated scenes. Seven new cases, written after the defaults were frozen at 5a4a22b and not used to tune anything, score 97.5% or more in every frame of both variants, but only the model ran on them, not the RTL (runs/accuracy-fresh).
+11. The line coverage leaves the flash loader at 82% and the register file at 91%, because no top-level test reloads during a load or writes every register (release run of 005009c).
+12. The crops of the accuracy cases are the first 24 rows of each case, so the box of the occlusion cases and the dropped lines of two fresh cases are not in them (runs/accuracy-120). The full-length runs cover a dropped line and the steps case at 480 rows.
+13. The register defaults of the model were chosen on the original generated scenes and frozen at 5a4a22b. The thirteen later cases were written after that and nothing was tuned on them, but all cases come from one generator, which may be easier than a real unit (runs/accuracy-fresh, runs/accuracy-120).
 14. The peak rule counts the shoulder of a rising plateau of equal keys as a second peak, which lowers the confidence of such a pixel (design review T9).
-15. The scene provider holds a store read while a merger column is in its data stage, and a simulation check stops on a read and a write of one column in one cycle, but no test produces a same-column request, so the hold itself is not exercised (design review T13).
-16. The Fast streamer needs 103 of the 112 cycles of a group from a load to its next ready in its unit test, and the retiming adds up to two more, so a slower reference at full size would make groups wait (design review T16). The full-length runs of 5349e4d had no pass wait beyond the turnaround budget (runs/full-length).
-17. A pixel that the filter emits while it completes a row cut in the middle is sent with reason 1, the border reason, so it reads like a border pixel, and FRAME_END bit 3 tells the two apart (design review T24). No test sweeps the cut point across the end of a row and the filter's pad steps (design review T25).
-18. Release 1.0 was made from a clean clone with `make release PYTHON=/usr/bin/python3`. Its stage table (runs/release-2335ce7) records the out-of-context stage as failed, for the three unit runs under 120 MHz of known issue 4. Every other stage passed; the place-and-route stage passed with the seeds that miss of known issue 1, because its rule is the committed seed and one other.
-19. The hold check adds an assumed residual clock skew of 0.20 ns, not a data sheet figure, between clock pins that start from different branch wires, because nextpnr routes clocks in detail only from the branch wire of a tile down (about 0.13 ns). Between pins on one branch wire it adds none. With it every clocked input of every routed image holds, the closest being the distributed-RAM reads into the flip-flops of their own slices at 0.134 ns, which missed by 0.066 ns when the skew was added on every input (runs/hold-52c5957, runs/hold-eee8d1f). On the Range seed-1 image the check still passes with a residual skew of 0.38 ns and fails 101 inputs at 0.39 ns (register-to-register shifts of the correlator, among others), so a real skew between branches above about 0.38 ns would break hold; nextpnr's data cannot tell (runs/hold-eee8d1f).
+15. The simulated scene store returns the old word when a read meets a write of the same column, so the lane vectors alone would not show a missing hold; only the unit's port check and the testbench's count catch it (tests/unit/scene/check_hold.sh). `tests/unit/scene/run_tests.py --icarus` does not build, because Icarus rejects the sensor model's real array; the scene tests run under Verilator.
+16. The Fast streamer needs 107 of the 120 cycles of a group from a load to its next ready in its unit test, so a slower reference at full size would make groups wait (design review T16). The full-length runs had no pass wait beyond the turnaround budget (runs/full-length).
+17. A pixel that the filter emits while it completes a row cut in the middle is sent with reason 1, the border reason, so it reads like a border pixel, and FRAME_END bit 3 tells the two apart (design review T24). The peak stage pauses four cycles after a row, so a cut from the correlator never lands on the filter's pad steps; the sweep of those cut points places them at the output unit's input (design review T25).
+18. RELTBD
+19. The hold check adds an assumed residual clock skew of 0.20 ns, not a data sheet figure, between clock pins that start from different branch wires, because nextpnr routes clocks in detail only from the branch wire of a tile down (about 0.13 ns). Between pins on one branch wire it adds none. On the Range seed-1 image of release 1.0 the check still passed with a residual skew of 0.38 ns and failed 101 inputs at 0.39 ns, so a real skew between branches above about 0.38 ns would break hold; nextpnr's data cannot tell (runs/hold-eee8d1f).
+20. Fast keeps the 2,190-PCLK sensor line of release 1.0, so its turnaround budget is 13 cycles a pass instead of 32. The full-length run used none of it (runs/full-length), but a sensor line below 2,190 PCLK at 96 MHz makes the core fall behind.

@@ -1,6 +1,6 @@
 # Sign-off simulations
 
-Three simulations run outside CI before a release. The netlist smoke test runs the linked netlist of each variant under the top-level testbench, the coverage run measures the lines of `rtl/` that the top-level suite executes, and the four-state run shows that no control output of the netlist is unknown after reset.
+Three simulations run outside CI before a release. The netlist smoke test runs the linked netlist of each variant under the top-level testbench, the coverage run measures the lines of `rtl/` that the top-level suite executes, and the four-state run shows that no control output of the design is unknown after reset.
 
 ## Netlist smoke test
 
@@ -51,10 +51,43 @@ The script runs every test of `tests/top/run_suite.py` through `run_top.py --cov
 ## Four-state run
 
 ```
-python3 tests/netlist/run_four_state.py --netlist build/synth/range/linked.json
+make four-state
+python3 tests/netlist/run_four_state.py --variant range
+python3 tests/netlist/run_four_state.py --variant fast --plant --limit-us 60
 ```
 
-The run uses Icarus Verilog on the linked netlist, because Icarus does not parse all of the SystemVerilog RTL. The script reads the ports of `rtl/top/rsld_top.sv`, so a new port is never skipped:
+The run simulates the whole design of one variant, shell and core, in Icarus Verilog with four-state values, and shows that no control output is unknown after reset. Icarus does not parse all of the SystemVerilog RTL, and it did not finish elaborating a linked netlist within an hour. The run therefore reads the RTL of `rsld_top` with `VARIANT` set into yosys (`generic.tcl`) and writes it out as a generic netlist. The netlist keeps the word-level cells of the RTL and is flattened, and no pass that takes x as a free choice is run on it. Enables and synchronous resets become multiplexers (`dffunmap`), and register arrays with more than one write port become flip-flops (`memory_map`). `generic.py` then puts the four-state models of `four_state/` in place of the flip-flops and memories and writes the Verilog. Reading, writing and compiling take about 25 s. The Range run of one frame took 13 minutes and the Fast run 10 minutes on a shared machine (runs/four-state-37b6f7c).
+
+### Power-up values
+
+The device clears every flip-flop and loads every block RAM and distributed RAM at configuration. The run does not model that, so it shows that the design does not depend on it:
+
+| Element | Value at time zero |
+|---|---|
+| Flip-flop with an initial value in the source (the 5-bit power-on count, its done flag, and `arst_delay_n` and `device_arst_n` of the HyperRAM PHY, 8 bits in all) | that value, which the configuration loads |
+| Every other flip-flop, the FD1S3AX and FD1S3DX cells, the I/O registers and the multiplier registers | x |
+| Memory | x, except the ROM tables, which start with their contents |
+| PLL, OSCG, CLKDIVF, DDRDLLA, ECLKSYNCB and the DDR and DQS cells | the start values of their models in `sim/ecp5/` and `ecp5/` |
+
+An unknown enable, select, reset or load gives the merge of the values it chooses between, so a bit stays known only where both agree. A memory write with an unknown address merges the data into every word, and a read at an unknown address is x. The flip-flop models take every rising clock edge as a clean one. The testbench therefore fails the run when any clock net of these cells is not 0 at the end of time zero, or is x or z at any later time.
+
+### Stimulus
+
+`four_state/stimulus.sv` drives every input of `rsld_top`, and an input without a port there stops the run before it compiles:
+
+| Inputs | Stimulus |
+|---|---|
+| `osc_50m`, `usb_clk`, `sensor_pclk` | 50 MHz, 100 MHz and 96 MHz from time zero |
+| `usb_rxf_n`, `usb_data`, `usb_be` | a host that reads ID, writes FRAME_ROWS (16), LASER_PULSE and CONTROL (0x7: run, laser request, calibration mode), and reads STATUS every 50 us from 25 us |
+| `usb_txe_n` | low, with a refusal of two edges in every 64 |
+| `sensor_d`, `sensor_hsync`, `sensor_vsync` | one frame of 16 rows from 25 us with 3 blanking lines, lines of 1,640 PCLK (Range) or 2,190 PCLK (Fast), pseudo-random pixels |
+| `usb_wakeup_n` | high |
+
+Bidirectional pins have weak pulls: up on the flash, I2C and bridge pins, down on the HyperRAM pins. No flash or HyperRAM device is attached, so the loader finds an erased header and the reference is never loaded. Calibration mode lets the frame run with depth disabled (every pixel reason 9, FRAME_END 0x0011). The sensor does not wait for `sensor_reset_n`, which the FPGA does not need. The run ends 200 us after the last sensor line (`--limit-us` to change it, `--rows` and `--frames` for the frame).
+
+### Checks
+
+The checked bits come from the ports of `rtl/top/rsld_top.sv`, so a new port is never skipped:
 
 | Port kind | Checked |
 |---|---|
@@ -62,18 +95,19 @@ The run uses Icarus Verilog on the linked netlist, because Icarus does not parse
 | open drain (`sensor_scl`, `sensor_sda`) | the enable (T) of the pad and the pulled-up pin |
 | data (`usb_data`, `usb_be`, `hram_dq`, `hram_rwds`, `flash_dq`) | the enable (T) of each pad, not the pin |
 | bidirectional bit without a pad cell | the pin, because logic drives it all the time |
-| input | driven idle by the testbench, not checked |
+| input | driven by the stimulus, not checked |
 
-An input without idle stimulus in the script, or a bidirectional port that is neither data nor open drain, stops the run until it is classified. The testbench runs the clocks at their nominal rates, holds the sensor syncs, TXE# and RXF# idle and puts weak pulls on every bidirectional pin, so that no input is Z. The design has no reset pin. Its own power-on sequence runs from time zero (PLL lock, reset synchronizers, the HyperRAM PHY start-up). After the settle time (20 us by default) every checked bit must be 0 or 1, and any later change to X or Z fails the run. The end is at 60 us by default (`--settle-us`, `--limit-us`).
+That is 65 bits. Each must be 0 or 1 at the settle time (20 us, `--settle-us`) and stay so to the end. The run also fails when a clock net breaks the rule above, when a frame does not reach the host with its FRAME_END, or when a word that the host takes holds x or z. The last line is `N passed, M failed` over the 65 bits, the clock nets (6) and these two stream checks, and the run prints the changes of every checked bit after the settle time.
 
-Icarus needs a long time to elaborate the whole linked netlist (more than 50 minutes for Range on a loaded machine, without finishing). The shell alone takes seconds:
+With `--plant`, `generic.py` removes the reset of `u_core.u_output.u_bridge_fifo.rd_request`, the flip-flop that keeps the read side of the core's bridge FIFO closed until the write side answers, and names it in the output. It starts at x and holds itself, so the bridge FIFO, the bridge and the bridge pins become unknown. `make four-state` requires that run to fail with `usb_wr_n` unknown.
+
+### Shell netlist
+
+The shell netlist that the flow places can be run alone with idle stimulus:
 
 ```
+make synth-shell
 python3 tests/netlist/run_four_state.py --top rsld_shell --netlist build/synth/shell/shell.json --limit-us 400
 ```
 
-With `--top rsld_shell` every input that the core drives into the shell is held at zero, which is its value while the core is in reset, and the shell outputs to the core are not checked. An unknown that starts in the core and reaches a pin is not seen in this mode.
-
-Icarus refuses the yosys library as it stands, because `cells_sim_ecp5.v` includes `cells_ff.vh` and `cells_io.vh` twice. The script writes two guard files into its working folder that include each of them once from the installed folder.
-
-To see the check fail, add `--plant`. The testbench then forces X onto the Q output of the flip-flop that drives `laser_en` for 1 us, 2 us after the settle time, and the run must report `laser_en is x` and end with one failure. The same compiled testbench serves both runs. You can also give it a library folder in which a model leaves an unknown, for example a copy of the yosys folder under `build/` in which TRELLIS_FF has no initial value (`--library build/faulty_lattice`).
+Every input that the core drives into the shell is then held at zero, which is its value while the core is in reset, and the shell outputs to the core are not checked. The cells are the ECP5 cells of the netlist with the models listed above, and the yosys TRELLIS_FF model starts at the value of the configuration, so this run does not start its flip-flops at x. Icarus refuses the yosys library as it stands, because `cells_sim_ecp5.v` includes `cells_ff.vh` and `cells_io.vh` twice, so the script writes two guard files into its working folder that include each of them once. With `--plant` the testbench forces x onto the flip-flop that drives `laser_en` for 1 us, 2 us after the settle time, and the run must report `laser_en is x`. You can also give it a library folder in which a model leaves an unknown (`--library build/faulty_lattice`).
