@@ -49,7 +49,7 @@ The test command that CI runs is `make test`. Stages rerun when the content of t
 
 ## Status
 
-Release 1.1 is stated from the release run of commit 005009c (`make release PYTHON=/usr/bin/python3` on a clean clone, record in runs/release-005009c). Fast searches 120 positions on the shell of release 1.0: `git diff 2335ce7 005009c` is empty for rtl/shell, rtl/lib, flow/synth_shell.tcl and constraints/shell_sites.txt, and the shell netlist of the release run is byte for byte that of release 1.0. The common package changed only in the core's geometry functions. The commits after 005009c change the Makefile's crop target, documents and run records only. Each figure below names the run that made it; the known issues list what is open.
+Release 1.1 is not stated. Its release run on a clean clone of commit 005009c (`make release PYTHON=/usr/bin/python3`, record in runs/release-005009c) passed every simulation, coverage and netlist stage but failed three: place and route (each image meets every clock on one seed only), the out-of-context run of the Fast correlator, and the CI suite's two scene crops, which collided with the crop stage beside them (fixed in 37b6f7c, whose clean-clone CI run passed). Release 1.0 (runs/release-2335ce7) remains the last stated release, with Fast at 112 positions. Fast now searches 120 positions on the shell of release 1.0: `git diff 2335ce7 005009c` is empty for rtl/shell, rtl/lib, flow/synth_shell.tcl and constraints/shell_sites.txt, and the shell netlist of the release run is byte for byte that of release 1.0. The common package changed only in the core's geometry functions. The RTL has not changed since 005009c, so the figures below describe the present design; the later commits change the crop and four-state targets, documents and run records. Each figure names the run that made it; the known issues list what is open.
 
 | Target | State | Figure and run |
 |---|---|---|
@@ -63,11 +63,11 @@ Release 1.1 is stated from the release run of commit 005009c (`make release PYTH
 | Frame rate and correlation rate | met in simulation | frame period 16,655.2 us and 11,109.0 us, passes of 3,040 and 2,040 busy cycles with no turnaround cycle (budgets 32 and 13) and PASS_OVERRUNS 0, 2.9512 G and 3.3184 G window correlations a second (release run of 005009c) |
 | Bridge rate | met in simulation | one word per usb cycle (bridge unit testbench, 17,000 words in 17,000 cycles); 254.7 MB/s (Range) and 313.9 MB/s (Fast) sustained with host pauses against the stream's 147.9 and 110.8 MB/s (release run of 005009c) |
 | Shell netlist identical in both images | met | every shell cell, parameter and connection identical in both linked netlists (check_shell, CI), and the shell netlist identical to release 1.0's (runs/release-005009c) |
-| Shell placed on the same sites in both images | SITESTBD |
-| Every listed clock crossing within its routed-delay bound | CROSSTBD |
-| 90 MHz core and every other clock at full size, committed seed and one other | CLOCKTBD |
-| Hold inside every clock | HOLDTBD |
-| Bitstream packs | PACKTBD |
+| Shell placed on the same sites in both images | met | 5,659 shell cells and 69 I/O registers on the same sites in the routed Range and Fast images of seed 1, and in Range seed 2 against Fast seed 1, the two images that meet every clock (check_sites, runs/release-005009c) |
+| Every listed clock crossing within its routed-delay bound | met in every routed image | every crossing of the table found or known absent and within its bound in the four routed images (runs/release-005009c) |
+| 90 MHz core and every other clock at full size, committed seed and one other | not met | Fast seed 1 (committed): core 92.6, PCLK 120.2, usb 123.6, SCLK 106.5, ctrl 78.9 MHz; Fast seed 4 core 87.3, seeds 2 and 3 not routed in 120 minutes. Range seed 2: core 105.1, PCLK 96.1, usb 118.5, SCLK 122.7, ctrl 74.4; Range seed 1 (committed) core 88.8, seed 3 not routed, seed 4 stopped in the heap legaliser (runs/release-005009c, without `--timing-allow-fail`; known issue 1) |
+| Hold inside every clock | met, with an assumed residual skew | every clocked input of the four routed images holds, worst margin 0.134 ns, with an assumed residual skew of 0.20 ns between clock pins on different branch wires (runs/release-005009c; method in doc/clock_reset_plan.rst, section Hold inside each clock) |
+| Bitstream packs | met | the two images that meet every clock (Range seed 2, Fast seed 1) packed with ecppack (runs/release-005009c) |
 | Every port has its pin and I/O standard | met | check_pins, 16 checks, and the pin plan table checked against the sources (CI) |
 | Line coverage of the RTL by the top-level tests, 90% | met | 97.3% of 3,771 line points, the I2C master at 100% (release run of 005009c) |
 | Netlist smoke test | met | the linked netlists with the ECP5 cell models run a 16-row frame under the top-level testbench and match the model word for word: Range 20,224 and Fast 10,273 words, 0 failed; block RAM shapes, HyperRAM subsystem and shell netlists also match at gate level, and fail with the blackbox block RAM (release run of 005009c) |
@@ -76,13 +76,13 @@ Release 1.1 is stated from the release run of commit 005009c (`make release PYTH
 | Resources | within the device | Range 49,874 LUT, 62,854 FF, 153 EBR, 106 multipliers; Fast 52,696 LUT, 66,469 FF, 121 EBR, 118 multipliers, of 83,640 LUT and FF, 208 EBR and 156 multipliers (release run of 005009c) |
 | Planted faults caught by CI | met | 3 of 3 (tests/mutants/table.csv), with further planted faults in the unit testbenches |
 
-CITBD
+CI (`.ci/run`, then `make test`) passed every stage on a clean clone of commit 37b6f7c in about 24 minutes, on a machine shared with the release run; all 16 top-level runs passed. The commits after 37b6f7c change the four-state target, documents and run records.
 
 ## Known issues
 
 Each entry gives its reason. Figures name the run that made them.
 
-1. SEEDSTBD
+1. The release run of 005009c meets every clock, hold included, on one seed per image only: Fast on the committed seed 1 (core 92.6 MHz), Range on seed 2 (core 105.1 MHz). Range misses the core clock on the committed seed 1 (88.8 MHz, capture's `bin_row` through the scene provider, a 3.77 ns hop), Fast on seed 4 (87.3 MHz, the streamer's row-slot search next to the HyperRAM pins), and four runs did not finish in 120 minutes: Fast seeds 2 and 3 and Range seed 3 in router2, Range seed 4 in the heap legaliser (runs/release-005009c). Three rounds of seeds were made on the changes for 120 positions: with 14 column pairs Fast did not route on any seed (runs/pnr-120-first); with 12 pairs, the wider capture region and the same RTL Fast seed 4 and Range seed 1 met (runs/pnr-81bf8c7); with the sequencer's group-0 register the release run gave the figures above. The congestion of the Fast runs that do not converge sits next to the HyperRAM pins, where the locked shell crowds columns 110 to 124 (known issue 2), so the next attempt belongs to the new lock of the shell revision.
 2. The lock file comes from an unlocked heap placement of Range in which the shell crowds into the right-hand columns next to its pins (4,961 of its 5,491 slice cells in columns 110 to 124). The floorplan's shell strips are not used, because the static placer did not finish legalising them on the netlists of release 1.0. A locked flip-flop whose data the packer left on DI, away from its driver, cannot be routed, so the pre-place script moves such data to M (two shell flip-flops in Range). This relies on the packing of nextpnr 0.11.1 and must be checked again with another version (runs/pnr-2cc5212, runs/pnr-5349e4d, doc/floorplan.rst). The crowded shell also takes routing from the core next to the HyperRAM pins, where the Fast runs that did not converge had 96% to 98% of their overuse (runs/pnr-120-first, runs/pnr-81bf8c7). A new lock belongs to the shell revision.
 3. The Range capture unit's PCLK logic is held in a region beside its consumers, because without it the placer kept the input stage that drives the slot logic at the sensor pins. The heap legaliser of nextpnr 0.11.1 can run without end on such a region when the small region-held cells find no free site among clustered and locked cells. With the region from column 96, three Range seeds of four stalled (runs/pnr-81bf8c7); with the region from column 80, one or two of four (runs/pnr-81bf8c7, runs/release-005009c). Fast does not use the region.
 4. Out of context at 120 MHz, the Fast correlator reaches 114.1 MHz in the release run of 005009c; its worst path is a lane's early best-key compare, where one hop from tile (97,50) to (97,49) took 4.51 ns of routing. The same RTL reached 122.0 MHz with the first lane floorplan of 38 lanes (14 column pairs), which did not route at full size, and 111.8 MHz before the lane's key compare was registered a stage ahead (runs/ooc). These are three attempts on that path: the figure follows the floorplan's slot widths and the router's detours more than the logic, which is one compare between two registers. Every other unit, the Range correlator included (130.7 MHz), is above 120 MHz, and the output unit now is too (122.0 and 131.3 MHz).
@@ -99,6 +99,6 @@ Each entry gives its reason. Figures name the run that made them.
 15. The simulated scene store returns the old word when a read meets a write of the same column, so the lane vectors alone would not show a missing hold; only the unit's port check and the testbench's count catch it (tests/unit/scene/check_hold.sh). `tests/unit/scene/run_tests.py --icarus` does not build, because Icarus rejects the sensor model's real array; the scene tests run under Verilator.
 16. The Fast streamer needs 107 of the 120 cycles of a group from a load to its next ready in its unit test, so a slower reference at full size would make groups wait (design review T16). The full-length runs had no pass wait beyond the turnaround budget (runs/full-length).
 17. A pixel that the filter emits while it completes a row cut in the middle is sent with reason 1, the border reason, so it reads like a border pixel, and FRAME_END bit 3 tells the two apart (design review T24). The peak stage pauses four cycles after a row, so a cut from the correlator never lands on the filter's pad steps; the sweep of those cut points places them at the output unit's input (design review T25).
-18. RELTBD
+18. The release run of 005009c failed its test stage, because `make cases` and the CI suite ran the same two crops in one folder at once; 37b6f7c gives `make cases` a folder of its own, and a clean-clone CI run of 37b6f7c passed. In that release run `make test` stopped at the top-level suite, so synthesis, packing and the planted faults ran only in the CI run of 37b6f7c.
 19. The hold check adds an assumed residual clock skew of 0.20 ns, not a data sheet figure, between clock pins that start from different branch wires, because nextpnr routes clocks in detail only from the branch wire of a tile down (about 0.13 ns). Between pins on one branch wire it adds none. On the Range seed-1 image of release 1.0 the check still passed with a residual skew of 0.38 ns and failed 101 inputs at 0.39 ns, so a real skew between branches above about 0.38 ns would break hold; nextpnr's data cannot tell (runs/hold-eee8d1f).
 20. Fast keeps the 2,190-PCLK sensor line of release 1.0, so its turnaround budget is 13 cycles a pass instead of 32. The full-length run used none of it (runs/full-length), but a sensor line below 2,190 PCLK at 96 MHz makes the core fall behind.
