@@ -108,7 +108,7 @@ module rsld_hram_subsystem #(
   logic        load_valid, load_ready, load_pull;
   logic [53:0] load_word, load_out;
   logic [8:0]  load_count;
-  logic        hram_up, hram_up_ctrl, hram_up_core, hram_up_core_seen;
+  logic        hram_up, hram_up_level, hram_up_ctrl, hram_up_core, hram_up_core_seen;
   logic        trained, training_failed;
   logic [2:0]  done_tag, done_tag_ctrl;
 
@@ -144,11 +144,18 @@ module rsld_hram_subsystem #(
     .rd_data(load_out), .rd_count(load_count)
   );
 
-  rsld_sync_bit u_up_ctrl (.clk(ctrl_clk), .rst_n(ctrl_rst_n), .d(hram_up), .q(hram_up_ctrl));
+  // Send HyperRAM up from a register, because the controller's state decode
+  // behind it can pass through a reset state for a moment as several state bits change
+  always_ff @(posedge sclk or negedge hram_rst_n) begin
+    if (!hram_rst_n) hram_up_level <= 1'b0;
+    else             hram_up_level <= hram_up;
+  end
+
+  rsld_sync_bit u_up_ctrl (.clk(ctrl_clk), .rst_n(ctrl_rst_n), .d(hram_up_level), .q(hram_up_ctrl));
   rsld_sync_bit u_training_ctrl (
     .clk(ctrl_clk), .rst_n(ctrl_rst_n), .d(training_failed), .q(read_training_error)
   );
-  rsld_sync_bit u_up_core (.clk(core_clk), .rst_n(core_rst_n), .d(hram_up), .q(hram_up_core));
+  rsld_sync_bit u_up_core (.clk(core_clk), .rst_n(core_rst_n), .d(hram_up_level), .q(hram_up_core));
 
   rsld_bus_sync #(.WIDTH(3)) u_done_tag (
     .src_clk(sclk), .src_rst_n(hram_rst_n), .src_data(done_tag),
