@@ -583,7 +583,7 @@ Other ports
    * - SPI flash
      - CS#, D0 (MOSI), D1 (MISO), D2 and D3 held high (WP#, HOLD#), CCLK through USRMCLK at 25 MHz, mode 0. The loader sends command 0x03 and reads header and payload in one command.
    * - HyperRAM
-     - 100 MHz DDR, fixed latency 2 x 6 CK, bursts of 128 beats with CS# low for at most 2.72 us. RESET# falls two oscillator cycles after an hram reset asserts, when CS# is already high, and stays low for 10 SCLK cycles after the reset ends. No command follows for 150 us. The read training then writes one burst at word address 614,400, after the largest reference, and reads it back 128 times in about 0.44 ms (see the I/O timing budgets, section HyperRAM).
+     - 100 MHz DDR, fixed latency 2 x 6 CK, bursts of 128 beats with CS# low for at most 2.73 us. RESET# falls two oscillator cycles after an hram reset asserts, when CS# is already high, and stays low for 10 SCLK cycles after the reset ends. No command follows for 150 us. The read training then writes one burst at word address 614,400, after the largest reference, and reads it back 128 times in about 0.44 ms (see the I/O timing budgets, section HyperRAM).
 
 Where requests meet
 -------------------
@@ -657,7 +657,7 @@ Where requests meet
    * - A FRAME_LIMIT or LINE_PCLK write before the core has first reported its variant
      - The write stands, and neither register takes the variant's default afterwards. In Fast LINE_PCLK then stays at 1,640, and in Range FRAME_LIMIT stays at 11,200, until you write them.
    * - A load becomes ready (REF_RELOAD, or the HyperRAM comes up with a load pending) while you access the flash
-     - A load never cuts your command. While CS# is low (your last byte had SPI_CMD bit 1 set), your starts are accepted and the load waits. The load starts 80 ns after your byte with bit 1 clear ends, or at once if CS# is already high and no byte is in flight. Your starts are refused (bit 9) from the end of that byte until the load ends. A load waits for as long as your command stays open, so end every command with a byte that has bit 1 clear.
+     - A load never cuts your command. While CS# is low (your last byte had SPI_CMD bit 1 set), your starts are accepted and the load waits. The load starts at once if CS# is already high and no byte is in flight. Otherwise the loader lowers CS# for its read command 140 ns (seven ctrl cycles) after your byte with bit 1 clear ends. Your starts are refused (bit 9) from the end of that byte until the load ends. A load waits for as long as your command stays open, so end every command with a byte that has bit 1 clear.
    * - A FLASH_BASE write while the loader runs
      - The loader reads FLASH_BASE while it sends its three address bytes. A write in that time can give an address made of old and new bytes, and a later write takes effect at the next load.
    * - An SPI_CMD start in the ctrl cycle in which the HyperRAM goes down or comes up with a load pending
