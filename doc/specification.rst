@@ -133,7 +133,7 @@ With aligned roots ``vB > 0`` and ``v2 = max(0, aligned root of K2)`` (0 when th
 Depth
 ~~~~~
 
-``den = dsub + B``, with B the signed calibration offset in sixteenths. When den <= 0 the pixel is invalid. Otherwise ``depth = min(65535, floor(A / den))`` with A the 32-bit unsigned calibration numerator. With the example calibration of the model (A = 480,000, B = 160, a 50 mm baseline, a 600-pixel focal length and the reference plane at 3 m) position 0 reads 3,000 mm, position 119 reads 233 mm and position 159 reads 177 mm.
+``den = dsub + B``, with B the signed calibration offset in sixteenths. When den <= 0 the pixel is invalid. Otherwise ``depth = min(65535, floor(A / den))`` with A the 32-bit unsigned calibration numerator. With the example calibration of the model (A = 480,000, B = 160, a 50 mm baseline, a 600-pixel focal length and the reference plane at 3 m) position 0 reads 3,000 mm, position 119 reads 232 mm and position 159 reads 177 mm.
 
 Invalidation
 ------------
@@ -286,7 +286,7 @@ The sensor drives PCLK, D[9:0], HSYNC and VSYNC at 1.8 V. The FPGA registers all
 * PCLK is at most 96 MHz. It must stay above 15 MHz while the laser is on, because the PCLK watch of the ctrl channel trips below about 14 MHz and that of the guard channel below about 10 MHz.
 * A frame starts at a VSYNC rising edge. Frames that start while CONTROL bit 0 (run) is clear are counted but not captured.
 * HSYNC is high exactly while a line's pixels are valid: 1,280 pixels in Range and 640 in Fast. Range reads 2 x rows lines a frame and Fast reads rows lines.
-* The line period must be at least 1,639 PCLK in Range and 2,185 PCLK in Fast at 96 MHz (see the turnaround table), and LINE_PCLK must hold the nominal line period.
+* The line period must be at least 1,639 PCLK in Range and 2,190 PCLK in Fast at 96 MHz (see the turnaround table), and LINE_PCLK must hold the nominal line period.
 * No gap between HSYNC rising edges, vertical blanking included, may reach 0.5 ms, or the laser is cut.
 
 Dropped lines
