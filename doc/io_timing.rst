@@ -5,7 +5,7 @@ Each external interface of the camera is timed here by hand, because nextpnr-ecp
 
 Every figure marked "assumed" is a typical value for the kind of device named and must be replaced with the figure of the part on the board. The FPGA figures for the I/O registers are also assumed, and you must confirm them against the ECP5 family data sheet for speed grade 8 (external switching characteristics). Board trace delays are assumed, at about 7 ps/mm on inner layers. A margin is the slack left after the requirement, and a negative margin means the budget does not close.
 
-The column "Routed" is filled from the release run with ``flow/io_delays.py``, which prints the routed delays between the pads and the I/O registers from the routed netlist and the timing report of nextpnr. No release run has been made, so the column reads "not run".
+The column "Routed" is filled from the release run of the present layout with ``flow/io_delays.py``, which prints the routed delays between the pads and the I/O registers from the routed netlist and the timing report of nextpnr. That run has not been made at this revision, so the column reads "not run".
 
 Sensor
 ------
@@ -312,7 +312,7 @@ The PHY trains READCLKSEL after every hram reset (SOFT_RESET bit 2, a ctrl reset
 
 A setting passes when each of its 16 reads returned all 128 beats with the written pattern and BURSTDET was high 8 SCLK cycles after the burst ended. The note asks for repeated reads at each position, and 16 is the count it gives for periodic training. In simulation the training takes 22,229 SCLK cycles (0.44 ms) from the end of the device wait when settings pass, and 0.92 ms when no setting passes in either training (``tests/unit/refpath/tb_hram_training.sv``). That is about 0.6 ms from the hram PLL lock to the start of the load.
 
-When no setting passes, the training runs once more from the write, because a single bad read at the only passing setting fails a setting. When the second training finds no passing setting either, the PHY reports it in STATUS bit 10 and the HyperRAM domain does not come up. The loader then waits, so your SPI_CMD starts are refused, no row request is served, and the laser stays off in every mode (LASER_CAUSE bit 6). The next hram reset trains again.
+When no setting passes, the training runs once more from the write, because a single bad read at the only passing setting fails a setting. When the second training finds no passing setting either, the PHY reports it in STATUS bit 10 and the HyperRAM domain does not come up. The loader then waits, no row request is served, and the laser stays off in every mode (LASER_CAUSE bit 6). Your SPI_CMD accesses work as while the loader is idle (depth camera interface document, section Where requests meet). The next hram reset trains again.
 
 The reset unit test (``tests/unit/refpath/tb_hram_reset_training.sv``) resets the hram domain, and the ctrl domain together with the hram reset that it drives, in the 40th training read and two SCLK cycles into a PAUSE sequence. After each reset the training must run again and keep setting 1 at a tCKDS of 3.0 ns, or fail with STATUS bit 10 at 21.0 ns, and the reference must then load and read back. The test also makes a row request, a REF_RELOAD and an SPI_CMD start in the first cycle after the HyperRAM side comes up. It finds that cycle at the ports as the first ctrl cycle in which the loader, pending since the reset, has lowered the flash CS#, because the loader starts only once the HyperRAM side is up and trained.
 
@@ -447,8 +447,6 @@ CS# high                     80.0 - 6.0 - 50.0                             24.0 
 ===========================  ============================================  ==========
 
 MISO setup runs from the falling CCLK at the ball (at most 8.0 ns after the ctrl edge) through the flash's output delay and the MISO path to the ctrl edge 40 ns later. MISO hold compares the earliest change after the sampling edge with the register's hold. MOSI and CS# change one ctrl cycle (20 ns) before and after each CCLK rise. CS# stays high for at least four ctrl cycles (80 ns), less the skew of its path. Every check closes, with the smallest margin on MISO hold, which depends on the shortest routed path and must be checked against the routed column.
-
-The synthesized shell leaves MISO unconnected at present (see the pin and bank plan), so this budget applies once D1 has its input buffer.
 
 I2C
 ---
