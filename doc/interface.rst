@@ -75,7 +75,7 @@ n+5     low     low     w2      taken
 
 A refusal of k edges therefore stops the stream for k + 2 edges.
 
-The FPGA ends a write burst when every word that it has is taken, or after 32 cycles of writing when the bridge holds words for it. It then releases the data bus before OE# falls. A burst can end while a word is still unanswered, and a refused word is offered again in the next write burst.
+The FPGA ends a write burst when every word that it has is taken, or after 32 cycles of writing when the bridge holds words for it and the command queue has at least 5 free entries. It then releases the data bus before OE# falls. A burst can end while a word is still unanswered, and a refused word is offered again in the next write burst.
 
 Word 1 of a FRAME_END packet is never offered at the edge right after another word. When it follows a word on the pins, WR# stays high for one edge before it, which costs one cycle a frame.
 
@@ -273,7 +273,7 @@ Stream rules
 * A REG_DATA enters the bridge's 4-word write queue at the first packet boundary after the read is answered, and the queue runs at most 4 words ahead of the bus. A read answered while a DEPTH_ROW is on the bus, more than 4 words before its end, therefore comes out directly after the row's last word and ahead of the next stream packet, even when that packet is already waiting. Refusals of two edges or more do not change this order, because replayed words keep their places in the stream. A refusal of a single edge can move the REG_DATA header or its value (see Single-edge refusals).
 * The output FIFO holds 4,096 words and the Range IR FIFO 2,048 words, so a host stall loses nothing if it is shorter than about 109 us in Range (the IR FIFO fills at 320 words per 17.1 us sensor line) and about 146 us in Fast (641 words per 22.8 us line). Keep several bulk transfers queued on the host so that no stall is longer.
 * A DEPTH_ROW that does not fit in the output FIFO is dropped with the rest of its frame, and FRAME_END reports bit 2 and the rows sent. A frame whose FRAME_START does not fit sends no packet at all and counts in FRAMES_DISCARDED. Output resumes with the next FRAME_START.
-* A frame cut inside the core ends with FRAME_END bit 3 and the number of rows sent. Every row sent before the cut has the values of an uncut frame, except in the last DEPTH_ROW when the cut falls in the middle of a row: from the first pixel whose filter window reaches past the cut to the end of that row, the words read reason 1, as at the frame border.
+* A frame cut inside the core ends with FRAME_END bit 3 and the number of rows sent. A frame that the core abandons before the lanes have run its first group (cut in its first lines, or still waiting for a reference row when the next frame arrives) sends no depth packet and is counted in neither FRAME_COUNT nor FRAMES_DISCARDED. Every row sent before the cut has the values of an uncut frame, except in the last DEPTH_ROW when the cut falls in the middle of a row: from the first pixel whose filter window reaches past the cut to the end of that row, the words read reason 1, as at the frame border.
 * A frame in progress at a usb or core reset ends without FRAME_END. A DEPTH_ROW already started at a core reset is completed with zero words, so the packet lengths always hold. The next packet of that stream is a FRAME_START.
 * Depth output tolerates a host pause of about 184 us in Range and 123 us in Fast before rows are dropped. An IR frame loses its remaining lines when you pause for more than about 89 us (five sensor lines).
 
@@ -351,7 +351,7 @@ The registers are 32 bits wide in the ctrl domain, at byte addresses. Address bi
      - 8:0
      - RW1C
      - 0
-     - sticky causes: 0 PCLK stopped, 1 line gap, 2 frame overdue, 3 depth stalled, 4 watchdog, 5 reset or PLL unlock, 6 no reference or a failed read training, 7 guard channel, 8 guard oscillator stopped. Write 1 to clear a bit.
+     - sticky causes: 0 PCLK stopped, 1 line gap, 2 frame overdue, 3 depth stalled, 4 watchdog, 5 reset or PLL unlock, 6 no reference or a failed read training, 7 guard channel, 8 guard oscillator stopped. A bit is set whenever its condition holds, whether or not the laser is on. Write 1 to clear a bit.
    * - 0x018
      - WATCHDOG
      - 15:0
@@ -423,19 +423,19 @@ The registers are 32 bits wide in the ctrl domain, at byte addresses. Address bi
      - 31:16
      - RW
      - 0
-     - pulse width in us, at once. A write during a pulse changes that pulse.
+     - pulse width in us, at once. Each VSYNC rise opens one window. A write changes a window that has not ended, and an ended window stays closed until the next VSYNC rise.
    * - 0x044
      - FRAME_COUNT
      - 15:0
      - RO
      - 
-     - frames started by the output unit since the last core reset
+     - frames started by the output unit, whether or not their FRAME_START fitted, since the last core reset
    * - 0x048
      - FRAMES_DISCARDED
      - 15:0
      - RO
      - 
-     - frames with rows discarded or without FRAME_START, since the last core reset
+     - frames started by the output unit with rows discarded or without FRAME_START, since the last core reset
    * - 0x04C
      - LINES_REPLACED
      - 15:0
