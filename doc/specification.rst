@@ -284,7 +284,7 @@ Supported timing
 The sensor drives PCLK, D[9:0], HSYNC and VSYNC at 1.8 V. The FPGA registers all of them in the I/O cells on the rising PCLK edge, so the sensor should change its outputs on the falling edge. You must keep to the following:
 
 * PCLK is at most 96 MHz. It must stay above 15 MHz while the laser is on, because the PCLK watch of the ctrl channel trips below about 14 MHz and that of the guard channel below about 10 MHz.
-* A frame starts at a VSYNC rising edge. Frames that start while CONTROL bit 0 (run) is clear are counted but not captured.
+* A frame starts at a VSYNC rising edge. VSYNC must stay high for at least 60 ns, because the laser monitor samples it as a level on the 50 MHz ctrl clock and can miss a shorter pulse. Frames that start while CONTROL bit 0 (run) is clear are counted but not captured.
 * HSYNC is high exactly while a line's pixels are valid: 1,280 pixels in Range and 640 in Fast. Range reads 2 x rows lines a frame and Fast reads rows lines.
 * The line period must be at least 1,639 PCLK in Range and 2,190 PCLK in Fast at 96 MHz (see the turnaround table), and LINE_PCLK must hold the nominal line period.
 * No gap between HSYNC rising edges, vertical blanking included, may reach 0.5 ms, or the laser is cut.
@@ -292,14 +292,14 @@ The sensor drives PCLK, D[9:0], HSYNC and VSYNC at 1.8 V. The FPGA registers all
 Dropped lines
 ~~~~~~~~~~~~~
 
-Capture counts line slots from the VSYNC rise. A slot counts as dropped when no HSYNC rise arrives within 1.5 x LINE_PCLK of the previous line start. A dropped line 0 is found from the distance between VSYNC and line 0, which capture learns from earlier frames, so it cannot be found in the first frame after a pclk reset. After two frames in a row that lost line 0, capture forgets that distance, because a longer vertical blanking looks exactly the same.
+Capture counts line slots from the VSYNC rise. A slot counts as dropped when no HSYNC rise arrives within 1.5 x LINE_PCLK of the previous line start. A dropped line 0 is found from the distance between VSYNC and line 0, which capture learns from earlier frames, so it cannot be found in the first frame after a pclk reset. Line 0 counts as dropped when no HSYNC rise comes within LINE_PCLK / 2 after the learned distance. After two frames in a row that lost line 0, capture forgets that distance, because a longer vertical blanking looks exactly the same.
 
 A dropped line is replaced on the binned grid. In Range a binned row is missing when either of its two sensor lines is missing. A missing row is a copy of the previous binned row after replacement, and a missing row 0 is zeros. ``LINES_REPLACED`` counts dropped sensor lines. A dropped line sends no IR_ROW packet, and the lines after it keep their line numbers. A short line (HSYNC falling before the last pixel), a replacement that would overlap the next live row, or a full binned FIFO cuts the frame.
 
 Clock loss and resynchronization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The core side of capture watches a PCLK-domain counter bit that changes every 8 PCLK. When it has not changed for 255 core cycles (2.8 us), capture declares the clock lost. The frame in progress is cut and ends with FRAME_END bit 3, an IR_ROW in progress is completed with zero words, and STATUS bit 8 (capture synced) falls. Capture then waits for the next VSYNC rise, and the frame that it starts is captured normally.
+The core side of capture watches a PCLK-domain counter bit that changes every 8 PCLK. When it has not changed for 255 core cycles (2.8 us), capture declares the clock lost. The frame in progress is cut and ends with FRAME_END bit 3, an IR_ROW in progress is completed with zero words, and STATUS bit 8 (capture synced) falls. A clock loss after the last line of a frame leaves that frame whole. Capture then waits for the next VSYNC rise, and the frame that it starts is captured normally.
 
 Output discard rule
 ~~~~~~~~~~~~~~~~~~~
@@ -359,7 +359,7 @@ FRAME_END     0xA4         frame[7:0], status[15:0]                             
 REG_DATA      0xB1         0x00, address[15:0]                                  1: register value
 ============  ===========  ===================================================  ==================
 
-FRAME_START carries the variant in bits 15:12, zeros in 11:9 and the rows in 8:0, and its payload is the 8-bit frame number, zero-extended. The frame number counts every VSYNC rise from the last pclk reset, so the depth frame and the IR frame of one sensor frame carry the same number.
+FRAME_START carries the variant in bits 15:12, zeros in 11:9 and the rows in 8:0, and its payload is the 8-bit frame number, zero-extended. The frame number counts every VSYNC rise from the last pclk reset, so the depth frame and the IR frame of one sensor frame carry the same number. The first frame after a pclk reset is frame 0.
 
 FRAME_END status bits: 0 frame complete, 1 rows with a replaced line, 2 discarded after an output overflow, 3 cut by clock loss or a late core, 4 depth disabled, 5 IR_ROW packets lost, with their number in bits 15:6. Host commands are sent over the bridge: ``0x01`` register write (first word ``{0x01, 8'h0, address[15:0]}``, second word data) and ``0x02`` register read (one word ``{0x02, 8'h0, address[15:0]}``, answered by a REG_DATA packet). A REG_DATA packet is sent between two packets of the data stream, never inside one.
 
@@ -735,7 +735,7 @@ The cut-off times below come from the control unit testbench ``tests/unit/contro
      - 4
      - no WATCHDOG write for the timeout while enabled
      - 999.99 us for a 1 ms timeout
-     - timeout + 3 ctrl cycles
+     - between 1 us before and 3 ctrl cycles after the timeout, because the microsecond tick runs freely
    * - Reset or PLL unlock
      - 5
      - any domain in reset, any PLL unlocked, any SOFT_RESET bit
@@ -753,7 +753,7 @@ The cut-off times below come from the control unit testbench ``tests/unit/contro
      - at once
    * - Depth rows stop while lines continue
      - 3
-     - no DEPTH_ROW sent for 2 x FRAME_LIMIT
+     - no DEPTH_ROW written into the output FIFO for 2 x FRAME_LIMIT
      - 4,200 us
      - 2 x FRAME_LIMIT, 34 ms Range, 22.4 ms Fast
 
@@ -767,7 +767,7 @@ When VSYNC stops but PCLK and HSYNC continue, neither the PCLK watch nor the lin
 Re-enable
 ~~~~~~~~~
 
-After a fault in the sensor timing, the clocks or the resets (causes 0, 1, 2, 5, 7 and 8) the laser returns only after two clean VSYNC rises, which is one full frame. ``tb_safety`` measures 3.58 ms with 2 ms frames. After a watchdog lapse, a depth stall or a missing reference the laser returns as soon as the condition clears and CONTROL bit 1 is set.
+After a fault in the sensor timing, the clocks or the resets (causes 0, 1, 2, 5, 7 and 8) the laser returns only after two clean VSYNC rises, which is one full frame. A VSYNC rise counts only once none of these conditions holds, which after a PCLK stop is up to 128 PCLK plus 2 us after PCLK returns. ``tb_safety`` measures 3.58 ms with 2 ms frames. After a watchdog lapse, a depth stall or a missing reference the laser returns as soon as the condition clears and CONTROL bit 1 is set.
 
 Calibration mode
 ~~~~~~~~~~~~~~~~
