@@ -447,7 +447,7 @@ The registers are 32 bits wide in the ctrl domain, at byte addresses. Address bi
      - 15:0
      - RO
      - 
-     - passes other than the first of a frame that waited more than 32 cycles for their reference row after their scene rows were ready, since the last core reset, saturating at 0xFFFF
+     - passes other than the first of a frame that waited more than the turnaround budget (32 cycles in Range, 13 in Fast) for their reference row after their scene rows were ready, since the last core reset, saturating at 0xFFFF
    * - 0x054
      - BRIDGE_SLIPS
      - 15:0
