@@ -583,7 +583,7 @@ Other ports
    * - SPI flash
      - CS#, D0 (MOSI), D1 (MISO), D2 and D3 held high (WP#, HOLD#), CCLK through USRMCLK at 25 MHz, mode 0. The loader sends command 0x03 and reads header and payload in one command.
    * - HyperRAM
-     - 100 MHz DDR, fixed latency 2 x 6 CK, bursts of 128 beats with CS# low for at most 2.73 us. RESET# falls two oscillator cycles after an hram reset asserts, when CS# is already high, and stays low for 10 SCLK cycles after the reset ends. No command follows for 150 us. The read training then writes one burst at word address 614,400, after the largest reference, and reads it back 128 times in about 0.44 ms (see the I/O timing budgets, section HyperRAM).
+     - 100 MHz DDR, fixed latency 2 x 6 CK, bursts of 128 beats with CS# low for at most 2.73 us. RESET# falls two oscillator cycles after an hram reset asserts, when CS# is already high, and rises at the 14th SCLK edge after the reset ends. No command follows for 150 us. The read training then writes one burst at word address 614,400, after the largest reference, and reads it back 128 times in about 0.44 ms (see the I/O timing budgets, section HyperRAM).
 
 Where requests meet
 -------------------
