@@ -123,6 +123,7 @@ module rsld_core #(
   logic [7:0]  pk_frame;
   logic        pk_frame_end;
   logic        pk_frame_abort;
+  logic        pk_hold;
 
   logic [15:0] lines_replaced;
   logic [15:0] frames_discarded;
@@ -187,13 +188,13 @@ module rsld_core #(
     .res_kb, .res_kl, .res_kr, .res_k2, .res_dev,
     .res_frame_start, .res_frame, .res_frame_end, .res_frame_abort,
     .pk_valid, .pk_row, .pk_col, .pk_dsub, .pk_best, .pk_conf, .pk_reason,
-    .pk_frame_start, .pk_frame, .pk_frame_end, .pk_frame_abort
+    .pk_frame_start, .pk_frame, .pk_frame_end, .pk_frame_abort, .pk_hold
   );
 
   rsld_output #(.VARIANT(VARIANT)) u_output (
     .clk(core_clk), .rst_n(core_rst_n_output), .cfg,
     .pk_valid, .pk_row, .pk_col, .pk_dsub, .pk_best, .pk_conf, .pk_reason,
-    .pk_frame_start, .pk_frame, .pk_frame_end, .pk_frame_abort, .frames_replaced, .frames_ir_lost,
+    .pk_frame_start, .pk_frame, .pk_frame_end, .pk_frame_abort, .pk_hold, .frames_replaced, .frames_ir_lost,
     .depth_row_toggle, .frame_count, .frames_discarded,
     .usb_clk, .usb_rst_n,
     .ir_valid, .ir_ready, .ir_data, .ir_last,

@@ -20,6 +20,7 @@ module rsld_output #(
   input  logic [7:0]               pk_frame,
   input  logic                     pk_frame_end,
   input  logic                     pk_frame_abort,
+  output logic                     pk_hold,
   input  logic [3:0]               frames_replaced,
   input  logic [3:0][9:0]          frames_ir_lost,
 
@@ -41,7 +42,7 @@ module rsld_output #(
 
   import rsld_pkg::*;
 
-  // 4,096 words for Range (8 EBR) and 2,048 for Fast (4 EBR)
+  // 4,096 words (8 EBR) in both variants
   localparam int FIFO_LOG2   = 12;
   localparam int ROW_WORDS   = 641;
   localparam int FRAME_WORDS = 2;
@@ -136,7 +137,7 @@ module rsld_output #(
     .out_valid(filter_valid), .out_event(filter_event), .out_kind(filter_kind),
     .out_payload(filter_payload), .out_row(filter_row), .out_col(filter_col),
     .out_pixel_valid(filter_pixel_valid), .out_dsub(filter_dsub),
-    .out_conf(filter_conf), .out_reason(filter_reason)
+    .out_conf(filter_conf), .out_reason(filter_reason), .row_hold(pk_hold)
   );
 
   // ------------------------------------------------------------------

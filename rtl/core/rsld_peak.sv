@@ -36,7 +36,8 @@ module rsld_peak #(
   output logic                     pk_frame_start,
   output logic [7:0]               pk_frame,
   output logic                     pk_frame_end,
-  output logic                     pk_frame_abort
+  output logic                     pk_frame_abort,
+  input  logic                     pk_hold
 );
 
   import rsld_pkg::*;
@@ -830,6 +831,14 @@ module rsld_peak #(
   // read only at the end of a line, at least 640 cycles after either moved.
   logic band_end;
 
+  // Row pacing
+  // The output unit raises pk_hold while the rows after the last matching row wait for the
+  // row rate. A frame start and the first pixel of a bottom border row wait while it is high.
+  logic start_held, bottom_held;
+
+  assign start_held  = pk_hold && state == EMIT_IDLE;
+  assign bottom_held = pk_hold && state == EMIT_BOTTOM && col == '0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) band_end <= 1'b0;
     else        band_end <= (state == EMIT_TOP && row == 9'd3) ||
@@ -839,7 +848,7 @@ module rsld_peak #(
 
   always_comb begin
     head_pop = 1'b0;
-    if (head_valid && row_pause == 0) begin
+    if (head_valid && row_pause == 0 && !start_held) begin
       case (state)
         EMIT_IDLE:     head_pop = !pending_start;
         EMIT_BODY:     head_pop = !border_col;
@@ -895,7 +904,7 @@ module rsld_peak #(
 
       if (row_pause != 0) begin
         row_pause <= row_pause - 1'b1;
-      end else begin
+      end else if (!start_held && !bottom_held) begin
         case (state)
           EMIT_IDLE: begin
             if (pending_start) begin

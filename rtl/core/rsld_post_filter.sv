@@ -19,7 +19,10 @@ module rsld_post_filter (
   output logic        out_pixel_valid,
   output logic [11:0] out_dsub,
   output logic [7:0]  out_conf,
-  output logic [3:0]  out_reason
+  output logic [3:0]  out_reason,
+
+  // holds the peak stage's next frame or bottom border row
+  output logic        row_hold
 );
 
   import rsld_pkg::*;
@@ -62,6 +65,7 @@ module rsld_post_filter (
   logic [9:0] real_rows;
   logic       frame_open;
   logic [1:0] flush_left;
+  logic       flush_wait;
   step_t      step;
 
   logic [1:0]  item_kind;
@@ -123,7 +127,7 @@ module rsld_post_filter (
       // A row that a cut interrupts is completed with steps that carry no
       // pixel, and the pixels that those steps emit are sent as border pixels.
       MODE_PAD, MODE_FLUSH, MODE_FINISH: begin
-        step.valid = 1'b1;
+        step.valid = !flush_wait;
         step.cut   = mode == MODE_FINISH;
       end
 
@@ -211,7 +215,7 @@ module rsld_post_filter (
               flush_left <= flush_left - 1'b1;
               if (flush_left == 2'd1) mode <= MODE_END;
             end
-          end else begin
+          end else if (!flush_wait) begin
             x <= x + 1'b1;
           end
         end
@@ -221,6 +225,52 @@ module rsld_post_filter (
           mode       <= MODE_RUN;
         end
       endcase
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Row pacing
+  // ------------------------------------------------------------------
+
+  // No sensor paces the seven rows that follow the last matching row, the peak stage's four
+  // bottom border rows and the three flush rows. Each of them starts only when the longest
+  // spacing of two matching rows in the frame has passed since the previous row started, so
+  // the bridge FIFO takes them at the row rate. Row 5 is left out of the spacing, because
+  // row 4 starts with its border pixels right after the top border rows.
+  localparam int SPACING_W = 14;
+
+  logic [SPACING_W-1:0] since_row, row_period;
+  logic [9:0]           body_last;
+  logic [8:0]           item_rows;
+  logic                 frame_begin, row_start, row_due;
+
+  assign item_rows   = in_item[9:1];
+  assign frame_begin = mode == MODE_RUN && in_valid && item_kind == ITEM_START && !frame_open;
+  assign row_start   = step.valid && !step.event_item && x == 10'd0;
+  assign flush_wait  = mode == MODE_FLUSH && x == 10'd0 && !row_due;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_row  <= '1;
+      row_period <= '0;
+      body_last  <= '0;
+      row_due    <= 1'b1;
+      row_hold   <= 1'b0;
+    end else begin
+      if (row_start)            since_row <= SPACING_W'(1);
+      else if (since_row != '1) since_row <= since_row + 1'b1;
+
+      // measure the matching rows from row 6 to row rows-5
+      if (frame_begin) begin
+        row_period <= '0;
+        body_last  <= 10'(item_rows) - 10'd5;
+      end else if (row_start && y >= 10'd6 && y <= body_last && since_row > row_period) begin
+        row_period <= since_row;
+      end
+
+      // hold the peak stage from the last matching row on, and through the flush
+      row_due  <= since_row >= row_period;
+      row_hold <= frame_open && y >= body_last && (!row_due || mode != MODE_RUN);
     end
   end
 

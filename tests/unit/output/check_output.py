@@ -14,7 +14,13 @@ import golden  # noqa: E402
 COLS = 640
 BORDER_WORD = 1 << 4
 IR_WORDS = 321
-LATENCY_LIMIT_US = 150.0
+CORE_MHZ = 90.0
+
+# The first bottom border row starts at the frame end, one row after the last matching row, and
+# the paced rows follow one row apart. The margin covers the last flush row (643 cycles), the
+# division and the last DEPTH_ROW behind one IR packet at the bridge.
+PACED_ROWS = 6
+LATENCY_MARGIN_US = 30.0
 FILTER_MODES = ["run", "pad", "flush", "finish", "end", "abort"]
 
 
@@ -262,8 +268,9 @@ def main():
 
     if latencies:
         worst = max(latencies)
-        print(f"check: frame end to FRAME_END out, worst {worst:.1f} us of {LATENCY_LIMIT_US} us")
-        tally.check(worst <= LATENCY_LIMIT_US, f"latency {worst:.1f} us")
+        limit = PACED_ROWS * expected[0]["row_cycles"] / CORE_MHZ + LATENCY_MARGIN_US
+        print(f"check: frame end to FRAME_END out, worst {worst:.1f} us of {limit:.1f} us")
+        tally.check(worst <= limit, f"latency {worst:.1f} us")
 
     if tally.check(counts is not None, "counters missing"):
         if after_reset:

@@ -210,8 +210,8 @@ def build(case, seed):
 
         # The next frame's results come at least eight passes after the
         # previous frame's last result.
+        pass_cycles = len(range(0, 632, LANES[variant])) * positions + 32
         if number > 0:
-            pass_cycles = len(range(0, 632, LANES[variant])) * positions + 32
             gap = spec.get("gap_before", 8 * pass_cycles)
             if gap:
                 lines.append(f"W {gap}")
@@ -237,6 +237,7 @@ def build(case, seed):
                 raise SystemExit("make_cases: reference and project model disagree")
         frames.append({
             "frame": frame, "rows": rows, "variant": VARIANT_CODE[variant], "positions": positions,
+            "row_cycles": pass_cycles,
             "config": cfg,
             "cut": "cut_at" in spec or "abort_at_end" in spec or spec.get("cut", False),
             "lands": spec.get("lands"),

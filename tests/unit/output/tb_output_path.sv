@@ -44,6 +44,7 @@ module tb_output_path;
   logic [7:0]  pk_frame;
   logic        pk_frame_end;
   logic        pk_frame_abort;
+  logic        pk_hold;
 
   logic [3:0][9:0] frames_ir_lost = '0;
 
@@ -65,7 +66,7 @@ module tb_output_path;
     .res_kb, .res_kl, .res_kr, .res_k2, .res_dev,
     .res_frame_start, .res_frame, .res_frame_end, .res_frame_abort,
     .pk_valid, .pk_row, .pk_col, .pk_dsub, .pk_best, .pk_conf, .pk_reason,
-    .pk_frame_start, .pk_frame, .pk_frame_end, .pk_frame_abort
+    .pk_frame_start, .pk_frame, .pk_frame_end, .pk_frame_abort, .pk_hold
   );
 
   // A cut can also be placed at the output unit's input, at points that the peak stage
@@ -102,7 +103,7 @@ module tb_output_path;
   rsld_output #(.VARIANT(VARIANT)) u_output (
     .clk(core_clk), .rst_n(core_rst_n), .cfg,
     .pk_valid(output_valid), .pk_row, .pk_col, .pk_dsub, .pk_best, .pk_conf, .pk_reason,
-    .pk_frame_start, .pk_frame, .pk_frame_end(output_frame_end), .pk_frame_abort(output_frame_abort),
+    .pk_frame_start, .pk_frame, .pk_frame_end(output_frame_end), .pk_frame_abort(output_frame_abort), .pk_hold,
     .frames_replaced(4'b0000), .frames_ir_lost,
     .depth_row_toggle, .frame_count, .frames_discarded,
     .usb_clk, .usb_rst_n,

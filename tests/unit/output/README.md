@@ -64,10 +64,10 @@ A usb reset empties the bridge FIFO, so the host loses the packet in flight and 
 | Depth words | every word of every row that was sent |
 | FRAME_END | status 0x01 (0x11 with depth disabled) and all rows for a whole frame, 0x04 and fewer rows after an overflow, 0x08 and rows up to the cut for a cut frame, plus bit 5 and the count in bits 15:6 when the frame has IR rows reported lost |
 | IR packets | sequence numbers without gaps and payload intact, and never two depth packets in a row while IR packets wait |
-| Latency | FRAME_END leaves at most 150 us after the correlator's frame end |
+| Latency | FRAME_END leaves at most six stimulus rows plus 30 us after the correlator's frame end |
 | Cut step | the filter mode, step column and step row at which the cut reached the filter, where the case gives them |
 | Counters | `frame_count` equals the frames started, `frames_discarded` the frames with an overflow or without a FRAME_START, and `depth_row_toggle` changes once per DEPTH_ROW received |
 
-The latency limit covers the peak stage's four bottom border rows (4 x 644 cycles, 28.6 us at 90 MHz), the three flush rows of the region test and median (3 x 643 cycles, 21.4 us), the division pipeline, and the bridge time for the last DEPTH_ROW behind one IR packet with a host that reads nine cycles in ten. It is well inside the requirement that the last depth word leave within 2 ms of the last IR row.
+A stimulus row takes G x D + 32 cycles, 3,072 in Range (34.1 us at 90 MHz) and 2,072 in Fast (23.0 us). The filter paces the four bottom border rows and the three flush rows to the longest spacing of two matching rows, so the first bottom border row starts at the correlator's frame end, one row after the last matching row, and the last flush row six rows later. The 30 us covers that row's 643 cycles (7.1 us), the division pipeline, and the bridge time for the last DEPTH_ROW behind one IR packet with a host that reads nine cycles in ten. The limit, 235 us in Range and 168 us in Fast, is well inside the requirement that the last depth word leave within 2 ms of the last IR row.
 
 The border rule for the last row of a cut frame was seen to fail on the filter that completed that row from padded pixels: cut_range then reports 44,066 passed and 339 failed.
