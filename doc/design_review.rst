@@ -54,7 +54,7 @@ Architecture review
      - major
      - The sensor stops after a frame. Its last group waits in the result chain for a group that never comes, so the last depth word misses 2 ms without bound.
      - The result chain and the post-processing drain on their own at frame end, and the latency budget counts the drain.
-     - ``tests/unit/correlator/run_correlator.py`` (drain of 216 and 170 cycles), ``tests/unit/output`` latency check (150 us), ``tests/top/run_top.py --test stream`` (2 ms)
+     - ``tests/unit/correlator/run_correlator.py`` (drain of 216 and 170 cycles), ``tests/unit/output`` latency check (six stimulus rows plus 30 us), ``tests/top/run_top.py --test stream`` (2 ms)
    * - R9
      - major
      - RWDS-strobed capture on the ECP5 works only with the 2:1 DDR registers, which need an ECLK and a divided SCLK that the clock plan lacked.
@@ -141,7 +141,7 @@ The changes made for timing closure and for the full-rate bridge were reviewed a
    * - T4
      - major
      - A host stall of 150 us in Range fills the bridge FIFO, and the words that arrive after it have nowhere to go.
-     - Already in the plan. The output discard rule drops the rest of the frame whole and FRAME_END reports it, and since this review a lost IR row is reported too (bit 5 and a count). The longest stall without loss follows from the FIFO depths and is given in the interface document.
+     - Already in the plan. The output discard rule drops the rest of the frame whole and FRAME_END reports it, and since this review a lost IR row is reported too (bit 5 and a count). The longest stall without loss follows from the FIFO depths and is derived in the specification, section Output discard rule.
      - ``tests/unit/output`` cases ``overflow_fast`` and ``cut_range``, ``tests/unit/scene`` case ``range_ir_stall``, ``tests/top/run_top.py --test overflow``
    * - T5
      - major

@@ -271,11 +271,10 @@ Stream rules
 * Depth packets and IR_ROW packets interleave at packet boundaries in an order that depends on timing. You should check each packet type in its own order. Two depth packets never go out in a row while an IR_ROW waits.
 * A REG_DATA packet goes out only between two stream packets, never inside one. It waits at most for the end of the packet in progress, plus your own stalls. A DEPTH_ROW is sent only when all 641 words are ready, so it ends at the bridge write rate. An IR_ROW starts as soon as its first words are captured and follows its sensor line, so in Range it can hold the bus until the line's last pixel (1,280 PCLK, 13.3 us at 96 MHz).
 * A REG_DATA enters the bridge's 4-word write queue at the first packet boundary after the read is answered, and the queue runs at most 4 words ahead of the bus. A read answered while a DEPTH_ROW is on the bus, more than 4 words before its end, therefore comes out directly after the row's last word and ahead of the next stream packet, even when that packet is already waiting. Refusals of two edges or more do not change this order, because replayed words keep their places in the stream. A refusal of a single edge can move the REG_DATA header or its value (see Single-edge refusals).
-* The output FIFO holds 4,096 words and the Range IR FIFO 2,048 words, so a host stall loses nothing if it is shorter than about 109 us in Range (the IR FIFO fills at 320 words per 17.1 us sensor line) and about 146 us in Fast (641 words per 22.8 us line). Keep several bulk transfers queued on the host so that no stall is longer.
 * A DEPTH_ROW that does not fit in the output FIFO is dropped with the rest of its frame, and FRAME_END reports bit 2 and the rows sent. A frame whose FRAME_START does not fit sends no packet at all and counts in FRAMES_DISCARDED. Output resumes with the next FRAME_START.
 * A frame cut inside the core ends with FRAME_END bit 3 and the number of rows sent. Every row sent before the cut has the values of an uncut frame, except in the last DEPTH_ROW when the cut falls in the middle of a row: from the first pixel whose filter window reaches past the cut to the end of that row, the words read reason 1, as at the frame border.
 * A frame in progress at a usb or core reset ends without FRAME_END. A DEPTH_ROW already started at a core reset is completed with zero words, so the packet lengths always hold. The next packet of that stream is a FRAME_START.
-* Depth output tolerates a host pause of about 184 us in Range and 123 us in Fast before rows are dropped. An IR frame loses its remaining lines when you pause for more than about 89 us (five sensor lines).
+* A host stall loses no packet when it stays within the depth and IR limits that the specification derives in section Output discard rule. Keep several bulk transfers queued on the host so that no stall is longer.
 
 Registers
 ---------

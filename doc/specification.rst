@@ -268,7 +268,7 @@ Results
 
 The correlator emits one result per matching pixel (x from 4 to 635 of rows 4 to rows-5) in raster order: ``res_best`` (b), ``res_kb``, ``res_kl``, ``res_kr``, ``res_k2`` and ``res_dev`` (DS). ``res_frame_start`` precedes the first result of a frame with ``res_frame``, and ``res_frame_end`` follows its last result at the end of the frame-end drain.
 
-The peak stage turns results into pixels and emits every pixel of rows 0 to rows-1 in raster order (``pk_*``), border pixels included, with ``pk_frame_start`` before row 0 and ``pk_frame_end`` after the last row. ``pk_frame_abort`` replaces ``pk_frame_end`` for a frame that was cut. A frame whose pixels find no room in the peak queue is cut in the same way. The output unit runs small-region invalidation, the median and the depth division, and writes the bridge packets.
+The peak stage turns results into pixels and emits every pixel of rows 0 to rows-1 in raster order (``pk_*``), border pixels included, with ``pk_frame_start`` before row 0 and ``pk_frame_end`` after the last row. It holds a frame start and the first pixel of each bottom border row while the output unit raises ``pk_hold`` (see Output discard rule). ``pk_frame_abort`` replaces ``pk_frame_end`` for a frame that was cut. A frame whose pixels find no room in the peak queue is cut in the same way. The output unit runs small-region invalidation, the median and the depth division, and writes the bridge packets.
 
 Settings
 ~~~~~~~~
@@ -306,12 +306,19 @@ Output discard rule
 
 The output unit writes a packet into the bridge FIFO only when the whole packet fits, so the host never receives a split packet. When a DEPTH_ROW does not fit, that row and the rest of the frame are discarded, the frame ends with FRAME_END bit 2 and the number of rows sent, and ``FRAMES_DISCARDED`` counts it. A cut frame ends with FRAME_END bit 3 in the same way. The filter emits a DEPTH_ROW while it steps through the pixels of the row three below it, so a cut in the middle of a row leaves the DEPTH_ROW three rows above it half emitted. The filter completes that row with steps that carry no pixel, and every pixel that those steps emit is sent with reason 1, as at the border, because its region or median window reaches past the last pixel of the frame. The pixels emitted before the cut keep their values, and the rows after that row are not sent. A cut at a row boundary sends only complete rows. When FRAME_START does not fit, the whole frame is discarded without any packet. Space for FRAME_END is always kept. Output resumes with the next FRAME_START. IR_ROW packets follow the same rule on their own FIFO, and an IR frame that loses a packet sends no further IR_ROW until the next VSYNC. Capture counts the IR_ROW packets of each frame that it could not queue, and that frame's FRAME_END reports the count in status bits 15:6 with bit 5 set. Packets that a usb reset flushes from the IR FIFO are not counted.
 
-The bridge FIFO holds 4,096 words in both variants, so it can take the six rows that the frame-end flush sends at once, and a DEPTH_ROW opens only with 645 words free. Depth words arrive at 641 words per matching row (18.8 M words/s in Range, 28.1 M words/s in Fast). Starting from an empty FIFO, a host that stops reading therefore loses the rest of a frame after about 184 us in Range and 123 us in Fast. The IR FIFO holds 2,048 words and an IR_ROW opens only with 384 free, so about five IR packets can wait behind a depth row, and a host pause of more than about 89 us (five sensor lines) drops the rest of that IR frame.
+The bridge FIFO holds 4,096 words in both variants, and a DEPTH_ROW opens only with 645 words free. The sensor paces the matching rows but not the seven rows after the last of them, the four bottom border rows of the peak stage and the three rows of the region and median flush, which are formed in 643 cycles (7.1 us) each. The filter therefore paces these seven rows. It measures the longest spacing of two matching-row starts in the frame (rows 6 to rows-5, in core cycles, counted up to 16,383), and each of the seven rows starts only when that spacing has passed since the previous row started. For the bottom border rows the filter raises ``pk_hold``, and the peak stage waits. The bridge FIFO thus takes the flush rows at the row rate of the frame, about 34.2 us apart in Range and 22.8 us in Fast at the standard line, and it sees no burst of rows at any point of a frame.
+
+A host that stalls and then resumes at one word per usb cycle loses nothing at any point of a frame, the frame-end flush included, as long as the stall is within these limits:
+
+* Depth, 162 us in Range and 109 us in Fast. When a DEPTH_ROW opens, at most 4,096 - 645 = 3,451 words may wait, which is five rows of 641 words (3,205) and 246 more. The bridge sends a DEPTH_ROW only once all its words are in the FIFO, and rows arrive no closer than one pass apart (3,040 cycles or 33.78 us in Range, 2,040 cycles or 22.67 us in Fast). The worst case is a stall that starts just as a row becomes whole. That row and the five after it hold 3,846 words when the sixth opens, five passes later, so by then the host must have taken 395 words (3.95 us), in Range after at most one IR_ROW of 321 words (3.21 us). The limit is 5 x 33.78 - 3.95 - 3.21 = 162 us in Range and 5 x 22.67 - 3.95 = 109 us in Fast.
+* Range IR frame, 85 us. When an IR_ROW opens, at most 2,048 - 384 = 1,664 words may wait, which is five lines of 321 words (1,605) and 59 more. An IR_ROW follows its line's pixels, 320 words in 13.33 us of each 17.08 us line, so the IR FIFO is empty while the host keeps up. The worst case is a stall that starts 59 words (2.46 us) before the end of a line's pixels. The sixth line after it then opens 6 x 17.08 - 10.87 = 91.6 us later with no word to spare, and one DEPTH_ROW (6.41 us) can leave ahead of the waiting IR_ROW when the host resumes. The limit is 91.6 - 6.4 = 85 us.
+
+A longer stall drops the DEPTH_ROW that does not fit and the rest of its frame, or the rest of the IR frame, as described above.
 
 Latency
 -------
 
-The requirement is that a frame's last depth word leaves within 2 ms of its last IR row. Normalized row r needs binned row r+2, so passes rows-3 to rows-1 all wait for the last binned row, and three passes remain after the last sensor line. The rest of the path then runs on its own.
+The requirement is that a frame's last depth word leaves within 2 ms of its last IR row. Normalized row r needs binned row r+2, so passes rows-3 to rows-1 all wait for the last binned row, and three passes remain after the last sensor line. The last matching row starts in the filter one group into the last pass, and the seven paced rows follow it one row period apart (see Output discard rule).
 
 .. list-table::
    :header-rows: 1
@@ -320,18 +327,15 @@ The requirement is that a frame's last depth word leaves within 2 ms of its last
    * - Step after the last sensor line
      - Range
      - Fast
-   * - Three passes at the pass limit
-     - 102.4 us
-     - 68.4 us
-   * - Frame-end drain of the result chain
-     - 2.5 us (225 cycles)
-     - 2.1 us (189 cycles)
-   * - Peak stage, four bottom border rows of 644 cycles
-     - 28.6 us
-     - 28.6 us
-   * - Region and median flush, three rows of 643 cycles
-     - 21.4 us
-     - 21.4 us
+   * - Two passes at the pass limit and one group of the last pass
+     - 70.0 us
+     - 47.0 us
+   * - Seven paced rows at the standard row period of 34.17 us and 22.81 us
+     - 239.2 us
+     - 159.7 us
+   * - Last flush row, 643 cycles
+     - 7.1 us
+     - 7.1 us
    * - Depth division and framing
      - under 1 us
      - under 1 us
@@ -339,10 +343,10 @@ The requirement is that a frame's last depth word leaves within 2 ms of its last
      - 11.8 us
      - 7.8 us
    * - Total
-     - about 168 us
-     - about 129 us
+     - about 330 us
+     - about 223 us
 
-The total is about a tenth of the 2 ms limit, with a host that keeps reading. The output unit testbench (``tests/unit/output``) checks that FRAME_END leaves at most 150 us after the correlator's frame end, which covers every step after the drain. The top-level testbench checks the whole path against the 2 ms limit (``tests/top/run_top.py --test stream``).
+The total is about a sixth of the 2 ms limit, with a host that keeps reading. A slower pixel clock lengthens the row period and the paced rows with it. The pacing spacing is counted up to 16,383 cycles (182 us), so the paced rows take at most 7 x 182 = 1.27 ms and the total stays below 1.4 ms even for a frame whose matching rows were held up. The output unit testbench (``tests/unit/output``) checks that FRAME_END leaves at most six rows of its stimulus plus 30 us after the correlator's frame end, which covers the paced rows after the drain. The top-level testbench checks the whole path against the 2 ms limit (``tests/top/run_top.py --test stream``).
 
 Bridge packets
 --------------
