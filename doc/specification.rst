@@ -346,7 +346,7 @@ The requirement is that a frame's last depth word leaves within 2 ms of its last
      - about 330 us
      - about 223 us
 
-The total is about a sixth of the 2 ms limit, with a host that keeps reading. A slower pixel clock lengthens the row period and the paced rows with it. The pacing spacing is counted up to 16,383 cycles (182 us), so the paced rows take at most 7 x 182 = 1.27 ms and the total stays below 1.4 ms even for a frame whose matching rows were held up. The output unit testbench (``tests/unit/output``) checks that FRAME_END leaves at most six rows of its stimulus plus 30 us after the correlator's frame end, which covers the paced rows after the drain. The top-level testbench checks the whole path against the 2 ms limit (``tests/top/run_top.py --test stream``).
+The total is about a sixth of the 2 ms limit, with a host that keeps reading. A slower pixel clock lengthens the row period and the paced rows with it, and so does a dropped line or a pass that waits for its reference row, for its own frame (a dropped line in a 24-row Fast frame of the top-level testbench gives 303 us). The pacing spacing is counted up to 16,383 cycles (182 us), so the paced rows take at most 7 x 182 = 1.27 ms and the total stays below 1.4 ms for any frame. The output unit testbench (``tests/unit/output``) checks that FRAME_END leaves at most six rows of its stimulus plus 30 us after the correlator's frame end, which covers the paced rows after the drain. The top-level testbench checks the whole path against the 2 ms limit (``tests/top/run_top.py --test stream``).
 
 Bridge packets
 --------------
