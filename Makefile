@@ -17,7 +17,7 @@ LPF        := constraints/rsld.lpf
 
 NEXTPNR_DEVICE := --85k --package CABGA756 --speed 8
 
-.PHONY: all test lint model-test model unit flow-checks top synth check-shell pack pnr ooc release clean mutants \
+.PHONY: all test lint model-test model unit flow-checks top synth check-shell check-sync pack pnr ooc release clean mutants \
         $(addprefix synth-,$(VARIANTS)) $(addprefix pack-,$(VARIANTS)) \
         $(addprefix pnr-,$(VARIANTS)) $(addprefix top-,$(VARIANTS)) synth-shell full shell-lock netlist-smoke coverage four-state netlist-units \
         $(addprefix netlist-smoke-,$(VARIANTS)) cases
@@ -25,7 +25,7 @@ NEXTPNR_DEVICE := --85k --package CABGA756 --speed 8
 all: test
 
 # what CI runs
-test: lint model-test unit flow-checks top synth check-shell pack mutants
+test: lint model-test unit flow-checks top synth check-shell check-sync pack mutants
 	@echo "make test: all stages passed"
 
 # lint
@@ -44,10 +44,12 @@ model:
 unit:
 	$(PYTHON) tests/unit/run_units.py --root $(ROOT) --out $(BUILD)/unit
 
-# crossing and I/O delay checkers on a small hand-written image, hold check on a small routed image
+# crossing and I/O delay checkers on a small hand-written image, hold check on a small routed image,
+# synchronizer source check on a small hand-written netlist
 flow-checks:
 	$(PYTHON) tests/unit/flow/test_crossings.py --out $(BUILD)/unit/flow
 	$(PYTHON) tests/unit/flow/test_hold.py --out $(BUILD)/unit/flow_hold
+	$(PYTHON) tests/unit/flow/test_sync_sources.py --out $(BUILD)/unit/flow_sync
 
 # planted faults, each must be caught
 mutants:
@@ -85,6 +87,11 @@ synth: $(addprefix synth-,$(VARIANTS))
 
 check-shell: synth
 	$(PYTHON) flow/check_shell.py $(BUILD)/synth/shell/shell.json $(BUILD)/synth/range/linked.json $(BUILD)/synth/fast/linked.json
+
+# every synchronizer's first stage samples a register, a pin or a hard cell, never a decode
+check-sync: synth
+	$(PYTHON) flow/check_sync_sources.py $(BUILD)/synth/shell/shell.json \
+	  $(foreach variant,$(VARIANTS),$(BUILD)/synth/$(variant)/core.json $(BUILD)/synth/$(variant)/linked.json)
 
 # packing for the device
 pack: $(addprefix pack-,$(VARIANTS))

@@ -467,6 +467,8 @@ You check the bounds on a routed image with ``flow/check_crossings.py``, which r
 
 The script also follows every path between flip-flops on different clocks, through up to 12 levels of logic, and fails when neither end belongs to an instance of the table or to a measured word.
 
+In ``make test``, ``flow/check_sync_sources.py`` reads the synthesized shell, core and linked netlists and fails when the first flip-flop of any level, toggle, reset or Gray pointer synchronizer samples anything other than a flip-flop, a pin, a PLL or DLL lock or a constant.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 26 22 24 22
