@@ -109,7 +109,7 @@ SEEDS ?= 1 2 3 4
 COMMITTED_SEED_range ?= 1
 COMMITTED_SEED_fast ?= 2
 pnr: synth
-	$(PYTHON) flow/seeds.py --root $(ROOT) --out $(BUILD)/pnr --seeds $(SEEDS) \
+	$(PYTHON) flow/seeds.py --root $(ROOT) --out $(BUILD)/pnr --seeds $(SEEDS) --shell $(BUILD)/synth/shell/shell.json \
 	  --committed range:$(COMMITTED_SEED_range),fast:$(COMMITTED_SEED_fast)
 
 # one image on its committed seed, or on SEED

@@ -162,14 +162,14 @@ The delay was chosen over a phase shift of the usb clock and over capture on the
 
 The step, its spread and the insertion delay at zero steps belong to the ECP5 family data sheet, and so do the register figures with the PLL. No copy of the data sheet was at hand for this budget, so all of them stay assumed. Its external switching characteristics for speed grade 8 replace the FPGA input register line and the two input delay lines above, and the step count must then be derived again in the same way before the delay is relied on. The PLL phase error and the bridge's clock to output (the 32-bit synchronous FIFO mode of its data sheet) come next, because they set how much of the window is left. Until they are in, the bridge input timing closes on assumed figures only.
 
-The RTL simulation leaves the delay out, so its bus is captured as if the delay were zero. At 24 steps, ``rsld_bridge_io`` was placed and routed alone in a small wrapper on the committed bridge pins (nextpnr-ecp5, seed 1). Every delay was merged into the I/O logic of its pin, ``flow/io_delays.py`` found 24 steps on all 38 inputs of that wrapper, and ``ecppack`` packed the bitstream. The same check failed on a copy of the module with one data bit set to 30 steps, and it named that bit. The synthesized shell has 34 delays of 24 steps, on the data bus, TXE# and RXF#. The shell and the two images have not been placed and routed with the delay. The next full-size run must show in ``flow/io_delays.py`` that every bridge data bit, TXE# and RXF# is registered in its I/O cell with 24 steps:
+The RTL simulation leaves the delay out, so its bus is captured as if the delay were zero. At 24 steps, ``rsld_bridge_io`` was placed and routed alone in a small wrapper on the committed bridge pins (nextpnr-ecp5, seed 1). Every delay was merged into the I/O logic of its pin, ``flow/io_delays.py`` found 24 steps on all 38 inputs of that wrapper, and ``ecppack`` packed the bitstream. The same check failed on a copy of the module with one data bit set to 30 steps, and it named that bit. The synthesized shell has 34 delays of 24 steps, on the data bus, TXE# and RXF#, and every routed image of release 1.2 holds them in the I/O cells of those pins (runs/release-19053e5).
+
+In ``make pnr`` every routed image is checked by ``flow/io_delays.py``, which takes the step count from the DELAYG cells of the synthesized shell netlist, so the count is set only in ``rsld_bridge_io``. Every registered bridge input except WAKEUP# must carry that count in the input delay of its I/O cell. The check fails for any bit with another count or without an input delay, when no bridge input is registered, and when the shell netlist has no user-defined DELAYG or more than one count. The column "input delay" of ``seeds.md`` gives the result for each image. You can run the same check on one image:
 
 .. code-block:: sh
 
    python3 flow/io_delays.py --routed routed.json --report report.json \
-     --input-delay usb_data=24 --input-delay usb_txe_n=24 --input-delay usb_rxf_n=24
-
-The check fails for any bit with another step count, with no input delay in the image, or with no registered input at all.
+     --delay-netlist build/synth/shell/shell.json --static usb_wakeup_n
 
 Bus turnaround
 ~~~~~~~~~~~~~~
@@ -448,7 +448,7 @@ CS# high                     80.0 - 6.0 - 50.0                             24.0 
 
 MISO setup runs from the falling CCLK at the ball (at most 8.0 ns after the ctrl edge) through the flash's output delay and the MISO path to the ctrl edge 40 ns later. MISO hold compares the earliest change after the sampling edge with the register's hold. MOSI and CS# change one ctrl cycle (20 ns) before and after each CCLK rise. CS# stays high for at least four ctrl cycles (80 ns), less the skew of its path. Every check closes, with the smallest margin on MISO hold, which depends on the shortest routed path and must be checked against the routed column.
 
-The synthesized shell leaves MISO unconnected at present (see the pin and bank plan), so this budget applies once D1 has its input buffer.
+The routed paths are printed by ``flow/io_delays.py --flash``, which ``make pnr`` runs on every image and whose figures ``seeds.md`` tabulates, shortest and longest. Each runs from the ctrl clock edge at the register to the input of the I/O cell or of USRMCLK, or from the output of the MISO I/O cell to its register. nextpnr does not time the pad buffers or the path from USRMCLK to the CCLK ball, so these must be added to the routed figures before they are compared with the rows above.
 
 I2C
 ---

@@ -8,7 +8,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from routed_image import ImageError, IO_LOGIC, RoutedImage  # noqa: E402
+from routed_image import ImageError, IO_LOGIC, RoutedImage, load_json  # noqa: E402
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 INTERFACES = ("sensor", "HyperRAM", "bridge", "flash", "I2C", "laser", "other")
@@ -49,6 +49,30 @@ def delay_steps(image, pad, cell):
     return int(text, 2)
 
 
+def netlist_delay_steps(path):
+    """Step count that every user-defined input delay of a synthesized netlist carries."""
+    design = load_json(path, "synthesized netlist")
+    found = {}
+    for module in design.get("modules", {}).values():
+        for name, cell in module.get("cells", {}).items():
+            if cell.get("type") != "DELAYG":
+                continue
+            parameters = cell.get("parameters", {})
+            if str(parameters.get("DEL_MODE", "USER_DEFINED")) != "USER_DEFINED":
+                continue
+            text = str(parameters.get("DEL_VALUE", "0"))
+            if not re.fullmatch(r"[01]+", text) or int(text, 2) > 127:
+                raise ImageError(f"{path}: {name} has DEL_VALUE '{text}', not a step count of 0 to 127")
+            found.setdefault(int(text, 2), []).append(name)
+    if not found:
+        raise ImageError(f"{path}: no DELAYG in its user-defined mode, so the input delay steps are unknown")
+    if len(found) > 1:
+        counts = ", ".join(f"{steps} steps on {len(names)} ({names[0]})" for steps, names in sorted(found.items()))
+        raise ImageError(f"{path}: the user-defined input delays disagree: {counts}")
+    steps, names = next(iter(found.items()))
+    return steps, len(names)
+
+
 def input_side(image, pad):
     output = image.connection(pad, "O")
     loads = image.sinks.get(output, []) if output is not None else []
@@ -81,9 +105,10 @@ def input_side(image, pad):
         arrival = image.arrival(cell, port, None)
         if arrival is None:
             raise ImageError(f"{pad}: no arrival from the pad at {cell}.{port} in the report")
-        delays.append((arrival[1], cell))
-    delay, cell = max(delays)
+        delays.append((arrival[1], arrival[0], cell))
+    delay, _, cell = max(delays)
     return {"side": "in", "register": cell, "packed": False, "delay": delay,
+            "shortest": min(low for _, low, _ in delays),
             "note": f"{len(registers)} flip-flops" if len(registers) > 1 else ""}
 
 
@@ -111,10 +136,44 @@ def output_side(image, pad, side, pad_port, logic_port, data_ports):
         arrival = image.arrival(pad, pad_port, image.clock_of(cell))
         if arrival is None:
             raise ImageError(f"{pad}: no arrival at {pad}.{pad_port} from {image.clock_name(image.clock_of(cell))}")
-        delays.append((arrival[1], cell))
-    delay, cell = max(delays)
+        delays.append((arrival[1], arrival[0], cell))
+    delay, _, cell = max(delays)
     return {"side": side, "register": cell, "packed": False, "delay": delay,
+            "shortest": min(low for _, low, _ in delays),
             "note": f"{len(registers)} flip-flops" if len(registers) > 1 else ""}
+
+
+def flash_paths(image, rows):
+    """Routed paths of the flash budget, from the ctrl registers to the I/O cells and back."""
+    clocks = sorted(name for name, cell in image.cells.items() if cell["type"] == "USRMCLK")
+    if len(clocks) != 1:
+        raise ImageError(f"flash: {len(clocks)} USRMCLK cells in the image, expected one")
+    cell = clocks[0]
+    registers = sorted(image.backward_registers(cell, "USRMCLKI"))
+    if not registers:
+        raise ImageError(f"flash: {cell}.USRMCLKI comes from no flip-flop")
+    arrivals = []
+    for register in registers:
+        arrival = image.arrival(cell, "USRMCLKI", image.clock_of(register))
+        if arrival is None:
+            raise ImageError(f"flash: no arrival at {cell}.USRMCLKI from "
+                             f"{image.clock_name(image.clock_of(register))} in the report")
+        arrivals.append(arrival)
+    paths = [{"path": "CCLK", "from": registers[0], "to": f"{cell} (USRMCLK)",
+              "shortest": min(low for low, _ in arrivals), "longest": max(high for _, high in arrivals)}]
+
+    # take CS#, MOSI and MISO from the traced ports
+    for label, side, prefix in (("CS#", "out", "flash_cs_n"), ("MOSI", "out", "flash_dq"), ("MISO", "in", "flash_dq")):
+        found = [row for row in rows if row["interface"] == "flash" and row["side"] == side
+                 and row["port"].startswith(prefix) and row["packed"] is False]
+        if len(found) != 1:
+            raise ImageError(f"flash: {len(found)} {label} paths through fabric registers, expected one")
+        row = found[0]
+        pad = f"{row['port']} I/O cell"
+        paths.append({"path": label, "from": row["register"] if side == "out" else pad,
+                      "to": pad if side == "out" else row["register"],
+                      "shortest": row["shortest"], "longest": row["delay"]})
+    return paths
 
 
 def trace(image, rtl_ports, unused):
@@ -169,20 +228,31 @@ def main():
                         help="input port that the design leaves unused, listed instead of failing; repeatable")
     parser.add_argument("--input-delay", action="append", default=[], metavar="PORT=STEPS",
                         help="input delay in steps that every registered bit of PORT must have; repeatable")
+    parser.add_argument("--delay-netlist", metavar="SHELL_JSON",
+                        help="synthesized netlist whose user-defined DELAYG steps every registered bridge input "
+                             "must have")
+    parser.add_argument("--static", action="append", default=[],
+                        help="bridge input that is static and takes no input delay; repeatable")
+    parser.add_argument("--flash", action="store_true", help="print the routed paths of the flash budget")
     args = parser.parse_args()
 
-    # read the ports and the image
+    # read the ports, the delay steps of the shell and the image
     try:
         rtl_ports = top_ports(args.top)
         print(f"io_delays: {len(rtl_ports)} ports in {args.top}", flush=True)
+        bridge_steps = None
+        if args.delay_netlist:
+            bridge_steps, delay_cells = netlist_delay_steps(args.delay_netlist)
+            print(f"io_delays: {delay_cells} user-defined input delays of {bridge_steps} steps in "
+                  f"{args.delay_netlist}", flush=True)
         print(f"io_delays: reading {args.routed} and {args.report}", flush=True)
         image = RoutedImage(args.routed, args.report)
     except ImageError as error:
         print(f"io_delays: FAIL {error}", flush=True)
         sys.exit(1)
-    for port in args.unused:
+    for option, port in [("--unused", port) for port in args.unused] + [("--static", port) for port in args.static]:
         if port not in rtl_ports:
-            print(f"io_delays: FAIL --unused {port} is not a port of the top level", flush=True)
+            print(f"io_delays: FAIL {option} {port} is not a port of the top level", flush=True)
             sys.exit(1)
     expected_steps = {}
     for setting in args.input_delay:
@@ -206,6 +276,23 @@ def main():
         print(f"io_delays: input delay of {port} compared on {len(registered)} bit{'' if len(registered) == 1 else 's'}, "
               f"{steps} steps expected", flush=True)
 
+    # compare every registered bridge input with the steps of the synthesized shell
+    delay_result = None
+    if bridge_steps is not None:
+        bridge = [row for row in rows if row["interface"] == "bridge" and row["side"] == "in"
+                  and row["packed"] is not None and row["port"].split("[")[0] not in args.static]
+        differ = []
+        for row in bridge:
+            if row.get("steps") != bridge_steps:
+                found = "no input delay in the I/O cell" if row.get("steps") is None else f"{row['steps']} steps"
+                differ.append(f"{row['port']}: {found}, expected {bridge_steps} steps as in the shell netlist")
+        errors += differ
+        if not bridge:
+            errors.append("no registered bridge input to compare with the input delay steps")
+        delay_result = {"expected": bridge_steps, "compared": len(bridge), "differ": len(differ)}
+        print(f"io_delays: bridge input delay compared on {len(bridge)} registered inputs, {bridge_steps} steps "
+              f"expected, {len(differ)} differ", flush=True)
+
     # print by interface
     print(f"{'interface':10} {'port':16} {'side':7} {'delay ns':>9}  {'register':8} cell")
     for group in INTERFACES:
@@ -218,12 +305,25 @@ def main():
     print(f"io_delays: {len(delayed)} inputs with an input delay in the I/O cell", flush=True)
     unpacked = sorted({row["port"] for row in rows if row["packed"] is False})
     print(f"io_delays: {len(rows)} paths, {len(unpacked)} ports with a fabric register: {', '.join(unpacked) or 'none'}")
+
+    # print the flash budget paths
+    flash = []
+    if args.flash:
+        try:
+            flash = flash_paths(image, rows)
+        except ImageError as error:
+            errors.append(str(error))
+        for path in flash:
+            print(f"io_delays: flash {path['path']:5} {path['shortest']:6.3f} to {path['longest']:6.3f} ns, "
+                  f"{path['from']} to {path['to']}", flush=True)
+
     for error in errors:
         print(f"io_delays: FAIL {error}", flush=True)
 
     if args.json:
         with open(args.json, "w") as handle:
-            json.dump({"paths": rows, "errors": errors}, handle, indent=1)
+            json.dump({"paths": rows, "input_delay": delay_result, "flash": flash, "errors": errors}, handle,
+                      indent=1)
         print(f"io_delays: wrote {args.json}", flush=True)
     sys.exit(1 if errors else 0)
 

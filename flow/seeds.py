@@ -9,6 +9,10 @@ import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from io_delays import netlist_delay_steps  # noqa: E402
+from routed_image import ImageError  # noqa: E402
+
 VARIANTS = ["range", "fast"]
 TARGETS = {"core_clk": 90.0, "sensor_pclk": 96.0, "usb_pll_clk": 100.0, "sclk": 50.0, "osc_50m": 50.0,
            "guard_clk": 2.42}
@@ -69,11 +73,22 @@ def check(args, variant, seed):
                            "--routed", routed, "--report", report, "--verbose"]),
             ("io_delays", [sys.executable, os.path.join(args.root, "flow", "io_delays.py"), "--routed", routed,
                            "--report", report, "--json", os.path.join(out, "io_delays.json"),
-                           "--unused", "usb_wakeup_n"]),
+                           "--unused", "usb_wakeup_n", "--static", "usb_wakeup_n", "--delay-netlist", args.shell,
+                           "--flash"]),
             ("hold", [sys.executable, os.path.join(args.root, "flow", "check_hold.py"), "--routed", routed,
                       "--json", os.path.join(out, "hold.json")])):
         results[name] = run(command, os.path.join(out, f"{name}.txt"))
     return results
+
+
+def io_figures(out):
+    """Input delay result and flash paths that io_delays.py wrote for one image."""
+    path = os.path.join(out, "io_delays.json")
+    if not os.path.isfile(path):
+        return None, []
+    with open(path) as handle:
+        figures = json.load(handle)
+    return figures.get("input_delay"), figures.get("flash", [])
 
 
 def main():
@@ -81,6 +96,8 @@ def main():
     parser.add_argument("--root", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3, 4])
+    parser.add_argument("--shell", help="synthesized shell netlist, whose input delay steps every image must "
+                                        "carry (default build/synth/shell/shell.json under the root)")
     parser.add_argument("--committed", default="range:1,fast:1",
                         help="the seed that the release names for each image, e.g. range:2,fast:1")
     parser.add_argument("--jobs", type=int, default=8)
@@ -91,6 +108,14 @@ def main():
     parser.add_argument("--timeout-minutes", type=int, default=120,
                         help="stop an image whose place and route has not ended by then")
     args = parser.parse_args()
+
+    # take the bridge input delay from the shell netlist before any image is placed
+    args.shell = args.shell or os.path.join(args.root, "build", "synth", "shell", "shell.json")
+    try:
+        steps, cells = netlist_delay_steps(args.shell)
+    except ImageError as error:
+        sys.exit(f"seeds: FAIL, no bridge input delay to compare: {error}")
+    say(f"bridge input delay: {cells} DELAYG cells of {steps} steps in {args.shell}")
 
     # place and route every image
     jobs = [] if args.check_only else [(variant, seed) for seed in args.seeds for variant in args.variants]
@@ -157,21 +182,39 @@ def main():
             ok = (exits[(variant, seed)] == 0 and clocks_met and sites == 0
                   and all(code == 0 for code in checks.values()) and bool(checks))
             met[(variant, seed)] = ok
-            rows.append((variant, seed, figures, missing, sites, checks, hold, exits[(variant, seed)], ok))
+            delay, flash = io_figures(out)
+            rows.append((variant, seed, figures, missing, sites, checks, hold, exits[(variant, seed)], ok,
+                         delay, flash))
 
     # write the table
     header = ["Image", "Seed"] + [f"{NAMES[key]} ({TARGETS[key]:g})" for key in TARGETS] + \
-             ["sites", "crossings", "I/O", "hold", "nextpnr", "all met"]
+             ["sites", "crossings", "I/O", f"input delay ({steps} steps)", "hold", "nextpnr", "all met"]
     lines = ["| " + " | ".join(header) + " |", "|" + "---|" * len(header)]
-    for variant, seed, figures, missing, sites, checks, hold, code, ok in rows:
+    for variant, seed, figures, missing, sites, checks, hold, code, ok, delay, _ in rows:
         cells = [variant, str(seed)]
         cells += [f"{figures[key]:.1f}" if key in figures else "missing" for key in TARGETS]
+        if delay is None:
+            delay_cell = "not run"
+        elif not delay["compared"]:
+            delay_cell = "FAIL, none registered"
+        elif delay["differ"]:
+            delay_cell = f"FAIL, {delay['differ']} of {delay['compared']} differ"
+        else:
+            delay_cell = f"{delay['compared']} inputs at {delay['expected']}"
         cells += ["pass" if sites == 0 else ("not run" if sites is None else "FAIL"),
                   {0: "pass", None: "not run"}.get(checks.get("crossings"), "FAIL"),
-                  {0: "pass", None: "not run"}.get(checks.get("io_delays"), "FAIL"),
+                  {0: "pass", None: "not run"}.get(checks.get("io_delays"), "FAIL"), delay_cell,
                   {0: "pass", None: "not run"}.get(checks.get("hold"), "FAIL"),
                   code if code == "time-out" else f"exit {code}", "yes" if ok else "no"]
         lines.append("| " + " | ".join(cells) + " |")
+
+    # Give the flash paths of every image in ns, shortest to longest, from the ctrl register to the
+    # I/O cell or USRMCLK and back. The pad buffers are not in the figures.
+    lines += ["", "| Image | Seed | CCLK | CS# | MOSI | MISO |", "|---|---|---|---|---|---|"]
+    for variant, seed, *_, flash in rows:
+        paths = {path["path"]: f"{path['shortest']:.3f} to {path['longest']:.3f}" for path in flash}
+        lines.append(f"| {variant} | {seed} | " + " | ".join(paths.get(name, "not run")
+                                                           for name in ("CCLK", "CS#", "MOSI", "MISO")) + " |")
     table = "\n".join(lines) + "\n"
     with open(os.path.join(args.out, "seeds.md"), "w") as handle:
         handle.write(table)

@@ -14,6 +14,7 @@ REPORT = os.path.join(CASE, "report.json")
 SPEC = os.path.join(CASE, "specification.rst")
 RTL = os.path.join(CASE, "rtl")
 TOP = os.path.join(RTL, "rsld_top.sv")
+SHELL = os.path.join(CASE, "shell.json")
 
 # name, text to replace in the specification, replacement, message the check must print
 SPEC_FAULTS = [
@@ -118,9 +119,59 @@ def main():
            "pin_reg          in              -  IOLOGIC", "clock network")
     rows = json.load(open(json_path))["paths"] if os.path.isfile(json_path) else []
     checks.append("io_json")
-    if len(rows) != 5:
-        print(f"flow: FAIL I/O delay JSON holds {len(rows)} paths, expected 5", flush=True)
+    if len(rows) != 11:
+        print(f"flow: FAIL I/O delay JSON holds {len(rows)} paths, expected 11", flush=True)
         failures.append("io_json")
+
+    # compare the bridge input delays with the steps of the shell netlist
+    bridge = ("--delay-netlist", SHELL, "--static", "usb_wakeup_n")
+    expect("bridge input delays at the netlist's 24 steps", io_delays(extra=bridge), 0,
+           "2 user-defined input delays of 24 steps",
+           "bridge input delay compared on 2 registered inputs, 24 steps expected, 0 differ")
+    routed = json.load(open(ROUTED))
+    cells = routed["modules"]["top"]["cells"]
+    cells["usb_data[1]$tr_io$IOL"]["parameters"]["DELAY.DEL_VALUE"] = "0011110"
+    path = write(args.out, "routed_delay_30.json", json.dumps(routed))
+    expect("bridge input delay planted at 30 steps", io_delays(routed=path, extra=bridge), 1,
+           "usb_data[1]: 30 steps, expected 24 steps as in the shell netlist", "1 differ")
+    del cells["usb_data[1]$tr_io$IOL"]["parameters"]["DELAY.DEL_VALUE"]
+    path = write(args.out, "routed_delay_none.json", json.dumps(routed))
+    expect("bridge input without an input delay", io_delays(routed=path, extra=bridge), 1,
+           "usb_data[1]: no input delay in the I/O cell")
+    expect("static bridge input not declared", io_delays(extra=("--delay-netlist", SHELL)), 1,
+           "usb_wakeup_n: no input delay in the I/O cell")
+    shell = json.load(open(SHELL))
+    delays = shell["modules"]["rsld_shell"]["cells"]
+    for cell in ("u_bridge.u_io.g_bus[0].u_delay", "u_bridge.u_io.g_bus[1].u_delay"):
+        delays[cell]["parameters"]["DEL_VALUE"] = "00000000000000000000000000010010"
+    path = write(args.out, "shell_delay_18.json", json.dumps(shell))
+    expect("shell netlist at 18 steps", io_delays(extra=("--delay-netlist", path, "--static", "usb_wakeup_n")), 1,
+           "usb_data[0]: 24 steps, expected 18 steps", "2 differ")
+    delays["u_bridge.u_io.g_bus[1].u_delay"]["parameters"]["DEL_VALUE"] = "00000000000000000000000000011000"
+    path = write(args.out, "shell_delay_mixed.json", json.dumps(shell))
+    expect("shell netlist with two step counts", io_delays(extra=("--delay-netlist", path)), 1,
+           "the user-defined input delays disagree")
+    for cell in ("u_bridge.u_io.g_bus[0].u_delay", "u_bridge.u_io.g_bus[1].u_delay"):
+        del delays[cell]
+    path = write(args.out, "shell_no_delay.json", json.dumps(shell))
+    expect("shell netlist without a user-defined delay", io_delays(extra=("--delay-netlist", path)), 1,
+           "no DELAYG in its user-defined mode")
+    expect("missing shell netlist", io_delays(extra=("--delay-netlist", os.path.join(args.out, "none.json"))), 1,
+           "missing synthesized netlist")
+
+    # print the flash paths of the budget
+    expect("flash paths", io_delays(extra=("--flash",)), 0,
+           "flash CCLK   1.100 to  1.700 ns", "flash CS#    1.900 to  2.600 ns", "flash MOSI   2.000 to  2.800 ns",
+           "flash MISO   0.900 to  1.400 ns, flash_dq[1] I/O cell to u_unit.u_spi.shift_in_TRELLIS_FF_Q")
+    routed = json.load(open(ROUTED))
+    del routed["modules"]["top"]["cells"]["u_flash_clock"]
+    path = write(args.out, "routed_no_usrmclk.json", json.dumps(routed))
+    expect("flash paths without USRMCLK", io_delays(routed=path, extra=("--flash",)), 1, "0 USRMCLK cells")
+    path = write(args.out, "report_no_cclk.json", json.dumps(
+        dict(report, detailed_net_timings=[entry for entry in report["detailed_net_timings"]
+                                           if entry["net"] != "u_unit.u_spi.flash_cclk"])))
+    expect("flash paths without the CCLK arrival", io_delays(report=path, extra=("--flash",)), 1,
+           "no arrival at u_flash_clock.USRMCLKI")
 
     # break the netlist and the top level
     routed = json.load(open(ROUTED))

@@ -5,7 +5,11 @@ module rsld_top (
   input  logic clk_b,
   input  logic din,
   output logic dout,
-  input  logic pin_reg
+  input  logic pin_reg,
+  input  logic [1:0] usb_data,
+  input  logic usb_wakeup_n,
+  output logic flash_cs_n,
+  inout  wire  [1:0] flash_dq
 );
 
   rsld_unit u_unit ();
