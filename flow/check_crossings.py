@@ -312,6 +312,31 @@ def word_skew(image, scope, sync):
             "registers": sources | {target for target, _ in endpoints}}
 
 
+# outputs that a level may be sampled from without a register of its own
+PIN_OUTPUTS = {"TRELLIS_IO": {"O"}, "IOLOGIC": {"INFF", "DI"}, "SIOLOGIC": {"INFF", "DI"},
+               "EHXPLLL": {"LOCK"}, "DDRDLL": {"LOCK"}, "DDRDLLA": {"LOCK"}}
+
+
+def level_source(image, sync):
+    """What the first stage of a level synchronizer samples, or a CheckError for logic."""
+    stages = image.flip_flops_on_net(f"{sync}.stages[0]") or image.flip_flops_on_net(f"{sync}.stages")
+    if len(stages) != 1:
+        raise CheckError(f"{sync}: no first synchronizer stage {sync}.stages[0] in the netlist")
+    stage = stages[0]
+    port = image.data_port(stage)
+    source, source_port = image.driver.get(image.connection(stage, port), (None, None)) if port else (None, None)
+    if source is None:
+        raise CheckError(f"{sync}: first stage {stage} has no driven data input")
+    kind = image.cells[source]["type"]
+    if image.is_flip_flop(source) and source_port == "Q":
+        if image.clock_of(source) == image.clock_of(stage):
+            raise CheckError(f"{sync}: first stage {stage} samples {source} on its own clock")
+        return "flip-flop"
+    if source_port in PIN_OUTPUTS.get(kind, ()):
+        return kind
+    raise CheckError(f"{sync}: first stage {stage} samples {kind} {source}.{source_port}, not a register, pin or lock")
+
+
 # one table row
 def check_row(image, paths, children, row, bounds, claimed):
     full = []
@@ -324,6 +349,15 @@ def check_row(image, paths, children, row, bounds, claimed):
     for _, _, _, name in full:
         if not image.has_scope(name):
             raise CheckError(f"{name} not found in the netlist")
+
+    # a level or pulse crosses soundly only from a register, a pin or a lock
+    sources = []
+    for module, path, instance, name in full:
+        kinds = {child for child, label in children.get(module, []) if label == instance.split(".")[-1]}
+        if kinds == {"rsld_sync_bit"}:
+            sources.append(level_source(image, name))
+        elif kinds == {"rsld_pulse_sync"}:
+            sources.append(level_source(image, f"{name}.u_sync"))
 
     results = []
     for term, bound in row["terms"]:
@@ -365,7 +399,7 @@ def check_row(image, paths, children, row, bounds, claimed):
             word = word_skew(image, scope, sync)
             results.append((scope, term, word["figure"], bound, word["note"]))
             claimed.update(word["registers"])
-    return [name for _, _, _, name in full], results
+    return [name for _, _, _, name in full], results, sources
 
 
 def unlisted_paths(image, scopes, claimed):
@@ -462,17 +496,20 @@ def main():
                   f"{'':>8} {'':>8} {'':>8}  {other.capitalize()} only")
             continue
         try:
-            names, results = check_row(image, paths, children, row, bounds, claimed)
+            names, results, sources = check_row(image, paths, children, row, bounds, claimed)
             scopes.update(names)
         except (CheckError, ImageError) as error:
             failed += 1
             print(f"{'FAIL':7} {row['line']:>4}  {row['clocks']:22} {error}", flush=True)
             continue
         label = names[0] + (f" +{len(names) - 1}" if len(names) > 1 else "")
+        sampled = ""
+        if sources:
+            sampled = ", sampled from " + ", ".join(f"{sources.count(kind)} {kind}" for kind in sorted(set(sources)))
         if not results:
             found += 1
             print(f"{'found':7} {row['line']:>4}  {row['clocks']:22} {label:48} "
-                  f"{'':>8} {'':>8} {'':>8}  no bound", flush=True)
+                  f"{'':>8} {'':>8} {'':>8}  no bound{sampled}", flush=True)
             continue
         measured += 1
         worst = min(results, key=lambda result: result[3] - result[2])

@@ -71,7 +71,7 @@ def main():
     # measure the test image
     expect("crossings on the test image", crossings(extra=["--verbose"]), 0,
            "0.350    5.000    4.650  write pointer skew", "0.250    5.000    4.750  read pointer skew",
-           "2.400   10.000    7.600  memory", "1.000   10.000    9.000  word", "found", "0 outside the listed crossings", "0 failed")
+           "2.400   10.000    7.600  memory", "1.000   10.000    9.000  word", "no bound, sampled from 1 flip-flop", "0 outside the listed crossings", "0 failed")
 
     # tighten the bounds until they fail
     expect("crossings with bounds scaled by 0.05", crossings(extra=["--scale", "0.05"]), 1,
@@ -111,6 +111,13 @@ def main():
     path = write(args.out, "routed_unlisted.json", json.dumps(routed))
     expect("crossings with an unlisted crossing", crossings(routed=path), 1,
            "unlisted crossing from $glbnet$clk_a to $glbnet$clk_b, 1 paths")
+
+    # feed the level synchronizer from logic
+    routed = json.load(open(ROUTED))
+    routed["modules"]["top"]["cells"]["u_unit.u_level.stages_TRELLIS_FF_Q"]["connections"]["M"] = [42]
+    path = write(args.out, "routed_level_logic.json", json.dumps(routed))
+    expect("crossings with a level sampled from logic", crossings(routed=path), 1,
+           "u_unit.u_level: first stage u_unit.u_level.stages_TRELLIS_FF_Q samples TRELLIS_COMB")
 
     # trace the test image ports
     json_path = os.path.join(args.out, "io_delays.json")
