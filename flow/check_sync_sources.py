@@ -13,7 +13,7 @@ LUT_INPUTS = ("A", "B", "C", "D", "A0", "B0", "C0", "D0", "A1", "B1", "C1", "D1"
               "DI", "WAD", "RAD", "WRE")
 GENERATED = re.compile(r"\$|_LUT4_|_TRELLIS_|_CCU2C_|_PFUMX_|_DPR16X4_")
 
-# outputs of I/O and hard cells that change once per event and never glitch
+# I/O and hard cell outputs that a synchronizer may sample
 HARD_OUTPUTS = {
     "TRELLIS_IO": {"O"},
     "DELAYG": {"Z"},
