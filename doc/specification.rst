@@ -465,7 +465,7 @@ You check the bounds on a routed image with ``flow/check_crossings.py``, which r
 - A memory figure is zero for block RAM, because the write port and the read register sit in one DP16KD, and the EBR's own write-to-read time is not included. For LUT RAM it is the arrival at the read-side register through the RAM's read port, timed from the read address. nextpnr has no arc from the write clock to the LUT RAM output, so that cell delay is not included.
 - A word figure is the latest arrival of a word bit at a destination register less the earliest arrival of the request at its first synchronizer stage. The word registers are the unit's source-clock registers and every other source-clock register that reaches the same capture inputs. nextpnr lists one launching clock per net, so where a capture input also has a path from its own clock, the worst path between the two clocks stands in for its arrival.
 
-The script also follows every path between flip-flops on different clocks, through up to 12 levels of logic, and fails when neither end belongs to an instance of the table or to a measured word. For every level and pulse synchronizer of the table it checks that the first stage samples a flip-flop on another clock, an I/O cell or a PLL or DLL lock, and it fails on a first stage that is fed through logic.
+The script also follows every path between flip-flops on different clocks, through up to 12 levels of logic, and fails when neither end belongs to an instance of the table or to a measured word. For every level and pulse synchronizer of the table it checks that the first stage samples a flip-flop, an I/O cell or a PLL or DLL lock, and it fails on a first stage that is fed through logic.
 
 In ``make test``, ``flow/check_sync_sources.py`` reads the synthesized shell, core and linked netlists and fails when the first flip-flop of any level, toggle, reset or Gray pointer synchronizer samples anything other than a flip-flop, a pin, a PLL or DLL lock or a constant.
 

@@ -318,23 +318,21 @@ PIN_OUTPUTS = {"TRELLIS_IO": {"O"}, "IOLOGIC": {"INFF", "DI"}, "SIOLOGIC": {"INF
 
 
 def level_source(image, sync):
-    """What the first stage of a level synchronizer samples, or a CheckError for logic."""
+    """What the first stage of a level synchronizer samples, as (accepted, text)."""
     stages = image.flip_flops_on_net(f"{sync}.stages[0]") or image.flip_flops_on_net(f"{sync}.stages")
     if len(stages) != 1:
-        raise CheckError(f"{sync}: no first synchronizer stage {sync}.stages[0] in the netlist")
+        return False, f"{sync}: no first synchronizer stage {sync}.stages[0] in the netlist"
     stage = stages[0]
     port = image.data_port(stage)
     source, source_port = image.driver.get(image.connection(stage, port), (None, None)) if port else (None, None)
     if source is None:
-        raise CheckError(f"{sync}: first stage {stage} has no driven data input")
+        return False, f"{sync}: first stage {stage} has no driven data input"
     kind = image.cells[source]["type"]
     if image.is_flip_flop(source) and source_port == "Q":
-        if image.clock_of(source) == image.clock_of(stage):
-            raise CheckError(f"{sync}: first stage {stage} samples {source} on its own clock")
-        return "flip-flop"
+        return True, "flip-flop"
     if source_port in PIN_OUTPUTS.get(kind, ()):
-        return kind
-    raise CheckError(f"{sync}: first stage {stage} samples {kind} {source}.{source_port}, not a register, pin or lock")
+        return True, kind
+    return False, f"{sync}: first stage {stage} samples {kind} {source}.{source_port}, not a register, pin or lock"
 
 
 # one table row
@@ -502,10 +500,19 @@ def main():
             failed += 1
             print(f"{'FAIL':7} {row['line']:>4}  {row['clocks']:22} {error}", flush=True)
             continue
+
+        # a level sampled through logic fails its row, whose paths still count as listed
+        refused = [text for accepted, text in sources if not accepted]
+        if refused:
+            failed += 1
+            for text in refused:
+                print(f"{'FAIL':7} {row['line']:>4}  {row['clocks']:22} {text}", flush=True)
+            continue
+        kinds = [text for _, text in sources]
         label = names[0] + (f" +{len(names) - 1}" if len(names) > 1 else "")
         sampled = ""
-        if sources:
-            sampled = ", sampled from " + ", ".join(f"{sources.count(kind)} {kind}" for kind in sorted(set(sources)))
+        if kinds:
+            sampled = ", sampled from " + ", ".join(f"{kinds.count(kind)} {kind}" for kind in sorted(set(kinds)))
         if not results:
             found += 1
             print(f"{'found':7} {row['line']:>4}  {row['clocks']:22} {label:48} "

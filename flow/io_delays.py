@@ -149,14 +149,17 @@ def flash_paths(image, rows):
     if len(clocks) != 1:
         raise ImageError(f"flash: {len(clocks)} USRMCLK cells in the image, expected one")
     cell = clocks[0]
-    registers = sorted(image.backward_registers(cell, "USRMCLKI"))
+
+    # nextpnr renames USRMCLKI to PADDO when it packs the cell
+    port = next((name for name in ("PADDO", "USRMCLKI") if image.connection(cell, name) is not None), "PADDO")
+    registers = sorted(image.backward_registers(cell, port))
     if not registers:
-        raise ImageError(f"flash: {cell}.USRMCLKI comes from no flip-flop")
+        raise ImageError(f"flash: {cell}.{port} comes from no flip-flop")
     arrivals = []
     for register in registers:
-        arrival = image.arrival(cell, "USRMCLKI", image.clock_of(register))
+        arrival = image.arrival(cell, port, image.clock_of(register))
         if arrival is None:
-            raise ImageError(f"flash: no arrival at {cell}.USRMCLKI from "
+            raise ImageError(f"flash: no arrival at {cell}.{port} from "
                              f"{image.clock_name(image.clock_of(register))} in the report")
         arrivals.append(arrival)
     paths = [{"path": "CCLK", "from": registers[0], "to": f"{cell} (USRMCLK)",

@@ -178,7 +178,7 @@ def main():
         dict(report, detailed_net_timings=[entry for entry in report["detailed_net_timings"]
                                            if entry["net"] != "u_unit.u_spi.flash_cclk"])))
     expect("flash paths without the CCLK arrival", io_delays(report=path, extra=("--flash",)), 1,
-           "no arrival at u_flash_clock.USRMCLKI")
+           "no arrival at u_flash_clock.PADDO")
 
     # break the netlist and the top level
     routed = json.load(open(ROUTED))
