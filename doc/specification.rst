@@ -511,6 +511,11 @@ The script also follows every path between flip-flops on different clocks, throu
      - level
      - ``rsld_capture`` ``g_ir.u_alive_usb_sync``
      - none
+   * - core, usb
+     - clock lost, Range only
+     - level
+     - ``rsld_capture`` ``g_ir.u_lost_usb_sync``
+     - none
    * - pclk, core
      - IR rows lost and frame number bits 1:0 (12 bits), Range only
      - bus snapshot

@@ -87,6 +87,8 @@ module rsld_capture #(
   logic       alive_core;
   logic [3:0] activity;
   logic       activity_core;
+  logic       lost;
+  logic       lost_q;
 
   rsld_sync_bit u_locked_sync (
     .clk(core_clk), .rst_n(core_rst_n), .d(locked), .q(locked_core));
@@ -455,7 +457,7 @@ module rsld_capture #(
       stage_bin   <= (slot_real ? !(row_skip && !slot_new_row) : line_bin) && frame_on && !cut;
       stage_odd   <= slot_real ? (RANGE ? slot_line[0] : 1'b0) : line_odd;
       stage_row   <= slot_real ? slot_row : line_row;
-      stage_first <= slot_real;
+      stage_first <= slot_real && !cut;
     end
   end
 
@@ -680,12 +682,13 @@ module rsld_capture #(
 
     logic        packet_open;
     logic        frame_drop;
-    logic        padding;
+    logic        closing;
     logic [8:0]  word_count;
     logic [23:0] word_low;
     logic        header_now;
     logic        word_now;
-    logic        pad_now;
+    logic        close_now;
+    logic        cut_line;
     logic [31:0] header_word;
     logic [31:0] data_word;
 
@@ -703,8 +706,9 @@ module rsld_capture #(
       if (!pclk_rst_n) ir_room <= 1'b0;
       else             ir_room <= |ir_wr_free[11:9] || (ir_wr_free[8] && ir_wr_free[7]);
     end
-    assign word_now    = stage_valid && packet_open && !padding && (stage_index[1:0] == 2'd3);
-    assign pad_now     = packet_open && padding;
+    assign word_now    = stage_valid && packet_open && !closing && (stage_index[1:0] == 2'd3);
+    assign close_now   = packet_open && closing;
+    assign cut_line    = (hsync_fall && pixel_count < 11'(SENSOR_COLS)) || resync_pclk || vsync_rise;
     assign header_word = {PKT_IR_ROW, frame_id, 6'd0, line_index};
     assign data_word   = {stage_data[9:2], word_low};
 
@@ -717,9 +721,9 @@ module rsld_capture #(
       end else if (word_now) begin
         ir_word_valid = 1'b1;
         ir_word_data  = {word_count == 9'(IR_WORDS - 1), data_word};
-      end else if (pad_now) begin
+      end else if (close_now) begin
         ir_word_valid = 1'b1;
-        ir_word_data  = {word_count == 9'(IR_WORDS - 1), 32'd0};
+        ir_word_data  = {1'b1, 32'd0};
       end
     end
 
@@ -739,7 +743,7 @@ module rsld_capture #(
       end else begin
         ir_wr_valid     <= ir_word_valid && !ir_write_failed;
         ir_wr_data      <= ir_word_data;
-        ir_word_counted <= (word_now || pad_now) && packet_open && !ir_write_failed;
+        ir_word_counted <= (word_now || close_now) && packet_open && !ir_write_failed;
         ir_word_vsync   <= vsync_rise;
       end
     end
@@ -748,7 +752,7 @@ module rsld_capture #(
       if (!pclk_rst_n) begin
         packet_open <= 1'b0;
         frame_drop  <= 1'b0;
-        padding     <= 1'b0;
+        closing     <= 1'b0;
         word_count  <= '0;
         word_low    <= '0;
       end else begin
@@ -758,27 +762,28 @@ module rsld_capture #(
         if (header_now) begin
           if (ir_room) begin
             packet_open <= 1'b1;
-            padding     <= 1'b0;
             word_count  <= '0;
           end else begin
             frame_drop <= 1'b1;
           end
         end
 
-        if ((word_now || pad_now) && packet_open) begin
+        if (word_now) begin
           word_count <= word_count + 1'b1;
           if (word_count == 9'(IR_WORDS - 1)) packet_open <= 1'b0;
         end
+
+        // Close a line that ended early or was cut with one word that carries the last flag
+        // early. The usb side fills the rest of the packet with zeros, so the next line can
+        // open its own packet in the following cycle however soon it starts.
+        closing <= packet_open && !close_now && (closing || cut_line);
+        if (close_now) packet_open <= 1'b0;
 
         // a packet word that found the FIFO closed ends the packet and the IR frame
         if (ir_write_failed) begin
           packet_open <= 1'b0;
           if (!ir_word_vsync) frame_drop <= 1'b1;
         end
-
-        // fill a packet whose line ended early or was cut
-        if (packet_open && ((hsync_fall && pixel_count < 11'(SENSOR_COLS)) || resync_pclk || vsync_rise))
-          padding <= 1'b1;
 
         if (vsync_rise) frame_drop <= 1'b0;
       end
@@ -840,34 +845,69 @@ module rsld_capture #(
       .rd_count(ir_rd_count_unused)
     );
 
-    // A pclk reset empties the FIFO, possibly after the bridge side has read part of a packet.
-    // Finish such a packet with zero words, so that the bridge never sees a packet cut short.
+    // Complete a packet with zero words on the usb side after a cut word, after a pclk
+    // reset empties the FIFO part way through a packet, and after a clock loss once the
+    // FIFO has run dry, so that the bridge never waits on a packet cut short.
     logic       alive_usb;
+    logic       lost_usb;
     logic       usb_padding;
+    logic       usb_skip;
     logic [8:0] usb_word;
     logic       usb_in_packet;
+    logic       usb_at_end;
+    logic       usb_complete;
 
     rsld_sync_bit u_alive_usb_sync (
       .clk(usb_clk), .rst_n(usb_rst_n), .d(alive), .q(alive_usb));
+    rsld_sync_bit u_lost_usb_sync (
+      .clk(usb_clk), .rst_n(usb_rst_n), .d(lost_q), .q(lost_usb));
 
+    // Take no FIFO word while pclk is in reset, since the FIFO is being flushed.
     assign usb_in_packet = (usb_word != '0);
-    assign ir_valid      = usb_padding || ir_rd_valid;
+    assign usb_at_end    = (usb_word == 9'(IR_WORDS));
+    assign usb_complete  = usb_in_packet && !usb_padding && (!alive_usb || (lost_usb && !ir_rd_valid));
+    assign ir_valid      = usb_padding || (ir_rd_valid && alive_usb && !usb_skip);
     assign ir_data       = usb_padding ? 32'd0 : ir_rd_data[31:0];
-    assign ir_last       = usb_padding ? (usb_word == 9'(IR_WORDS)) : ir_rd_data[32];
-    assign ir_rd_ready   = ir_ready && !usb_padding;
+    assign ir_last       = usb_at_end;
+    assign ir_rd_ready   = usb_skip || (ir_ready && alive_usb && !usb_padding);
 
     always_ff @(posedge usb_clk or negedge usb_rst_n) begin
       if (!usb_rst_n) begin
         usb_padding <= 1'b0;
+        usb_skip    <= 1'b0;
         usb_word    <= '0;
       end else begin
         // count words after the header
-        if (ir_valid && ir_ready) usb_word <= ir_last ? 9'd0 : usb_word + 1'b1;
+        if (ir_valid && ir_ready) usb_word <= usb_at_end ? 9'd0 : usb_word + 1'b1;
 
-        if (ir_valid && ir_ready && ir_last) usb_padding <= 1'b0;
-        else if (!alive_usb && usb_in_packet && !usb_padding && !(ir_rd_valid && ir_ready)) usb_padding <= 1'b1;
+        if (ir_valid && ir_ready && usb_at_end) usb_padding <= 1'b0;
+        else if (ir_valid && ir_ready && ir_rd_data[32] && !usb_padding) usb_padding <= 1'b1;
+        else if (usb_complete) usb_padding <= 1'b1;
+
+        // A packet completed on a clock loss still owes its remaining words and its closing
+        // word, which pclk writes when its clock returns. Drop them up to that closing word.
+        if (!alive_usb)                                  usb_skip <= 1'b0;
+        else if (usb_complete)                           usb_skip <= 1'b1;
+        else if (usb_skip && ir_rd_valid && ir_rd_data[32]) usb_skip <= 1'b0;
       end
     end
+
+`ifndef SYNTHESIS
+    // check the packet framing on both sides of the FIFO
+    always_ff @(posedge pclk) begin
+      if (pclk_rst_n && header_now && packet_open)
+        $fatal(1, "capture: IR_ROW header while a packet is open");
+    end
+
+    always_ff @(posedge usb_clk) begin
+      if (usb_rst_n && !usb_padding && ir_valid && ir_ready) begin
+        if (!usb_in_packet && (ir_rd_data[32] || ir_rd_data[31:24] != PKT_IR_ROW))
+          $fatal(1, "capture: IR word %09h taken in the place of a header", ir_rd_data);
+        if (usb_at_end && !ir_rd_data[32])
+          $fatal(1, "capture: IR packet without its last flag");
+      end
+    end
+`endif
   end else begin : g_no_ir
     logic ir_side_unused;
 
@@ -882,8 +922,6 @@ module rsld_capture #(
 
   logic       activity_seen;
   logic [7:0] idle_count;
-  logic       lost;
-  logic       lost_q;
   logic       alive_q;
   logic       in_frame;
   logic       waiting;
