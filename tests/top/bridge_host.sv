@@ -62,6 +62,9 @@ module bridge_host (
   // rules for frames that a directed test disturbs
   bit          pad_allowed [int];
   bit          disabled_allowed [int];
+  bit          judged [int];
+  logic [31:0] judged_words [longint];
+  int          judged_count [longint];
   int          padded_bytes [longint];
   int          remap_below = -1;
   int          remap_offset;
@@ -369,6 +372,15 @@ module bridge_host (
 
     if (expected_words == 0 || !compare) begin
       report(header, "received");
+      return;
+    end
+
+    // Keep the depth packets of a judged frame for the directed test, word i under {key, i}
+    if (judged.exists(frame) && header[31:24] != IR_ROW) begin
+      if (expected_at.exists(key)) consumed[key] = 1'b1;
+      judged_count[key] = judged_count.exists(key) ? judged_count[key] + 1 : 1;
+      for (int i = 0; i < length; i++) judged_words[{key[31:0], 16'(i)}] = packet[i];
+      report(header, "kept for the directed test");
       return;
     end
 

@@ -22,12 +22,20 @@ BUILD = ROOT / "build" / "top"
 
 VARIANTS = {"range": 0, "fast": 1}
 TESTS = ["stream", "overflow", "pclk_stop", "osc_stop", "vsync_stop", "resets", "bad_crc", "erased", "i2c",
-         "watchdog"]
+         "watchdog", "calibration_reload", "frame_rows"]
 FRAMES = {"stream": 2, "overflow": 3, "pclk_stop": 6, "osc_stop": 5, "vsync_stop": 6, "resets": 11,
           "bad_crc": 2, "erased": 2, "i2c": 4, "watchdog": 12}
 
 # Shorter frames and reference for the tests that need many frames of no particular size
 ROWS = {"i2c": 16, "watchdog": 16}
+
+# Frames as model segments of (rows, frames, depth disabled), for tests whose frames differ in rows or
+# depth. Their case has no dropped line, because every segment renders its first frame from frame 0.
+SEGMENTS = {
+    "calibration_reload": [(16, 2, False), (16, 1, True), (16, 1, False)],
+    "frame_rows": [(20, 1, True), (16, 2, True)],
+}
+CASES = {"calibration_reload": "plane_tilted", "frame_rows": "plane_tilted"}
 SETTINGS = ["depth_a", "depth_b", "texture_min", "ncc_min", "confidence_min", "region_min"]
 FLASH_BASE = 0x400000
 TB_FILES = ["sensor_model.sv", "hyperram_model.sv", "spi_flash_model.sv", "i2c_sensor_model.sv", "bridge_host.sv",
@@ -73,8 +81,9 @@ def make_stub_inputs(variant, rows, frames, out, seed):
             "confidence_min": 10, "region_min": 6}
 
 
-# Model outputs, converted to the files that the testbench reads
-def make_model_inputs(variant_name, case, rows, frames, depth_disabled, out):
+# Model outputs, converted to the files that the testbench reads. Segments of frames with their own
+# row count or depth setting are run one model each and joined, frame numbers running on.
+def make_model_inputs(variant_name, case, rows, frames, depth_disabled, out, segments=None):
     model = ROOT / "model"
     if not (model / "rsld" / "run.py").exists():
         fail(f"the model is missing ({model / 'rsld' / 'run.py'} not found)")
@@ -82,47 +91,59 @@ def make_model_inputs(variant_name, case, rows, frames, depth_disabled, out):
     if not case_file.exists():
         known = sorted(path.stem for path in (ROOT / "tests" / "cases").glob("*.json"))
         fail(f"case {case} not found in tests/cases (known: {', '.join(known) or 'none'})")
+    segments = segments or [(rows, frames, depth_disabled)]
 
-    model_out = out / "model"
-    if model_out.exists():
-        shutil.rmtree(model_out)
-    command = [sys.executable, "-m", "rsld.run", "--variant", variant_name, "--case", str(case_file),
-               "--rows", str(rows), "--frames", str(frames), "--out", str(model_out)]
-    if depth_disabled:
-        command.append("--depth-disabled")
-    say("model: " + " ".join(command))
-    started = time.time()
-    result = subprocess.run(command, cwd=ROOT, env=dict(os.environ, PYTHONPATH=str(model)))
-    if result.returncode != 0:
-        fail(f"model run failed with exit code {result.returncode}")
-    say(f"model finished in {time.time() - started:.1f} s")
-
-    manifest_file = model_out / "manifest.json"
-    if not manifest_file.exists():
-        fail("model output has no manifest.json")
-    manifest = json.loads(manifest_file.read_text())
-    if manifest["rows"] != rows or len(manifest["frames"]) != frames:
-        fail(f"model wrote {manifest['rows']} rows and {len(manifest['frames'])} frames")
-
-    # sensor frames, every line included, as little-endian 16-bit pixels
-    lines = manifest["sensor_lines"]
-    columns = manifest["sensor_columns"]
     drops = []
+    words = []
+    first = 0
     with open(out / "sensor.raw", "wb") as file:
-        for index in range(frames):
-            pixels = read_hex(model_out / f"sensor_{index}.hex")
-            if len(pixels) != lines * columns:
-                fail(f"sensor_{index}.hex has {len(pixels)} pixels, expected {lines * columns}")
-            file.write(struct.pack(f"<{len(pixels)}H", *pixels))
-            present = read_hex(model_out / f"lines_{index}.txt")
-            drops += [f"{index}:{line}" for line, flag in enumerate(present) if flag == 0]
+        for number, (segment_rows, segment_frames, segment_disabled) in enumerate(segments):
+            model_out = out / ("model" if len(segments) == 1 else f"model_{number}")
+            if model_out.exists():
+                shutil.rmtree(model_out)
+            command = [sys.executable, "-m", "rsld.run", "--variant", variant_name, "--case", str(case_file),
+                       "--rows", str(segment_rows), "--frames", str(segment_frames), "--out", str(model_out)]
+            if first:
+                command += ["--first-frame", str(first)]
+            if segment_disabled:
+                command.append("--depth-disabled")
+            say("model: " + " ".join(command))
+            started = time.time()
+            result = subprocess.run(command, cwd=ROOT, env=dict(os.environ, PYTHONPATH=str(model)))
+            if result.returncode != 0:
+                fail(f"model run failed with exit code {result.returncode}")
+            say(f"model finished in {time.time() - started:.1f} s")
 
-    shutil.copyfile(model_out / "flash.bin", out / "flash.bin")
-    words = read_hex(model_out / "expected_depth.hex") + read_hex(model_out / "expected_ir.hex")
+            manifest_file = model_out / "manifest.json"
+            if not manifest_file.exists():
+                fail("model output has no manifest.json")
+            manifest = json.loads(manifest_file.read_text())
+            if manifest["rows"] != segment_rows or len(manifest["frames"]) != segment_frames:
+                fail(f"model wrote {manifest['rows']} rows and {len(manifest['frames'])} frames")
+
+            # sensor frames, every line included, as little-endian 16-bit pixels
+            lines = manifest["sensor_lines"]
+            columns = manifest["sensor_columns"]
+            for index in range(segment_frames):
+                pixels = read_hex(model_out / f"sensor_{index}.hex")
+                if len(pixels) != lines * columns:
+                    fail(f"sensor_{index}.hex has {len(pixels)} pixels, expected {lines * columns}")
+                file.write(struct.pack(f"<{len(pixels)}H", *pixels))
+                present = read_hex(model_out / f"lines_{index}.txt")
+                drops += [f"{first + index}:{line}" for line, flag in enumerate(present) if flag == 0]
+
+            # the reference comes from the first segment
+            if number == 0:
+                shutil.copyfile(model_out / "flash.bin", out / "flash.bin")
+                settings = {key: int(manifest["config"][key]) for key in SETTINGS}
+            words += read_hex(model_out / "expected_depth.hex") + read_hex(model_out / "expected_ir.hex")
+            say(f"frames {first} to {first + segment_frames - 1}: {segment_rows} rows, {lines} sensor lines"
+                + (", depth disabled" if segment_disabled else ""))
+            first += segment_frames
+
     (out / "expected.bin").write_bytes(struct.pack(f"<{len(words)}I", *words))
-    say(f"{frames} frames of {lines} sensor lines, {len(drops)} dropped, {len(words)} expected words")
+    say(f"{first} frames, {len(drops)} dropped lines, {len(words)} expected words")
 
-    settings = {key: int(manifest["config"][key]) for key in SETTINGS}
     if drops:
         settings["drops"] = ",".join(drops)
     return settings
@@ -149,7 +170,7 @@ def build(variant, stub, jobs, rtl=ROOT / "rtl", extra=(), netlist=None, coverag
             fail("rtl/top/rsld_top.sv does not exist yet")
     sources = design + [TESTBENCH / name for name in TB_FILES] + [Path(p).resolve() for p in extra]
 
-    options = ["--binary", "--timing", "--top-module", "tb_top", f"-GVARIANT={variant}",
+    options = ["--binary", "--timing", "--top-module", "tb_top", f"-GVARIANT={variant}", f"-I{TESTBENCH}",
                "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ZERODLY",
                "--x-assign", "unique", "--x-initial", "unique", "-O2", "-CFLAGS", "-O1",
                "-o", "Vtb_top"]
@@ -164,7 +185,7 @@ def build(variant, stub, jobs, rtl=ROOT / "rtl", extra=(), netlist=None, coverag
     version = subprocess.run(["verilator", "--version"], capture_output=True, text=True).stdout
     digest.update(version.encode())
     digest.update(" ".join(options).encode())
-    for path in sources:
+    for path in sources + sorted(TESTBENCH.glob("*.svh")):
         digest.update(str(path).encode())
         digest.update(path.read_bytes())
     key = digest.hexdigest()[:16]
@@ -209,7 +230,7 @@ def main():
     global BUILD
     parser = argparse.ArgumentParser(description="Run the top-level testbench against the model")
     parser.add_argument("--variant", choices=VARIANTS, required=True)
-    parser.add_argument("--case", default="short_tilted")
+    parser.add_argument("--case", help="scene in tests/cases, short_tilted unless the test sets it")
     parser.add_argument("--rows", type=int, help="matching rows per frame, 24 unless the test sets it")
     parser.add_argument("--frames", type=int)
     parser.add_argument("--test", choices=TESTS, default="stream")
@@ -230,13 +251,17 @@ def main():
     parser.add_argument("--work", type=Path, default=BUILD, help="folder for builds and runs")
     args = parser.parse_args()
 
-    args.rows = args.rows or ROWS.get(args.test, 24)
+    segments = SEGMENTS.get(args.test)
+    if segments and (args.rows or args.frames):
+        fail(f"the {args.test} test sets its own rows and frames")
+    args.case = args.case or CASES.get(args.test, "short_tilted")
+    args.rows = args.rows or (segments[0][0] if segments else ROWS.get(args.test, 24))
     if not 16 <= args.rows <= 480:
         fail("--rows must be 16 to 480")
     if not 1.0 <= args.tckd_ns <= 7.0:
         fail("--tckd-ns must be 1 to 7")
     variant = VARIANTS[args.variant]
-    frames = args.frames or FRAMES[args.test]
+    frames = sum(segment[1] for segment in segments) if segments else args.frames or FRAMES[args.test]
     started = time.time()
     BUILD = args.work.resolve()
     if args.netlist and (args.stub or args.coverage):
@@ -253,7 +278,9 @@ def main():
         settings = make_stub_inputs(variant, args.rows, frames, out, args.seed)
     else:
         settings = make_model_inputs(args.variant, args.case, args.rows, frames,
-                                     args.test in ("bad_crc", "erased"), out)
+                                     args.test in ("bad_crc", "erased"), out, segments)
+    if segments and len({segment[0] for segment in segments}) > 1:
+        settings["frame_rows"] = ",".join(str(rows) for rows, count, _ in segments for _ in range(count))
 
     # spoil the reference for the boot tests
     image = bytearray((out / "flash.bin").read_bytes())

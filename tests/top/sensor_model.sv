@@ -26,6 +26,8 @@ module sensor_model #(
   int    hsync_start   = 8;
   int    drift_ppm     = 20000;
   string drop_list;
+  string rows_list;
+  int    frame_rows [$];
   int    drop_frames [$];
   int    drop_lines [$];
   int    stop_frame    = -1;
@@ -59,6 +61,7 @@ module sensor_model #(
     void'($value$plusargs("vblank=%d", vblank_lines));
     void'($value$plusargs("drift_ppm=%d", drift_ppm));
     if ($value$plusargs("drops=%s", drop_list)) parse_drops();
+    if ($value$plusargs("frame_rows=%s", rows_list)) parse_frame_rows();
     void'($value$plusargs("pclk_stop_frame=%d", stop_frame));
     void'($value$plusargs("pclk_stop_line=%d", stop_line));
     void'($value$plusargs("pclk_stop_us=%d", stop_us));
@@ -77,6 +80,7 @@ module sensor_model #(
     end
     $display("sensor: %0d frames of %0d lines, %0d PCLK a line, %0d blanking lines, %0d dropped lines",
              frames, active_lines, line_pclk, vblank_lines, drop_lines.size());
+    if (frame_rows.size() > 0) $display("sensor: matching rows of each frame %s", rows_list);
     $display("sensor: PCLK from 96 MHz down to %0.2f MHz and back each frame",
              96.0 / (1.0 + 2.0 * drift_ppm * 1.0e-6));
   end
@@ -96,6 +100,22 @@ module sensor_model #(
         first = i + 1;
       end
     end
+  endtask
+
+  // Parse matching rows per frame separated by commas. Frames beyond the list keep the last count.
+  task automatic parse_frame_rows();
+    int count;
+    int first;
+    first = 0;
+    for (int i = 0; i <= rows_list.len(); i++) begin
+      if (i == rows_list.len() || rows_list[i] == ",") begin
+        if ($sscanf(rows_list.substr(first, i - 1), "%d", count) != 1 || count < 16)
+          $fatal(1, "sensor: cannot read frame rows '%s'", rows_list.substr(first, i - 1));
+        frame_rows.push_back(count);
+        first = i + 1;
+      end
+    end
+    rows = frame_rows[0];
   endtask
 
   function automatic bit is_dropped(input int frame, input int line);
@@ -156,6 +176,13 @@ module sensor_model #(
         $display("sensor: %0.3f us frame %0d held", $realtime / 1000.0, frame_index);
         while (hold) @(negedge pclk);
         $display("sensor: %0.3f us frame %0d released", $realtime / 1000.0, frame_index);
+      end
+
+      // take this frame's row count
+      if (slot == 0 && frame_rows.size() > 0) begin
+        rows = frame_rows[frame_index < frame_rows.size() ? frame_index : frame_rows.size() - 1];
+        active_lines = (VARIANT == 0) ? 2 * rows : rows;
+        slots_per_frame = vblank_lines + active_lines;
       end
 
       // Drift swings the period over a frame but never above 96 MHz, the fastest PCLK allowed

@@ -397,6 +397,8 @@ module tb_top #(
     $finish;
   endtask
 
+  `include "tb_setting_tests.svh"
+
   // Tests
   initial begin
     logic [31:0] value;
@@ -572,6 +574,10 @@ module tb_top #(
           check_frames_after(restart_time, 2, "the watchdog restart");
         end
       end
+
+      "calibration_reload": calibration_reload();
+
+      "frame_rows": frame_rows_change();
 
       default: check($sformatf("test %s", test_name), 1'b0, "is not known");
     endcase
