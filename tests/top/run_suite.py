@@ -23,6 +23,7 @@ SUITE = [
     ("range", "resets"), ("fast", "resets"),
     ("fast", "overflow"), ("range", "pclk_stop"), ("range", "osc_stop"), ("fast", "osc_stop"),
     ("range", "vsync_stop"), ("fast", "bad_crc"), ("range", "erased"), ("range", "i2c"), ("fast", "watchdog"),
+    ("range", "calibration_reload"), ("fast", "frame_rows"),
     ("range", "stream", "host_stalls", HOST_STALLS),
     ("fast", "stream", "top_steps", ["--case", "top_steps"]),
     ("range", "stream", "top_plane_tilted", ["--case", "top_plane_tilted"]),

@@ -16,8 +16,8 @@ The runner calls `python3 -m rsld.run` for the case, converts its sensor frames,
 | Option | Default | Meaning |
 |---|---|---|
 | `--variant` | | `range` or `fast` |
-| `--case` | `short_tilted` | scene in `tests/cases/` |
-| `--rows` | 24, 16 for `i2c` and `watchdog` | matching rows per frame, 16 to 480 |
+| `--case` | `short_tilted`, `plane_tilted` for `calibration_reload` and `frame_rows` | scene in `tests/cases/` |
+| `--rows` | 24, 16 for `i2c`, `watchdog` and `calibration_reload` | matching rows per frame, 16 to 480, fixed by `calibration_reload` and `frame_rows` |
 | `--frames` | per test | frames streamed back to back |
 | `--test` | `stream` | test from the table under Directed tests |
 | `--tckd-ns` | 1.0 | HyperRAM CK-to-data delay, 1 to 7 ns |
@@ -44,7 +44,7 @@ host:   column 141 got depth 483 conf 131 reason 0, expected depth 483 conf 127 
 
 | Model | File | Behaviour | Checked |
 |---|---|---|---|
-| Sensor | `sensor_model.sv` | frames from the model's raw data, VSYNC for the first two line slots, HSYNC while pixels are valid, data changed on the falling PCLK edge | none |
+| Sensor | `sensor_model.sv` | frames from the model's raw data, VSYNC for the first two line slots, HSYNC while pixels are valid, data changed on the falling PCLK edge, a row count per frame from `+frame_rows` (such as `20,16,16`) | none |
 | HyperRAM | `hyperram_model.sv` | 8 MB of random words, fixed latency 2 x 6 CK, RWDS edge-aligned with read data, RWDS as write mask, CR0 and CR1 | see below |
 | I2C sensor | `i2c_sensor_model.sv` | device address 0x36, 16-bit register addresses high byte first, one byte per register with auto-increment, SCL held low for 8 us after the register address | bus rules, see below |
 | SPI flash | `spi_flash_model.sv` | 16 MB, the model's image at 0x400000, commands 0x03, 0x0B, 0x05, 0x06, 0x04, 0x02, 0x20, 0x9F | mode 0, HOLD# high, SCK period, commands while busy, write enable |
@@ -76,6 +76,8 @@ The first register read (ID) is queued at time 0, so the bridge must take it in 
 | `erased` | 2 | flash all 0xFF | STATUS bit 2, the rest as for `bad_crc` |
 | `i2c` | 4 | sensor register accesses through I2C_CMD, I2C_DATA and I2C_STATUS from the first frame on: a 16-bit write and its read-back at 100 kHz, an 8-bit read, an 8-bit write and a 16-bit read in fast mode, and an unanswered device address in each mode | every word matches, busy shows after each start, a write reaches the sensor model and is acknowledged, a read returns what the model holds, the unanswered address sets I2C_STATUS bit 17 and the next start clears it, the bus is free when busy clears, the model saw no bus violation, and the sensor had frames left to send when the accesses ended |
 | `watchdog` | 12 | once `laser_en` is high, WATCHDOG set to 1 ms and enabled with CONTROL bit 3, written every 250 us for 2 ms, then left to lapse, and written again 250 us after the cut, followed by a write-one-clear of LASER_CAUSE bit 4 | `laser_en` stays high while WATCHDOG is written and falls at the lapse, from 1 us before to 5 us after the timeout counted from the last write that the bridge took (the limit is 1 ms), LASER_CAUSE bit 4 is set, `laser_en` rises within 20 us of the next write with bit 4 still set until it is cleared, and every frame matches exactly, at least two of them started after the restart |
+| `calibration_reload` | 4 | STATUS read 100 us after the reference load and 30 us after FRAME_END of frame 0, CONTROL changed from 0x3 to 0x7 (calibration mode) at sensor line 20 in Range or 10 in Fast of frame 1 and back to 0x3 at the same line of frame 2, and REF_RELOAD written at line 8 of frame 3 | STATUS bit 9 is clear both times, frame 1 matches the model exactly, every pixel of frame 2 reads reason 9 with FRAME_END 0x0011, and frame 3 matches the model up to one pixel, no later than row 4 column 4, from which every pixel reads 0x00000090, border pixels included, and ends with FRAME_END bit 4 and 16 rows |
+| `frame_rows` | 3 | calibration mode with FRAME_ROWS 20, then FRAME_ROWS = 16 written 35 us (Fast) or 55 us (Range) after the VSYNC rise of frame 0, which the sensor sends with 20 rows, followed by frames 1 and 2 with 16 | frame 0 is whole at 20 rows or ends with FRAME_END bit 3 and the rows that it sent, its words read reason 9 as the model's do, frames 1 and 2 match exactly, FRAME_COUNT equals the FRAME_START packets received, and FRAMES_DISCARDED equals the frames without FRAME_START plus those with FRAME_END bit 2 |
 
 The suite also runs `stream` in Range as `host_stalls`, with the host refusing two-edge TXE# stalls at random (`+txe_refuse_pml`, per thousand edges) and holding long stalls (`+txe_long_every`, `+txe_long_min` and `+txe_long_max`, in edges). Every TXE# refusal of the host model lasts at least two edges, as the bus rules of the bridge require, and the host prints its refusal counts at the end.
 
@@ -84,6 +86,10 @@ The suite also runs `stream` on 24-row crops of two accuracy cases whose dispari
 The laser tests first wait up to three frame periods for `laser_en`, because the shell allows the laser only after two frames of good timing, and fail when it never rises. In that case the testbench clears LASER_CAUSE and prints the causes that remain. Frames that a fault disturbs are compared only where packets arrive, and their FRAME_END is judged by the test.
 
 In a disturbed frame a row packet that differs from the model still passes in two cases. A frame cut by a clock stop or by a core or pclk reset may hold one DEPTH_ROW or IR_ROW that matches up to some byte and is zero from there on, which is how the FPGA completes a packet that it had started. The frame of an hram reset may hold depth words that read reason 9 (0x00000090) in place of the model's words, because the reference is lost part way through it. When the oscillator stops, the HyperRAM model stops judging the bus, since the device clock comes from the oscillator.
+
+The `calibration_reload` and `frame_rows` tests judge the depth packets of some frames themselves. The host keeps those packets (`judged` in `bridge_host.sv`) and compares only their IR_ROW packets, and the test walks the depth words in raster order against the model. The frame of the reference reload must follow the model up to the first pixel that reads reason 9 and read 0x00000090 from there to its end. Pass 8 gives row 4 and needs binned row 10, which arrives after the reload at line 8, so the loss must show by row 4 column 4. Frame 0 of `frame_rows` may be cut, and then its last DEPTH_ROW may end in border words, as under Stream rules in the interface document.
+
+These two tests need frames that differ in rows or depth setting. The runner runs the model once for each group of frames that share both (`SEGMENTS` in `run_top.py`), numbers the frames on with `--first-frame` and joins the sensor frames and the expected packets. The reference comes from the first group. Each group renders its frames from the case's frame 0, so the tests use `plane_tilted`, which has no dropped line. `+rows_write_us` moves the FRAME_ROWS write of `frame_rows`.
 
 ## Reset test
 
@@ -112,3 +118,5 @@ The figures are wall times on one core for the simulation and two for the build,
 The `resets` test loads the reference twice and streams 11 frames, about 58 ms of simulated time in Range. It takes about 8 minutes of simulation on a shared machine, against about 4 minutes for the other tests.
 
 The `i2c` and `watchdog` tests run 16 rows, whose reference (40,992 bytes) loads in 15.3 ms. With three runs side by side and the build not cached, `i2c` in Range took 238 s in all (92 s build, 143 s simulation) and `watchdog` in Fast 267 s (91 s build, 172 s simulation). A run of `i2c` in Range with `--coverage` hits all 120 line points of `rtl/shell/rsld_i2c.sv`.
+
+`calibration_reload` loads the same 16-row reference and streams four frames. In Range it took 259 s in all (96 s build, 160 s simulation). `frame_rows` loads a 20-row reference (51,232 bytes) in 19.5 ms, and in Fast it took 300 s (121 s build, 177 s simulation). Both were measured with three runs side by side and the build not cached.
