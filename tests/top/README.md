@@ -87,7 +87,7 @@ The laser tests first wait up to three frame periods for `laser_en`, because the
 
 In a disturbed frame a row packet that differs from the model still passes in two cases. A frame cut by a clock stop or by a core or pclk reset may hold one DEPTH_ROW or IR_ROW that matches up to some byte and is zero from there on, which is how the FPGA completes a packet that it had started. The frame of an hram reset may hold depth words that read reason 9 (0x00000090) in place of the model's words, because the reference is lost part way through it. When the oscillator stops, the HyperRAM model stops judging the bus, since the device clock comes from the oscillator.
 
-The `calibration_reload` and `frame_rows` tests judge the depth packets of some frames themselves. The host keeps those packets (`judged` in `bridge_host.sv`) and compares only their IR_ROW packets, and the test walks the depth words in raster order against the model. The frame of the reference reload must follow the model up to the first pixel that reads reason 9 and read 0x00000090 from there to its end. Pass 8 gives row 4 and needs binned row 10, which arrives after the reload at line 8, so the loss must show by row 4 column 4. Frame 0 of `frame_rows` may be cut, and then its last DEPTH_ROW may end in border words, as under Stream rules in the interface document.
+The `calibration_reload` and `frame_rows` tests judge the depth packets of some frames themselves. The host keeps the FRAME_START, DEPTH_ROW and FRAME_END packets of such a frame (`judged` in `bridge_host.sv`) without comparing them, and the test walks the depth words in raster order against the model. The frame of the reference reload must follow the model up to the first pixel that reads reason 9 and read 0x00000090 from there to its end. Pass 8 gives row 4 and needs binned row 10, which arrives after the reload at line 8, so the loss must show by row 4 column 4. Frame 0 of `frame_rows` may be cut, and then its last DEPTH_ROW may end in border words, as under Stream rules in the interface document.
 
 These two tests need frames that differ in rows or depth setting. The runner runs the model once for each group of frames that share both (`SEGMENTS` in `run_top.py`), numbers the frames on with `--first-frame` and joins the sensor frames and the expected packets. The reference comes from the first group. Each group renders its frames from the case's frame 0, so the tests use `plane_tilted`, which has no dropped line. `+rows_write_us` moves the FRAME_ROWS write of `frame_rows`.
 
