@@ -22,12 +22,12 @@ BUILD = ROOT / "build" / "top"
 
 VARIANTS = {"range": 0, "fast": 1}
 TESTS = ["stream", "overflow", "pclk_stop", "osc_stop", "vsync_stop", "resets", "bad_crc", "erased", "i2c",
-         "watchdog"]
+         "watchdog", "line_cuts", "flush_stall"]
 FRAMES = {"stream": 2, "overflow": 3, "pclk_stop": 6, "osc_stop": 5, "vsync_stop": 6, "resets": 11,
-          "bad_crc": 2, "erased": 2, "i2c": 4, "watchdog": 12}
+          "bad_crc": 2, "erased": 2, "i2c": 4, "watchdog": 12, "line_cuts": 7, "flush_stall": 3}
 
 # Shorter frames and reference for the tests that need many frames of no particular size
-ROWS = {"i2c": 16, "watchdog": 16}
+ROWS = {"i2c": 16, "watchdog": 16, "line_cuts": 16, "flush_stall": 16}
 SETTINGS = ["depth_a", "depth_b", "texture_min", "ncc_min", "confidence_min", "region_min"]
 FLASH_BASE = 0x400000
 TB_FILES = ["sensor_model.sv", "hyperram_model.sv", "spi_flash_model.sv", "i2c_sensor_model.sv", "bridge_host.sv",
@@ -148,8 +148,9 @@ def build(variant, stub, jobs, rtl=ROOT / "rtl", extra=(), netlist=None, coverag
         if not any(p.name == "rsld_top.sv" for p in design):
             fail("rtl/top/rsld_top.sv does not exist yet")
     sources = design + [TESTBENCH / name for name in TB_FILES] + [Path(p).resolve() for p in extra]
+    includes = sorted(TESTBENCH.glob("*.svh"))
 
-    options = ["--binary", "--timing", "--top-module", "tb_top", f"-GVARIANT={variant}",
+    options = ["--binary", "--timing", "--top-module", "tb_top", f"-GVARIANT={variant}", f"-I{TESTBENCH}",
                "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ZERODLY",
                "--x-assign", "unique", "--x-initial", "unique", "-O2", "-CFLAGS", "-O1",
                "-o", "Vtb_top"]
@@ -164,7 +165,7 @@ def build(variant, stub, jobs, rtl=ROOT / "rtl", extra=(), netlist=None, coverag
     version = subprocess.run(["verilator", "--version"], capture_output=True, text=True).stdout
     digest.update(version.encode())
     digest.update(" ".join(options).encode())
-    for path in sources:
+    for path in sources + includes:
         digest.update(str(path).encode())
         digest.update(path.read_bytes())
     key = digest.hexdigest()[:16]

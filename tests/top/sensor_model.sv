@@ -31,7 +31,12 @@ module sensor_model #(
   int    stop_frame    = -1;
   int    stop_line     = -1;
   int    stop_us       = 0;
+  int    stop_pixel    = PIXELS / 2;
   int    vsync_off_frame = -1;
+  int    vsync_lead    = 0;
+  int    cut_frames [$];
+  int    cut_lines [$];
+  int    cut_pixels [$];
   bit    hold;
 
   int    active_lines;
@@ -44,6 +49,7 @@ module sensor_model #(
   int      frame_index;
   bit      stop_now;
   realtime stop_time;
+  bit      cut_now;
   realtime vsync_time[int];
   realtime last_line_time[int];
 
@@ -62,12 +68,16 @@ module sensor_model #(
     void'($value$plusargs("pclk_stop_frame=%d", stop_frame));
     void'($value$plusargs("pclk_stop_line=%d", stop_line));
     void'($value$plusargs("pclk_stop_us=%d", stop_us));
+    void'($value$plusargs("pclk_stop_pixel=%d", stop_pixel));
+    void'($value$plusargs("vsync_lead=%d", vsync_lead));
     void'($value$plusargs("vsync_off_frame=%d", vsync_off_frame));
 
     active_lines    = (VARIANT == 0) ? 2 * rows : rows;
     slots_per_frame = vblank_lines + active_lines;
     if (vblank_lines < vsync_lines + 1) $fatal(1, "sensor: vblank %0d lines is too short", vblank_lines);
     if (line_pclk < PIXELS + hsync_start + 2) $fatal(1, "sensor: line of %0d PCLK is too short", line_pclk);
+    if (vsync_lead != 0 && (vsync_lead <= hsync_start || vsync_lead > line_pclk))
+      $fatal(1, "sensor: VSYNC lead of %0d PCLK is outside %0d to %0d", vsync_lead, hsync_start + 1, line_pclk);
 
     // open pixel file
     if (file_name != "") begin
@@ -101,6 +111,19 @@ module sensor_model #(
   function automatic bit is_dropped(input int frame, input int line);
     foreach (drop_frames[i]) if (drop_frames[i] == frame && drop_lines[i] == line) return 1'b1;
     return 1'b0;
+  endfunction
+
+  // Raise VSYNC at a pixel of a line, which ends the frame there and starts the next one
+  task automatic add_cut(input int frame, input int line, input int pixel);
+    if (vsync_lead == 0) $fatal(1, "sensor: a VSYNC cut needs vsync_lead");
+    cut_frames.push_back(frame);
+    cut_lines.push_back(line);
+    cut_pixels.push_back(pixel);
+  endtask
+
+  function automatic int cut_pixel(input int frame, input int line);
+    foreach (cut_frames[i]) if (cut_frames[i] == frame && cut_lines[i] == line) return cut_pixels[i];
+    return -1;
   endfunction
 
   // Read one little-endian 16-bit pixel. A short file is fatal, so a truncated model run never passes.
@@ -165,6 +188,7 @@ module sensor_model #(
       for (column = 0; column < line_pclk; column++) begin
         drive_cycle();
         @(negedge pclk);
+        if (cut_now) next_frame_after_cut();
       end
 
       slot++;
@@ -181,18 +205,38 @@ module sensor_model #(
     $display("sensor: %0.3f us all %0d frames sent", $realtime / 1000.0, frames);
   end
 
+  // Continue in the next frame just after its VSYNC rise. The pixel file is moved to that frame,
+  // because the rest of the cut frame is never sent.
+  task automatic next_frame_after_cut();
+    cut_now = 1'b0;
+    frame_index++;
+    frames_sent = frame_index;
+    slot   = vblank_lines - 1;
+    column = line_pclk + hsync_start - vsync_lead;
+    if (file_ok && frame_index < frames)
+      if ($fseek(file, frame_index * active_lines * PIXELS * 2, 0) != 0)
+        $fatal(1, "sensor: cannot seek to frame %0d in %s", frame_index, file_name);
+    $display("sensor: %0.3f us frame %0d starts at the cut", $realtime / 1000.0, frame_index);
+  endtask
+
   // Outputs of one PCLK cycle, driven after the falling edge
   task automatic drive_cycle();
     int line;
     bit active;
     bit dropped;
+    int rise_slot;
+    int rise_column;
+    int cut;
     line    = slot - vblank_lines;
     active  = (line >= 0) && (column >= hsync_start) && (column < hsync_start + PIXELS);
     dropped = (line >= 0) && is_dropped(frame_index, line);
 
-    // VSYNC at the head of the frame
-    vsync = (slot < vsync_lines) && !(vsync_off_frame >= 0 && frame_index >= vsync_off_frame);
-    if (slot == 0 && column == 0) begin
+    // VSYNC at the head of the frame, or from vsync_lead PCLK before line 0 to the end of that slot
+    rise_slot   = (vsync_lead > 0) ? vblank_lines - 1 : 0;
+    rise_column = (vsync_lead > 0) ? line_pclk + hsync_start - vsync_lead : 0;
+    vsync = ((vsync_lead > 0) ? (slot == rise_slot && column >= rise_column) : (slot < vsync_lines))
+            && !(vsync_off_frame >= 0 && frame_index >= vsync_off_frame);
+    if (slot == rise_slot && column == rise_column) begin
       vsync_time[frame_index] = $realtime;
       if (vsync) $display("sensor: %0.3f us frame %0d starts", $realtime / 1000.0, frame_index);
       else $display("sensor: %0.3f us frame %0d starts without VSYNC", $realtime / 1000.0, frame_index);
@@ -214,8 +258,18 @@ module sensor_model #(
       last_line_time[frame_index] = $realtime;
 
     // stop the clock part way through a line
-    if (frame_index == stop_frame && line == stop_line && column == hsync_start + PIXELS / 2 && stop_us > 0)
+    if (frame_index == stop_frame && line == stop_line && column == hsync_start + stop_pixel && stop_us > 0)
       stop_now = 1'b1;
+
+    // VSYNC rising inside a line while HSYNC is high
+    cut = (line >= 0 && !dropped) ? cut_pixel(frame_index, line) : -1;
+    if (cut >= 0 && column == hsync_start + cut && !(vsync_off_frame >= 0 && frame_index >= vsync_off_frame)) begin
+      vsync   = 1'b1;
+      cut_now = 1'b1;
+      vsync_time[frame_index + 1] = $realtime;
+      $display("sensor: %0.3f us frame %0d cut by VSYNC at line %0d pixel %0d", $realtime / 1000.0,
+               frame_index, line, cut);
+    end
   endtask
 
 endmodule

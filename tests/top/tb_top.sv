@@ -397,6 +397,8 @@ module tb_top #(
     $finish;
   endtask
 
+  `include "tb_cut_tests.svh"
+
   // Tests
   initial begin
     logic [31:0] value;
@@ -572,6 +574,10 @@ module tb_top #(
           check_frames_after(restart_time, 2, "the watchdog restart");
         end
       end
+
+      "line_cuts": line_cuts();
+
+      "flush_stall": flush_stall();
 
       default: check($sformatf("test %s", test_name), 1'b0, "is not known");
     endcase
