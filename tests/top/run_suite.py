@@ -16,13 +16,14 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 HOST_STALLS = ["--seed", "3", "--plusarg", "+txe_refuse_pml=30", "--plusarg", "+txe_long_every=4000",
                "--plusarg", "+txe_long_min=200", "--plusarg", "+txe_long_max=2000"]
 
-# every test at least once, the main comparison and the resets in both variants, and crops of
-# two accuracy cases with disparities near the top of the search range
+# every test at least once, the main comparison, the resets and the frame-end stall in both
+# variants, and crops of two accuracy cases with disparities near the top of the search range
 SUITE = [
     ("range", "stream"), ("fast", "stream"),
     ("range", "resets"), ("fast", "resets"),
     ("fast", "overflow"), ("range", "pclk_stop"), ("range", "osc_stop"), ("fast", "osc_stop"),
     ("range", "vsync_stop"), ("fast", "bad_crc"), ("range", "erased"), ("range", "i2c"), ("fast", "watchdog"),
+    ("range", "line_cuts"), ("range", "flush_stall"), ("fast", "flush_stall"),
     ("range", "stream", "host_stalls", HOST_STALLS),
     ("fast", "stream", "top_steps", ["--case", "top_steps"]),
     ("range", "stream", "top_plane_tilted", ["--case", "top_plane_tilted"]),

@@ -282,7 +282,7 @@
       return;
     end
     refused = u_host.offers_refused;
-    $display("tb: %0.3f us TXE# held high for %0.1f us after DEPTH_ROW %0d of frame %0d, %s", now_us(),
+    $display("tb: %0.3f us TXE# held high for %0.1f us after DEPTH_ROW %0d of frame %0d, %s", hold_time / 1000.0,
              STALL_NS / 1000.0, row, expected_frames[index], what);
 
     // A word waiting in the bridge when TXE# rises would be offered and refused at the next edges

@@ -44,13 +44,13 @@ host:   column 141 got depth 483 conf 131 reason 0, expected depth 483 conf 127 
 
 | Model | File | Behaviour | Checked |
 |---|---|---|---|
-| Sensor | `sensor_model.sv` | frames from the model's raw data, VSYNC for the first two line slots, HSYNC while pixels are valid, data changed on the falling PCLK edge | none |
+| Sensor | `sensor_model.sv` | frames from the model's raw data, VSYNC for the first two line slots or from a set lead before line 0, HSYNC while pixels are valid, data changed on the falling PCLK edge | none |
 | HyperRAM | `hyperram_model.sv` | 8 MB of random words, fixed latency 2 x 6 CK, RWDS edge-aligned with read data, RWDS as write mask, CR0 and CR1 | see below |
 | I2C sensor | `i2c_sensor_model.sv` | device address 0x36, 16-bit register addresses high byte first, one byte per register with auto-increment, SCL held low for 8 us after the register address | bus rules, see below |
 | SPI flash | `spi_flash_model.sv` | 16 MB, the model's image at 0x400000, commands 0x03, 0x0B, 0x05, 0x06, 0x04, 0x02, 0x20, 0x9F | mode 0, HOLD# high, SCK period, commands while busy, write enable |
 | Bridge host | `bridge_host.sv` | register commands, packet assembly and comparison, random stalls on `usb_txe_n` and `usb_rxf_n` | bus rules of the bridge |
 
-The sensor line is 1,640 PCLK in Range (1,280 pixels) and 2,190 PCLK in Fast (640 pixels), with 15 and 7 blanking lines a frame. PCLK starts each frame at 96 MHz, slows smoothly to 96 MHz / 1.04 in mid-frame and returns, because the requirements allow no faster pixel clock. A line that the model marks as missing in `lines_N.txt` keeps its slot with no HSYNC and no data. The flash clock has no top-level port, so the flash model takes `dut.u_shell.flash_cclk`.
+The sensor line is 1,640 PCLK in Range (1,280 pixels) and 2,190 PCLK in Fast (640 pixels), with 15 and 7 blanking lines a frame. PCLK starts each frame at 96 MHz, slows smoothly to 96 MHz / 1.04 in mid-frame and returns, because the requirements allow no faster pixel clock. A line that the model marks as missing in `lines_N.txt` keeps its slot with no HSYNC and no data. A VSYNC cut raises VSYNC at a given pixel of a line while HSYNC is high, and the sensor goes on with the next frame just after that rise, so the next line 0 follows after the lead. The flash clock has no top-level port, so the flash model takes `dut.u_shell.flash_cclk`.
 
 The HyperRAM model counts the initial latency from the rising CK edge of the third command-address clock. With the power-on latency of 6 and fixed double latency, the first data byte of a read leaves the device after the rising edge of CK 15, counting the first command-address clock as CK 1, and the first byte of a write is taken on that edge. It fails the test when CS# stays low longer than 4 us, when CS# falls while RESET# is low or within 150 us of power-up, when CS# rises inside the command-address, the latency or a 16-bit word, when DQ or RWDS break 1 ns setup or hold at a CK edge during command-address or write data, when CK is faster than 100 MHz or CK# is not its complement, and when reserved CA bits or an address beyond 8 MB are used. `+hram_early_clocks=1` moves the data one CK earlier, which no device does, and is meant only for finding further faults behind a latency mismatch.
 
@@ -76,6 +76,10 @@ The first register read (ID) is queued at time 0, so the bridge must take it in 
 | `erased` | 2 | flash all 0xFF | STATUS bit 2, the rest as for `bad_crc` |
 | `i2c` | 4 | sensor register accesses through I2C_CMD, I2C_DATA and I2C_STATUS from the first frame on: a 16-bit write and its read-back at 100 kHz, an 8-bit read, an 8-bit write and a 16-bit read in fast mode, and an unanswered device address in each mode | every word matches, busy shows after each start, a write reaches the sensor model and is acknowledged, a read returns what the model holds, the unanswered address sets I2C_STATUS bit 17 and the next start clears it, the bus is free when busy clears, the model saw no bus violation, and the sensor had frames left to send when the accesses ended |
 | `watchdog` | 12 | once `laser_en` is high, WATCHDOG set to 1 ms and enabled with CONTROL bit 3, written every 250 us for 2 ms, then left to lapse, and written again 250 us after the cut, followed by a write-one-clear of LASER_CAUSE bit 4 | `laser_en` stays high while WATCHDOG is written and falls at the lapse, from 1 us before to 5 us after the timeout counted from the last write that the bridge took (the limit is 1 ms), LASER_CAUSE bit 4 is set, `laser_en` rises within 20 us of the next write with bit 4 still set until it is cleared, and every frame matches exactly, at least two of them started after the restart |
+| `line_cuts` | 7 | Range only, line 0 starting 200 PCLK after every VSYNC rise. PCLK stopped at pixel 600 of line 10 in frame 1 for 300 us, with a STATUS read 50 us after the stop, then VSYNC raised while HSYNC is high at pixel 160 of line 6 in frame 3 and at pixel 1,000 of line 6 in frame 5 | within 30 us of the stop the IR_ROW of line 10 is complete and FRAME_END with bit 3 has arrived, and the read gets its REG_DATA within 10 us with STATUS bit 8 clear. The IR_ROW of each cut line holds the model's pixels up to the cut (at most 32 fewer at the PCLK stop, the pixel at the VSYNC rise either way) and zeros to pixel 1,279, the next frame's line 0 comes in an IR_ROW of its own that matches exactly, a cut frame sends no depth packet or ends with FRAME_END bit 3 and the number of rows sent, every header parses, and the other frames match exactly |
+| `flush_stall` | 3 | TXE# held high for 45 us from the last word of DEPTH_ROW rows-8 in frame 1, the last row before the frame-end flush, and of DEPTH_ROW rows-11 in frame 2, the last row whose pass waits for a sensor line. Nothing else is queued at either point | both frames end with the model's FRAME_END (no bit 2) and all their DEPTH_ROW packets, and every word matches |
+
+In `line_cuts` the 30 us after the PCLK stop are the 2.8 us in which capture declares the clock lost and the time to send what can be queued ahead of the cut frame's FRAME_END: the DEPTH_ROW on the bus, the rest of the open IR_ROW and the last DEPTH_ROW, which the filter completes, with a third more for the host's random stalls. The cut at pixel 160 comes a few microseconds after the frame's first binned rows, before the sequencer has started the frame, so that frame may send no depth packet at all. In `flush_stall` the host raises TXE# within the edge at which it takes the row's last word, and it prints how many words the bridge offered into the stall, which is 0 when nothing was queued.
 
 The suite also runs `stream` in Range as `host_stalls`, with the host refusing two-edge TXE# stalls at random (`+txe_refuse_pml`, per thousand edges) and holding long stalls (`+txe_long_every`, `+txe_long_min` and `+txe_long_max`, in edges). Every TXE# refusal of the host model lasts at least two edges, as the bus rules of the bridge require, and the host prints its refusal counts at the end.
 
