@@ -17,7 +17,7 @@ The runner calls `python3 -m rsld.run` for the case, converts its sensor frames,
 |---|---|---|
 | `--variant` | | `range` or `fast` |
 | `--case` | `short_tilted` | scene in `tests/cases/` |
-| `--rows` | 24, 16 for `i2c` and `watchdog` | matching rows per frame, 16 to 480 |
+| `--rows` | 24, 16 for `i2c`, `watchdog`, `line_cuts` and `flush_stall` | matching rows per frame, 16 to 480 |
 | `--frames` | per test | frames streamed back to back |
 | `--test` | `stream` | test from the table under Directed tests |
 | `--tckd-ns` | 1.0 | HyperRAM CK-to-data delay, 1 to 7 ns |
@@ -116,3 +116,5 @@ The figures are wall times on one core for the simulation and two for the build,
 The `resets` test loads the reference twice and streams 11 frames, about 58 ms of simulated time in Range. It takes about 8 minutes of simulation on a shared machine, against about 4 minutes for the other tests.
 
 The `i2c` and `watchdog` tests run 16 rows, whose reference (40,992 bytes) loads in 15.3 ms. With three runs side by side and the build not cached, `i2c` in Range took 238 s in all (92 s build, 143 s simulation) and `watchdog` in Fast 267 s (91 s build, 172 s simulation). A run of `i2c` in Range with `--coverage` hits all 120 line points of `rtl/shell/rsld_i2c.sv`.
+
+`line_cuts` and `flush_stall` run 16 rows as well. With three runs side by side and the build not cached, `line_cuts` took 340 s in all (84 s build, 253 s simulation), and `flush_stall` 411 s in Range and 407 s in Fast (about 165 s build and 243 s simulation each). A failing run of either waits out the stream timeout, which adds about 50 s.
