@@ -2,8 +2,8 @@
 
   // Capture declares a clock loss 255 core cycles (2.8 us) after the last PCLK. Ahead of the cut
   // frame's FRAME_END there are then at most the DEPTH_ROW on the bus, the rest of the open IR_ROW
-  // and the last DEPTH_ROW, which the filter completes: 1,925 words at one a usb cycle, and a
-  // third more for the host's random stalls, 25.7 us.
+  // and the last DEPTH_ROW, which the filter completes. These 1,925 words take 25.7 us at one a
+  // usb cycle with a third more for the host's random stalls, 28.5 us in all.
   localparam real LOSS_SETTLE_NS = 30.0e3;
 
   // By 50 us after the stop the stream is idle, so a REG_DATA waits at most for one packet in
@@ -52,7 +52,7 @@
     seen_time[key] = $realtime;
     if (watched.exists(key)) seen_packet[key] = stream_packet;
 
-    // Raise TXE# before the host drives its next edge, so the FIFO is empty when the stall starts
+    // Raise TXE# before the host drives its next edge, so no word after the row is taken
     if (key == hold_after) begin
       u_host.txe_hold = 1'b1;
       hold_time = $realtime;
@@ -133,6 +133,7 @@
       return;
     end
     words = seen_packet[key];
+    bad = 0;
     first_bad = -1;
     for (int i = 0; i < words.size(); i++)
       if (words[i] !== u_host.expected[u_host.expected_at[key] + i]) begin
