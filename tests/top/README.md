@@ -117,4 +117,4 @@ The `resets` test loads the reference twice and streams 11 frames, about 58 ms o
 
 The `i2c` and `watchdog` tests run 16 rows, whose reference (40,992 bytes) loads in 15.3 ms. With three runs side by side and the build not cached, `i2c` in Range took 238 s in all (92 s build, 143 s simulation) and `watchdog` in Fast 267 s (91 s build, 172 s simulation). A run of `i2c` in Range with `--coverage` hits all 120 line points of `rtl/shell/rsld_i2c.sv`.
 
-`line_cuts` and `flush_stall` run 16 rows as well. With three runs side by side and the build not cached, `line_cuts` took 340 s in all (84 s build, 253 s simulation), and `flush_stall` 411 s in Range and 407 s in Fast (about 165 s build and 243 s simulation each). A failing run of either waits out the stream timeout, which adds about 50 s.
+`line_cuts` and `flush_stall` run 16 rows as well. With three runs side by side and the build not cached, `line_cuts` took 237 s in all (91 s build, 143 s simulation), and `flush_stall` 223 s in Range and 218 s in Fast (84 s build and about 135 s simulation each). A failing run of either waits out the stream timeout, which adds about 50 s.
