@@ -398,6 +398,7 @@ module tb_top #(
   endtask
 
   `include "tb_setting_tests.svh"
+  `include "tb_cut_tests.svh"
 
   // Tests
   initial begin
@@ -578,6 +579,10 @@ module tb_top #(
       "calibration_reload": calibration_reload();
 
       "frame_rows": frame_rows_change();
+
+      "line_cuts": line_cuts();
+
+      "flush_stall": flush_stall();
 
       default: check($sformatf("test %s", test_name), 1'b0, "is not known");
     endcase

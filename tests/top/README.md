@@ -17,7 +17,7 @@ The runner calls `python3 -m rsld.run` for the case, converts its sensor frames,
 |---|---|---|
 | `--variant` | | `range` or `fast` |
 | `--case` | `short_tilted`, `plane_tilted` for `calibration_reload` and `frame_rows` | scene in `tests/cases/` |
-| `--rows` | 24, 16 for `i2c`, `watchdog` and `calibration_reload` | matching rows per frame, 16 to 480, fixed by `calibration_reload` and `frame_rows` |
+| `--rows` | 24, 16 for `i2c`, `watchdog`, `calibration_reload`, `line_cuts` and `flush_stall` | matching rows per frame, 16 to 480, fixed by `calibration_reload` and `frame_rows` |
 | `--frames` | per test | frames streamed back to back |
 | `--test` | `stream` | test from the table under Directed tests |
 | `--tckd-ns` | 1.0 | HyperRAM CK-to-data delay, 1 to 7 ns |
@@ -44,13 +44,13 @@ host:   column 141 got depth 483 conf 131 reason 0, expected depth 483 conf 127 
 
 | Model | File | Behaviour | Checked |
 |---|---|---|---|
-| Sensor | `sensor_model.sv` | frames from the model's raw data, VSYNC for the first two line slots, HSYNC while pixels are valid, data changed on the falling PCLK edge, a row count per frame from `+frame_rows` (such as `20,16,16`) | none |
+| Sensor | `sensor_model.sv` | frames from the model's raw data, VSYNC for the first two line slots or from a set lead before line 0, HSYNC while pixels are valid, data changed on the falling PCLK edge, a row count per frame from `+frame_rows` (such as `20,16,16`) | none |
 | HyperRAM | `hyperram_model.sv` | 8 MB of random words, fixed latency 2 x 6 CK, RWDS edge-aligned with read data, RWDS as write mask, CR0 and CR1 | see below |
 | I2C sensor | `i2c_sensor_model.sv` | device address 0x36, 16-bit register addresses high byte first, one byte per register with auto-increment, SCL held low for 8 us after the register address | bus rules, see below |
 | SPI flash | `spi_flash_model.sv` | 16 MB, the model's image at 0x400000, commands 0x03, 0x0B, 0x05, 0x06, 0x04, 0x02, 0x20, 0x9F | mode 0, HOLD# high, SCK period, commands while busy, write enable |
 | Bridge host | `bridge_host.sv` | register commands, packet assembly and comparison, random stalls on `usb_txe_n` and `usb_rxf_n` | bus rules of the bridge |
 
-The sensor line is 1,640 PCLK in Range (1,280 pixels) and 2,190 PCLK in Fast (640 pixels), with 15 and 7 blanking lines a frame. PCLK starts each frame at 96 MHz, slows smoothly to 96 MHz / 1.04 in mid-frame and returns, because the requirements allow no faster pixel clock. A line that the model marks as missing in `lines_N.txt` keeps its slot with no HSYNC and no data. The flash clock has no top-level port, so the flash model takes `dut.u_shell.flash_cclk`.
+The sensor line is 1,640 PCLK in Range (1,280 pixels) and 2,190 PCLK in Fast (640 pixels), with 15 and 7 blanking lines a frame. PCLK starts each frame at 96 MHz, slows smoothly to 96 MHz / 1.04 in mid-frame and returns, because the requirements allow no faster pixel clock. A line that the model marks as missing in `lines_N.txt` keeps its slot with no HSYNC and no data. A VSYNC cut raises VSYNC at a given pixel of a line while HSYNC is high, and the sensor goes on with the next frame just after that rise, so the next line 0 follows after the lead. The flash clock has no top-level port, so the flash model takes `dut.u_shell.flash_cclk`.
 
 The HyperRAM model counts the initial latency from the rising CK edge of the third command-address clock. With the power-on latency of 6 and fixed double latency, the first data byte of a read leaves the device after the rising edge of CK 15, counting the first command-address clock as CK 1, and the first byte of a write is taken on that edge. It fails the test when CS# stays low longer than 4 us, when CS# falls while RESET# is low or within 150 us of power-up, when CS# rises inside the command-address, the latency or a 16-bit word, when DQ or RWDS break 1 ns setup or hold at a CK edge during command-address or write data, when CK is faster than 100 MHz or CK# is not its complement, and when reserved CA bits or an address beyond 8 MB are used. `+hram_early_clocks=1` moves the data one CK earlier, which no device does, and is meant only for finding further faults behind a latency mismatch.
 
@@ -78,6 +78,10 @@ The first register read (ID) is queued at time 0, so the bridge must take it in 
 | `watchdog` | 12 | once `laser_en` is high, WATCHDOG set to 1 ms and enabled with CONTROL bit 3, written every 250 us for 2 ms, then left to lapse, and written again 250 us after the cut, followed by a write-one-clear of LASER_CAUSE bit 4 | `laser_en` stays high while WATCHDOG is written and falls at the lapse, from 1 us before to 5 us after the timeout counted from the last write that the bridge took (the limit is 1 ms), LASER_CAUSE bit 4 is set, `laser_en` rises within 20 us of the next write with bit 4 still set until it is cleared, and every frame matches exactly, at least two of them started after the restart |
 | `calibration_reload` | 4 | STATUS read 100 us after the reference load and 30 us after FRAME_END of frame 0, CONTROL changed from 0x3 to 0x7 (calibration mode) at sensor line 20 in Range or 10 in Fast of frame 1 and back to 0x3 at the same line of frame 2, and REF_RELOAD written at line 8 of frame 3 | STATUS bit 9 is clear both times, frame 1 matches the model exactly, every pixel of frame 2 reads reason 9 with FRAME_END 0x0011, and frame 3 matches the model up to one pixel, no later than row 4 column 4, from which every pixel reads 0x00000090, border pixels included, and ends with FRAME_END bit 4 and 16 rows |
 | `frame_rows` | 3 | calibration mode with FRAME_ROWS 20, then FRAME_ROWS = 16 written 35 us (Fast) or 55 us (Range) after the VSYNC rise of frame 0, which the sensor sends with 20 rows, followed by frames 1 and 2 with 16 | frame 0 is whole at 20 rows or ends with FRAME_END bit 3 and the rows that it sent, its words read reason 9 as the model's do, frames 1 and 2 match exactly, FRAME_COUNT equals the FRAME_START packets received, and FRAMES_DISCARDED equals the frames without FRAME_START plus those with FRAME_END bit 2 |
+| `line_cuts` | 7 | Range only, line 0 starting 200 PCLK after every VSYNC rise. PCLK stopped at pixel 600 of line 10 in frame 1 for 300 us, with a STATUS read 50 us after the stop, then VSYNC raised while HSYNC is high at pixel 160 of line 6 in frame 3 and at pixel 1,000 of line 6 in frame 5 | within 30 us of the stop the IR_ROW of line 10 is complete and FRAME_END with bit 3 has arrived, and the read gets its REG_DATA within 10 us with STATUS bit 8 clear. The IR_ROW of each cut line holds the model's pixels up to the cut (at most 32 fewer at the PCLK stop, the pixel at the VSYNC rise either way) and zeros to pixel 1,279, the next frame's line 0 comes in an IR_ROW of its own that matches exactly, a cut frame sends no depth packet or ends with FRAME_END bit 3 and the number of rows sent, every header parses, and the other frames match exactly |
+| `flush_stall` | 3 | TXE# held high for 45 us from the last word of DEPTH_ROW rows-8 in frame 1, the last row before the frame-end flush, and of DEPTH_ROW rows-11 in frame 2, the last row whose pass waits for a sensor line. Nothing else is queued at either point | both frames end with the model's FRAME_END (no bit 2) and all their DEPTH_ROW packets, and every word matches |
+
+In `line_cuts` the 30 us after the PCLK stop are the 2.8 us in which capture declares the clock lost and the time to send what can be queued ahead of the cut frame's FRAME_END: the DEPTH_ROW on the bus, the rest of the open IR_ROW and the last DEPTH_ROW, which the filter completes, with a third more for the host's random stalls. The cut at pixel 160 comes a few microseconds after the frame's first binned rows, before the sequencer has started the frame, so that frame may send no depth packet at all. In `flush_stall` the host raises TXE# within the edge at which it takes the row's last word, and it prints how many words the bridge offered into the stall, which is 0 when nothing was queued.
 
 The suite also runs `stream` in Range as `host_stalls`, with the host refusing two-edge TXE# stalls at random (`+txe_refuse_pml`, per thousand edges) and holding long stalls (`+txe_long_every`, `+txe_long_min` and `+txe_long_max`, in edges). Every TXE# refusal of the host model lasts at least two edges, as the bus rules of the bridge require, and the host prints its refusal counts at the end.
 
@@ -120,3 +124,5 @@ The `resets` test loads the reference twice and streams 11 frames, about 58 ms o
 The `i2c` and `watchdog` tests run 16 rows, whose reference (40,992 bytes) loads in 15.3 ms. With three runs side by side and the build not cached, `i2c` in Range took 238 s in all (92 s build, 143 s simulation) and `watchdog` in Fast 267 s (91 s build, 172 s simulation). A run of `i2c` in Range with `--coverage` hits all 120 line points of `rtl/shell/rsld_i2c.sv`.
 
 `calibration_reload` loads the same 16-row reference and streams four frames. In Range it took 259 s in all (96 s build, 160 s simulation). `frame_rows` loads a 20-row reference (51,232 bytes) in 19.5 ms, and in Fast it took 300 s (121 s build, 177 s simulation). Both were measured with three runs side by side and the build not cached.
+
+`line_cuts` and `flush_stall` run 16 rows as well. With three runs side by side and the build not cached, `line_cuts` took 237 s in all (91 s build, 143 s simulation), and `flush_stall` 223 s in Range and 218 s in Fast (84 s build and about 135 s simulation each). A failing run of either waits out the stream timeout, which adds about 50 s.
