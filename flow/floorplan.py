@@ -18,10 +18,16 @@ SHELL_LEFT_COLUMNS = 4
 SHELL_RIGHT_COLUMNS = 5
 SHELL_BOTTOM_ROWS = 8
 
+# The ctrl-domain safety monitor and register file are held in the bottom strip left of this column,
+# because with the whole bottom strip open to them the heap placer packed them next to the bridge
+# logic below its data pins (columns 96 to 121) and router2 did not converge in those tiles.
+SHELL_BOTTOM_LEFT_END = 87
+
 # Shell units by strip, the rest of the shell goes to the bottom strip. Each strip is a region of its own,
 # because nextpnr limits a region-held cell only by the bounding box of its region.
 SHELL_STRIPS = (("left", ("u_shell.u_control.u_i2c.", "u_shell.u_control.u_laser.", "u_shell.u_io_sensor.")),
-                ("right", ("u_shell.u_hram.",)))
+                ("right", ("u_shell.u_hram.",)),
+                ("bottom_left", ("u_shell.u_control.u_safety.", "u_shell.u_control.u_regfile.")))
 
 # lane bands reach this many rows above their multiplier row
 BAND_ABOVE = 8
@@ -52,7 +58,8 @@ def shell_rects(sites):
     left = (columns[0], rows[0], columns[SHELL_LEFT_COLUMNS - 1], rows[-1])
     right = (columns[-SHELL_RIGHT_COLUMNS], rows[0], columns[-1], rows[-1])
     bottom = (columns[0], rows[-SHELL_BOTTOM_ROWS], columns[-1], rows[-1])
-    return {"left": left, "right": right, "bottom": bottom}
+    bottom_left = (columns[0], rows[-SHELL_BOTTOM_ROWS], SHELL_BOTTOM_LEFT_END, rows[-1])
+    return {"left": left, "right": right, "bottom": bottom, "bottom_left": bottom_left}
 
 
 def count_sites(sites, rects):
