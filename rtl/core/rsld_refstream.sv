@@ -43,7 +43,11 @@ module rsld_refstream #(
   // Local settings and response port
   // The shell drives cfg and the response port from far across the die, so both are
   // registered on arrival. Rows are taken at the frame start, like the sequencer does.
+  // Calibration mode turns depth off only at the frame start, as in the peak stage, while
+  // a lost reference or an abort turns it off at once. The core cannot see a reference
+  // lost while calibration mode is already set, so that too waits for the frame start.
   logic        depth_enable;
+  logic        depth_enable_next;
   logic [8:0]  rows_setting;
   logic [8:0]  frame_rows;
   logic        response_valid;
@@ -51,6 +55,9 @@ module rsld_refstream #(
   logic [8:0]  response_row;
   logic        response_last;
   logic        abort;
+
+  assign depth_enable_next = (cfg.calibration && !cfg.depth_enable && !seq_frame_start) ? depth_enable
+                                                                                      : cfg.depth_enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -63,7 +70,7 @@ module rsld_refstream #(
       response_last  <= 1'b0;
       abort          <= 1'b0;
     end else begin
-      depth_enable   <= cfg.depth_enable;
+      depth_enable   <= depth_enable_next && !abort;
       rows_setting   <= cfg.rows;
       response_valid <= ref_rsp_valid;
       response_data  <= ref_rsp_data;
@@ -748,7 +755,7 @@ module rsld_refstream #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) ref_ready <= 1'b0;
-    else        ref_ready <= ready_now && !group_load && !abort && (fill_disabled != cfg.depth_enable);
+    else        ref_ready <= ready_now && !group_load && !abort && (fill_disabled != depth_enable_next);
   end
 
 `ifndef SYNTHESIS
