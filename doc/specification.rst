@@ -231,7 +231,7 @@ The core is split into units with the ports listed in ``rtl/core/rsld_core.sv``.
 Group loads
 ~~~~~~~~~~~
 
-The correlator contains the sequencer. It drives ``next_pass`` and ``next_group``, the group that will be loaded next, and ``seq_frame_start`` for one cycle when it begins pass 0 of a new frame. Each provider (scene and reference) raises its ready (``scene_ready``, ``ref_ready``) when its vectors for (next_pass, next_group) are valid and holds them stable for two cycles after ``group_load``. The sequencer pulses ``group_load`` for one cycle when both are ready and advances to the next group. The lanes take the load through a registered fan-out tree and capture the vectors two cycles after ``group_load``. Groups of one pass are loaded every D cycles with no gap. The providers must therefore have the vectors of group g+1 ready within D cycles of the load of group g. The only gaps are between passes, within the turnaround budget when the data is ready.
+The correlator contains the sequencer. It drives ``next_pass`` and ``next_group``, the group that will be loaded next, ``seq_frame_start`` for one cycle when it begins pass 0 of a new frame, and ``group_wanted``, which is high, one cycle late, while it is inside a frame and ready to load the next group. Each provider (scene and reference) raises its ready (``scene_ready``, ``ref_ready``) when its vectors for (next_pass, next_group) are valid and holds them stable for two cycles after ``group_load``. The sequencer pulses ``group_load`` for one cycle when both are ready and advances to the next group. The lanes take the load through a registered fan-out tree and capture the vectors two cycles after ``group_load``. Groups of one pass are loaded every D cycles with no gap. The providers must therefore have the vectors of group g+1 ready within D cycles of the load of group g. The only gaps are between passes, within the turnaround budget when the data is ready.
 
 For lane k of group g in pass p, with ``c = g*L + k`` (values 0 for columns outside 0 to 639, and for rows below 0):
 
@@ -261,7 +261,7 @@ Two frames can meet in the store when the core is late at the end of a frame and
 Reference rows
 ~~~~~~~~~~~~~~
 
-The streamer fetches one reference row (2,560 bytes, row ``y+4`` of the pass) per pass from HyperRAM and keeps pixels for 11 rows and sums for 6 rows, because the sums of a row are needed four passes after its pixels. It fills a group one lane every two cycles, 68 cycles in Range and 76 in Fast, within the D cycles of a group. Requests carry the row number, and the streamer discards any returned word whose row number is not the one it waits for. A row with a missing word is requested again. When a row is still missing D + 32 cycles after the sequencer wanted it, STATUS bit 9 (streamer error) is set until the next frame start. The streamer drops every row it holds on ``ref_abort`` (hram reset) and as soon as the reference-loaded flag falls. Calibration mode disables depth in the streamer only at its next frame start, as in the peak stage. The core sees the reference-loaded flag only while calibration mode is clear, so a reference lost after calibration mode was set in the same frame is also dropped at the next frame start.
+The streamer fetches one reference row (2,560 bytes, row ``y+4`` of the pass) per pass from HyperRAM and keeps pixels for 11 rows and sums for 6 rows, because the sums of a row are needed four passes after its pixels. It fills a group one lane every two cycles, 68 cycles in Range and 76 in Fast, within the D cycles of a group. Requests carry the row number, and the streamer discards any returned word whose row number is not the one it waits for. A row with a missing word is requested again. When a row is still missing D + 32 cycles after the sequencer wanted it, STATUS bit 9 (streamer error) is set until the next frame start. The wait is counted only in cycles with ``group_wanted`` high, so rows fetched between frames never set the bit. The streamer drops every row it holds on ``ref_abort`` (hram reset) and as soon as the reference-loaded flag falls. Calibration mode disables depth in the streamer only at its next frame start, as in the peak stage. The core sees the reference-loaded flag only while calibration mode is clear, so a reference lost after calibration mode was set in the same frame is also dropped at the next frame start.
 
 Results
 ~~~~~~~

@@ -81,6 +81,7 @@ module rsld_core #(
   logic [4:0]  next_group;
   logic        group_load;
   logic        seq_frame_start;
+  logic        group_wanted;
 
   logic                   scene_ready;
   logic [7:0]             scene_frame;
@@ -163,7 +164,7 @@ module rsld_core #(
 
   rsld_refstream #(.VARIANT(VARIANT)) u_refstream (
     .clk(core_clk), .rst_n(core_rst_n_refstream), .cfg,
-    .next_pass, .next_group, .group_load, .seq_frame_start,
+    .next_pass, .next_group, .group_load, .seq_frame_start, .group_wanted,
     .ref_ready, .r_enter, .r_leave, .r_sum, .r_recip, .ref_missing,
     .ref_req_valid, .ref_req_ready, .ref_req_row,
     .ref_rsp_valid, .ref_rsp_data, .ref_rsp_row, .ref_rsp_last, .ref_abort
@@ -171,7 +172,7 @@ module rsld_core #(
 
   rsld_correlator #(.VARIANT(VARIANT)) u_correlator (
     .clk(core_clk), .rst_n(core_rst_n_correlator), .cfg,
-    .next_pass, .next_group, .group_load, .seq_frame_start,
+    .next_pass, .next_group, .group_load, .seq_frame_start, .group_wanted,
     .scene_ready, .scene_frame, .scene_new_frame, .scene_abort,
     .s_enter, .s_leave, .s_sum, .s_dev,
     .ref_ready, .r_enter, .r_leave, .r_sum, .r_recip,

@@ -15,6 +15,7 @@ module rsld_correlator #(
   output logic [4:0]           next_group,
   output logic                 group_load,
   output logic                 seq_frame_start,
+  output logic                 group_wanted,
 
   input  logic                 scene_ready,
   input  logic [7:0]           scene_frame,
@@ -73,7 +74,7 @@ module rsld_correlator #(
     .clk, .rst_n,
     .cfg_rows (cfg.rows),
     .scene_ready, .ref_ready, .scene_frame, .scene_new_frame, .scene_abort,
-    .next_pass, .next_group, .group_load, .seq_frame_start, .load_next,
+    .next_pass, .next_group, .group_load, .seq_frame_start, .load_next, .group_wanted,
     .issue_valid, .issue_position, .issue_first, .issue_last, .issue_addr,
     .issue_pass, .issue_column, .issue_pass0, .issue_skip, .issue_group0,
     .issue_frame_first, .issue_frame_last, .issue_frame, .issue_abort,

@@ -12,6 +12,7 @@ module rsld_refstream #(
   input  logic [4:0]             next_group,
   input  logic                   group_load,
   input  logic                   seq_frame_start,
+  input  logic                   group_wanted,
 
   output logic                   ref_ready,
   output logic [rsld_pkg::lanes(VARIANT)-1:0][4:0]  r_enter,
@@ -767,7 +768,7 @@ module rsld_refstream #(
   end
 `endif
 
-  // Late reference row
+  // Late reference row, counted only while the sequencer wants a group in a frame
   logic [MW-1:0] wait_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -775,11 +776,12 @@ module rsld_refstream #(
       wait_count  <= '0;
       ref_missing <= 1'b0;
     end else begin
-      if (group_load) wait_count <= '0;
-      else if (!ready_now && wait_count != '1) wait_count <= wait_count + 1'b1;
+      if (group_load || seq_frame_start) wait_count <= '0;
+      else if (group_wanted && !ready_now && wait_count != '1) wait_count <= wait_count + 1'b1;
 
       if (seq_frame_start) ref_missing <= 1'b0;
-      else if (depth_enable && !rows_ready && wait_count > MW'(D + TURNAROUND)) ref_missing <= 1'b1;
+      else if (depth_enable && group_wanted && !rows_ready && wait_count > MW'(D + TURNAROUND))
+        ref_missing <= 1'b1;
     end
   end
 

@@ -22,6 +22,7 @@ module rsld_sequencer #(
   output logic          group_load,
   output logic          seq_frame_start,
   output logic          load_next,
+  output logic          group_wanted,
 
   // position issue, one cycle ahead of lane stage 0
   output logic          issue_valid,
@@ -199,6 +200,12 @@ module rsld_sequencer #(
   assign slot_open = in_frame && !abort_now && !seq_frame_start && !group_load
                      && (!issue_valid || issue_last);
   assign waiting   = slot_open && group_zero && next_pass != '0 && scene_ready && !ref_ready;
+
+  // tell the streamer when a group is wanted
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) group_wanted <= 1'b0;
+    else        group_wanted <= slot_open;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -26,6 +26,7 @@ module tb_refstream;
   logic [4:0]  next_group = '0;
   logic        group_load = 1'b0;
   logic        seq_frame_start = 1'b0;
+  logic        group_wanted = 1'b0;
   logic        ref_ready;
   logic [L-1:0][4:0]  r_enter;
   logic [L-1:0][4:0]  r_leave;
@@ -43,7 +44,7 @@ module tb_refstream;
 
   rsld_refstream #(.VARIANT(VARIANT)) dut (
     .clk, .rst_n, .cfg,
-    .next_pass, .next_group, .group_load, .seq_frame_start,
+    .next_pass, .next_group, .group_load, .seq_frame_start, .group_wanted,
     .ref_ready, .r_enter, .r_leave, .r_sum, .r_recip, .ref_missing,
     .ref_req_valid, .ref_req_ready, .ref_req_row,
     .ref_rsp_valid, .ref_rsp_data, .ref_rsp_row, .ref_rsp_last, .ref_abort
@@ -166,6 +167,7 @@ module tb_refstream;
     for (int pass = 0; pass < ROWS; pass++) begin
       for (int group = 0; group < G; group++) begin
         budget = 0;
+        group_wanted = 1'b1;
         while (!ref_ready) begin
           @(negedge clk);
           budget++;
@@ -178,7 +180,8 @@ module tb_refstream;
         loads++;
         group_load = 1'b1;
         @(negedge clk);
-        group_load = 1'b0;
+        group_load   = 1'b0;
+        group_wanted = 1'b0;
         if (group == G - 1) begin
           next_group = '0;
           next_pass  = (pass == ROWS - 1) ? 9'd0 : 9'(pass + 1);
@@ -295,9 +298,11 @@ module tb_refstream;
     check("no load waited with depth disabled", late_loads == 0);
     check("ref_missing stays low with depth disabled", !ref_missing);
 
-    // back on
+    // back on, rows fetched between frames are not late
     $display("frame 7: depth enabled again");
     cfg.depth_enable = 1'b1;
+    repeat (4 * D) @(negedge clk);
+    check("ref_missing stays low while rows are fetched between frames", !ref_missing);
     wrong_before = wrong_lanes;
     run_frame(1'b0, 1'b0, 0);
     check("frame 7 vectors match the golden", wrong_lanes == wrong_before);
