@@ -268,7 +268,7 @@ Results
 
 The correlator emits one result per matching pixel (x from 4 to 635 of rows 4 to rows-5) in raster order: ``res_best`` (b), ``res_kb``, ``res_kl``, ``res_kr``, ``res_k2`` and ``res_dev`` (DS). ``res_frame_start`` precedes the first result of a frame with ``res_frame``, and ``res_frame_end`` follows its last result at the end of the frame-end drain.
 
-The peak stage turns results into pixels and emits every pixel of rows 0 to rows-1 in raster order (``pk_*``), border pixels included, with ``pk_frame_start`` before row 0 and ``pk_frame_end`` after the last row. ``pk_frame_abort`` replaces ``pk_frame_end`` for a frame that was cut. A frame whose pixels find no room in the peak queue is cut in the same way. The output unit runs small-region invalidation, the median and the depth division, and writes the bridge packets.
+The peak stage turns results into pixels and emits every pixel of rows 0 to rows-1 in raster order (``pk_*``), border pixels included, with ``pk_frame_start`` before row 0 and ``pk_frame_end`` after the last row. When the reference is lost inside a frame, every pixel after the loss in raster order reads reason 9. The left border of a row reads 9 when column 4 of the row does, the right border when column 635 does, and the bottom rows when the last matching pixel does or the loss reaches the peak stage before the end of the frame. ``pk_frame_abort`` replaces ``pk_frame_end`` for a frame that was cut. A frame whose pixels find no room in the peak queue is cut in the same way. The output unit runs small-region invalidation, the median and the depth division, and writes the bridge packets.
 
 Settings
 ~~~~~~~~

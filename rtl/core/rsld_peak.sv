@@ -194,7 +194,8 @@ module rsld_peak #(
 
     marker_now              = '0;
     marker_now.frame        = result_frame;
-    marker_now.depth_enable = settings.depth_enable;
+    // a start takes the new setting, a close the frame's own after any loss
+    marker_now.depth_enable = result_frame_start ? settings.depth_enable : frame_depth_enable;
     marker_now.rows         = settings.rows;
 
     if (in_frame) begin
@@ -826,6 +827,13 @@ module rsld_peak #(
   // because they gate the queue pop and the state.
   logic border_col, col_last;
 
+  // A border pixel reads reason 9 once the reference is lost before its place in the
+  // raster. The left border of a row takes the reason of the row's first pixel, so it waits
+  // for that pixel at the queue head. The bottom rows take the loss from the closing marker.
+  logic head_lost;
+
+  assign head_lost = head_valid && !head_marker && head[3:0] == REASON_NO_REFERENCE;
+
   // The row test is registered from the row and state a cycle old. It is
   // read only at the end of a line, at least 640 cycles after either moved.
   logic band_end;
@@ -850,7 +858,7 @@ module rsld_peak #(
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    logic emit_border, emit_pixel, advance, start_frame, abort_frame;
+    logic emit_border, emit_pixel, advance, start_frame, abort_frame, lost;
     /* verilator lint_off UNUSEDSIGNAL */
     marker_t start_fields;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -910,7 +918,7 @@ module rsld_peak #(
 
           EMIT_BODY: begin
             if (border_col) begin
-              emit_border = 1'b1;
+              emit_border = head_valid || col >= 10'd4;
             end else if (head_valid) begin
               if (head_marker) abort_frame = 1'b1;
               else             emit_pixel  = 1'b1;
@@ -920,6 +928,7 @@ module rsld_peak #(
           EMIT_WAIT_END: begin
             if (head_valid) begin
               if (head_marker && head_fields.close && !head_fields.cut) begin
+                depth_enable <= depth_enable && head_fields.depth_enable;
                 state      <= EMIT_BOTTOM;
                 row        <= bottom_first_row;
                 col        <= '0;
@@ -982,6 +991,7 @@ module rsld_peak #(
       end
 
       // emit one pixel
+      lost = head_lost && state == EMIT_BODY && (emit_pixel || col < 10'd4);
       if (emit_border || emit_pixel) begin
         pk_valid  <= 1'b1;
         pk_row    <= row;
@@ -990,7 +1000,8 @@ module rsld_peak #(
         pk_best   <= emit_pixel ? head[19:12] : '0;
         pk_conf   <= emit_pixel ? head[11:4] : '0;
         pk_reason <= emit_pixel ? head[3:0] :
-                     depth_enable ? REASON_BORDER : REASON_NO_REFERENCE;
+                     (depth_enable && !lost) ? REASON_BORDER : REASON_NO_REFERENCE;
+        if (lost) depth_enable <= 1'b0;
       end
 
       // step along the raster, where the next column is a border one after
