@@ -12,6 +12,7 @@ module rsld_refstream #(
   input  logic [4:0]             next_group,
   input  logic                   group_load,
   input  logic                   seq_frame_start,
+  input  logic                   group_wanted,
 
   output logic                   ref_ready,
   output logic [rsld_pkg::lanes(VARIANT)-1:0][4:0]  r_enter,
@@ -43,7 +44,11 @@ module rsld_refstream #(
   // Local settings and response port
   // The shell drives cfg and the response port from far across the die, so both are
   // registered on arrival. Rows are taken at the frame start, like the sequencer does.
+  // Calibration mode turns depth off only at the frame start, as in the peak stage, while
+  // a lost reference or an abort turns it off at once. The core cannot see a reference
+  // lost while calibration mode is already set, so that too waits for the frame start.
   logic        depth_enable;
+  logic        depth_enable_next;
   logic [8:0]  rows_setting;
   logic [8:0]  frame_rows;
   logic        response_valid;
@@ -51,6 +56,9 @@ module rsld_refstream #(
   logic [8:0]  response_row;
   logic        response_last;
   logic        abort;
+
+  assign depth_enable_next = (cfg.calibration && !cfg.depth_enable && !seq_frame_start) ? depth_enable
+                                                                                      : cfg.depth_enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -63,7 +71,7 @@ module rsld_refstream #(
       response_last  <= 1'b0;
       abort          <= 1'b0;
     end else begin
-      depth_enable   <= cfg.depth_enable;
+      depth_enable   <= depth_enable_next && !abort;
       rows_setting   <= cfg.rows;
       response_valid <= ref_rsp_valid;
       response_data  <= ref_rsp_data;
@@ -748,7 +756,7 @@ module rsld_refstream #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) ref_ready <= 1'b0;
-    else        ref_ready <= ready_now && !group_load && !abort && (fill_disabled != cfg.depth_enable);
+    else        ref_ready <= ready_now && !group_load && !abort && (fill_disabled != depth_enable_next);
   end
 
 `ifndef SYNTHESIS
@@ -760,7 +768,7 @@ module rsld_refstream #(
   end
 `endif
 
-  // Late reference row
+  // Late reference row, counted only while the sequencer wants a group in a frame
   logic [MW-1:0] wait_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -768,11 +776,12 @@ module rsld_refstream #(
       wait_count  <= '0;
       ref_missing <= 1'b0;
     end else begin
-      if (group_load) wait_count <= '0;
-      else if (!ready_now && wait_count != '1) wait_count <= wait_count + 1'b1;
+      if (group_load || seq_frame_start) wait_count <= '0;
+      else if (group_wanted && !ready_now && wait_count != '1) wait_count <= wait_count + 1'b1;
 
       if (seq_frame_start) ref_missing <= 1'b0;
-      else if (depth_enable && !rows_ready && wait_count > MW'(D + TURNAROUND)) ref_missing <= 1'b1;
+      else if (depth_enable && group_wanted && !rows_ready && wait_count > MW'(D + TURNAROUND))
+        ref_missing <= 1'b1;
     end
   end
 
