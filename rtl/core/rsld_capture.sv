@@ -19,6 +19,7 @@ module rsld_capture #(
   output logic [9:0]  bin_col,
   output logic [8:0]  bin_row,
   output logic [7:0]  bin_frame,
+  output logic [8:0]  bin_rows,
   output logic        bin_sof,
   output logic        bin_replaced,
   output logic        bin_abort,
@@ -171,7 +172,7 @@ module rsld_capture #(
   logic [8:0]  row_last_cfg;
 
   assign {cfg_run, cfg_rows, cfg_line} = cfg_pclk;
-  assign row_last_cfg = (cfg_rows < 9'd16) ? 9'd15 : (cfg_rows > 9'd480) ? 9'd479 : cfg_rows - 1'b1;
+  assign row_last_cfg = (cfg_rows < 9'd16) ? 9'd15 : (cfg_rows > 9'(ROWS_MAX)) ? 9'(ROWS_MAX - 1) : cfg_rows - 1'b1;
   assign line_last    = RANGE ? {row_last, 1'b1} : {1'b0, row_last};
 
   // The wide compares of the slot decisions are made a cycle early on the next counter
@@ -629,7 +630,7 @@ module rsld_capture #(
       emit_lost  = emit_valid;
     end else if (marker_pending) begin
       word_valid = bin_room;
-      word_data  = {KIND_MARKER, 23'd0, marker_run, frame_id};
+      word_data  = {KIND_MARKER, 14'd0, row_last, marker_run, frame_id};
       emit_lost  = emit_valid;
     end else if (emit_valid && !emit_clash) begin
       word_valid     = bin_room;
@@ -908,6 +909,7 @@ module rsld_capture #(
       bin_col        <= '0;
       bin_row        <= '0;
       bin_frame      <= '0;
+      bin_rows       <= 9'd16;
       bin_sof        <= 1'b0;
       bin_replaced   <= 1'b0;
       bin_abort      <= 1'b0;
@@ -937,6 +939,7 @@ module rsld_capture #(
             waiting   <= 1'b0;
             in_frame  <= fifo_rd_data[8];
             bin_frame <= fifo_rd_data[7:0];
+            bin_rows  <= fifo_rd_data[17:9] + 1'b1;
           end
           KIND_ABORT: begin
             if (in_frame) bin_abort <= 1'b1;

@@ -66,6 +66,10 @@ module rsld_core #(
   logic [9:0]  bin_col;
   logic [8:0]  bin_row;
   logic [7:0]  bin_frame;
+
+  // Capture takes the frame height at VSYNC and every later unit takes it from the
+  // frame, so a FRAME_ROWS write never gives two units different heights for one frame.
+  logic [8:0]  bin_rows;
   logic        bin_sof;
   logic        bin_replaced;
   logic        bin_abort;
@@ -81,9 +85,11 @@ module rsld_core #(
   logic [4:0]  next_group;
   logic        group_load;
   logic        seq_frame_start;
+  logic [8:0]  frame_rows;
 
   logic                   scene_ready;
   logic [7:0]             scene_frame;
+  logic [8:0]             scene_rows;
   logic                   scene_new_frame;
   logic                   scene_abort;
   logic [L-1:0][4:0]      s_enter;
@@ -145,7 +151,7 @@ module rsld_core #(
   rsld_capture #(.VARIANT(VARIANT)) u_capture (
     .pclk, .pclk_rst_n, .sensor_data, .sensor_hsync, .sensor_vsync,
     .core_clk, .core_rst_n(core_rst_n_capture), .cfg,
-    .bin_valid, .bin_pixel, .bin_col, .bin_row, .bin_frame, .bin_sof,
+    .bin_valid, .bin_pixel, .bin_col, .bin_row, .bin_frame, .bin_rows, .bin_sof,
     .bin_replaced, .bin_abort,
     .usb_clk, .usb_rst_n,
     .ir_valid, .ir_ready, .ir_data, .ir_last,
@@ -153,26 +159,26 @@ module rsld_core #(
   );
 
   rsld_scene #(.VARIANT(VARIANT)) u_scene (
-    .clk(core_clk), .rst_n(core_rst_n_scene), .cfg,
-    .bin_valid, .bin_pixel, .bin_col, .bin_row, .bin_frame, .bin_sof,
+    .clk(core_clk), .rst_n(core_rst_n_scene),
+    .bin_valid, .bin_pixel, .bin_col, .bin_row, .bin_frame, .bin_rows, .bin_sof,
     .bin_replaced, .bin_abort,
     .next_pass, .next_group, .group_load, .seq_frame_start,
-    .scene_ready, .scene_frame, .scene_new_frame, .scene_abort,
+    .scene_ready, .scene_frame, .scene_rows, .scene_new_frame, .scene_abort,
     .s_enter, .s_leave, .s_sum, .s_dev
   );
 
   rsld_refstream #(.VARIANT(VARIANT)) u_refstream (
     .clk(core_clk), .rst_n(core_rst_n_refstream), .cfg,
-    .next_pass, .next_group, .group_load, .seq_frame_start,
+    .next_pass, .next_group, .group_load, .seq_frame_start, .frame_rows,
     .ref_ready, .r_enter, .r_leave, .r_sum, .r_recip, .ref_missing,
     .ref_req_valid, .ref_req_ready, .ref_req_row,
     .ref_rsp_valid, .ref_rsp_data, .ref_rsp_row, .ref_rsp_last, .ref_abort
   );
 
   rsld_correlator #(.VARIANT(VARIANT)) u_correlator (
-    .clk(core_clk), .rst_n(core_rst_n_correlator), .cfg,
-    .next_pass, .next_group, .group_load, .seq_frame_start,
-    .scene_ready, .scene_frame, .scene_new_frame, .scene_abort,
+    .clk(core_clk), .rst_n(core_rst_n_correlator),
+    .next_pass, .next_group, .group_load, .seq_frame_start, .frame_rows,
+    .scene_ready, .scene_frame, .scene_rows, .scene_new_frame, .scene_abort,
     .s_enter, .s_leave, .s_sum, .s_dev,
     .ref_ready, .r_enter, .r_leave, .r_sum, .r_recip,
     .res_valid, .res_row, .res_col, .res_best,
@@ -181,11 +187,13 @@ module rsld_core #(
     .pass_overruns
   );
 
+  // The peak stage samples the sequencer's height at its frame start, which comes
+  // during the first pass, long before the sequencer can start another frame.
   rsld_peak #(.VARIANT(VARIANT)) u_peak (
     .clk(core_clk), .rst_n(core_rst_n_peak), .cfg,
     .res_valid, .res_row, .res_col, .res_best,
     .res_kb, .res_kl, .res_kr, .res_k2, .res_dev,
-    .res_frame_start, .res_frame, .res_frame_end, .res_frame_abort,
+    .res_frame_start, .res_frame, .res_frame_end, .res_frame_abort, .frame_rows,
     .pk_valid, .pk_row, .pk_col, .pk_dsub, .pk_best, .pk_conf, .pk_reason,
     .pk_frame_start, .pk_frame, .pk_frame_end, .pk_frame_abort
   );

@@ -5,19 +5,17 @@ module rsld_correlator #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
-  // only the frame height is taken from the settings
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  rsld_pkg::core_config_t cfg,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // group loads
   output logic [8:0]           next_pass,
   output logic [4:0]           next_group,
   output logic                 group_load,
   output logic                 seq_frame_start,
+  output logic [8:0]           frame_rows,
 
   input  logic                 scene_ready,
   input  logic [7:0]           scene_frame,
+  input  logic [8:0]           scene_rows,
   input  logic                 scene_new_frame,
   input  logic                 scene_abort,
   input  logic [rsld_pkg::lanes(VARIANT)-1:0][4:0]  s_enter,
@@ -71,9 +69,8 @@ module rsld_correlator #(
 
   rsld_sequencer #(.D(D), .L(L), .G(G), .TURNAROUND(turnaround(VARIANT))) u_sequencer (
     .clk, .rst_n,
-    .cfg_rows (cfg.rows),
-    .scene_ready, .ref_ready, .scene_frame, .scene_new_frame, .scene_abort,
-    .next_pass, .next_group, .group_load, .seq_frame_start, .load_next,
+    .scene_ready, .ref_ready, .scene_frame, .scene_rows, .scene_new_frame, .scene_abort,
+    .next_pass, .next_group, .group_load, .seq_frame_start, .load_next, .frame_rows,
     .issue_valid, .issue_position, .issue_first, .issue_last, .issue_addr,
     .issue_pass, .issue_column, .issue_pass0, .issue_skip, .issue_group0,
     .issue_frame_first, .issue_frame_last, .issue_frame, .issue_abort,

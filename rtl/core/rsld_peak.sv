@@ -25,6 +25,7 @@ module rsld_peak #(
   input  logic [7:0]               res_frame,
   input  logic                     res_frame_end,
   input  logic                     res_frame_abort,
+  input  logic [8:0]               frame_rows,
 
   output logic                     pk_valid,
   output logic [8:0]               pk_row,
@@ -132,7 +133,7 @@ module rsld_peak #(
       result_frame_abort      <= res_frame_abort;
       settings.depth_enable   <= cfg.depth_enable;
       settings.calibration    <= cfg.calibration;
-      settings.rows           <= cfg.rows;
+      settings.rows           <= frame_rows;
       settings.texture_min    <= cfg.texture_min;
       settings.ncc_min        <= cfg.ncc_min;
       settings.confidence_min <= cfg.confidence_min;

@@ -12,6 +12,7 @@ module rsld_refstream #(
   input  logic [4:0]             next_group,
   input  logic                   group_load,
   input  logic                   seq_frame_start,
+  input  logic [8:0]             frame_rows,
 
   output logic                   ref_ready,
   output logic [rsld_pkg::lanes(VARIANT)-1:0][4:0]  r_enter,
@@ -42,10 +43,8 @@ module rsld_refstream #(
 
   // Local settings and response port
   // The shell drives cfg and the response port from far across the die, so both are
-  // registered on arrival. Rows are taken at the frame start, like the sequencer does.
+  // registered on arrival.
   logic        depth_enable;
-  logic [8:0]  rows_setting;
-  logic [8:0]  frame_rows;
   logic        response_valid;
   logic [31:0] response_data;
   logic [8:0]  response_row;
@@ -55,8 +54,6 @@ module rsld_refstream #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       depth_enable   <= 1'b0;
-      rows_setting   <= 9'd16;
-      frame_rows     <= 9'd16;
       response_valid <= 1'b0;
       response_data  <= '0;
       response_row   <= '0;
@@ -64,18 +61,11 @@ module rsld_refstream #(
       abort          <= 1'b0;
     end else begin
       depth_enable   <= cfg.depth_enable;
-      rows_setting   <= cfg.rows;
       response_valid <= ref_rsp_valid;
       response_data  <= ref_rsp_data;
       response_row   <= ref_rsp_row;
       response_last  <= ref_rsp_last;
       abort          <= ref_abort;
-
-      if (seq_frame_start) begin
-        if (rows_setting < 9'd16)                        frame_rows <= 9'd16;
-        else if (rows_setting > 9'(ROWS_MAX))            frame_rows <= 9'(ROWS_MAX);
-        else                                             frame_rows <= rows_setting;
-      end
     end
   end
 

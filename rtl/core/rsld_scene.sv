@@ -5,7 +5,6 @@ module rsld_scene #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  rsld_pkg::core_config_t cfg,
 
   // binned stream
   input  logic        bin_valid,
@@ -13,6 +12,7 @@ module rsld_scene #(
   input  logic [9:0]  bin_col,
   input  logic [8:0]  bin_row,
   input  logic [7:0]  bin_frame,
+  input  logic [8:0]  bin_rows,
   input  logic        bin_sof,
   input  logic        bin_replaced,
   input  logic        bin_abort,
@@ -25,6 +25,7 @@ module rsld_scene #(
 
   output logic        scene_ready,
   output logic [7:0]  scene_frame,
+  output logic [8:0]  scene_rows,
   output logic        scene_new_frame,
   output logic        scene_abort,
   output logic [rsld_pkg::lanes(VARIANT)-1:0][4:0]  s_enter,
@@ -40,10 +41,8 @@ module rsld_scene #(
   localparam int ITEMS = L + 8;
 
   logic replaced_unused;
-  logic cfg_rest_unused;
 
   assign replaced_unused = bin_replaced;
-  assign cfg_rest_unused = ^{cfg};
 
   // incoming frame
 
@@ -56,9 +55,6 @@ module rsld_scene #(
   logic [8:0] rows_of  [2];
   logic [8:0] last_of  [2];
   logic [8:0] avail_of [2];
-  logic [8:0] rows_clamped;
-
-  assign rows_clamped = (cfg.rows < 9'd16) ? 9'd16 : (cfg.rows > 9'd480) ? 9'd480 : cfg.rows;
 
   // normalized row buffer halves
   logic [1:0] pp_busy;
@@ -140,10 +136,6 @@ module rsld_scene #(
         pixel_take = 1'b1;
       end
     end
-
-    // Cut a frame that the sequencer runs past its last row, which happens only when the
-    // two latched different heights. Otherwise neither side would ever finish it.
-    if (seq_active && seq_started && !group_load && next_pass >= merge_rows) cut_merge = 1'b1;
   end
 
   // normalization
@@ -239,6 +231,7 @@ module rsld_scene #(
       seq_active      <= 1'b0;
       seq_started     <= 1'b0;
       scene_frame     <= '0;
+      scene_rows      <= 9'd16;
       scene_new_frame <= 1'b0;
       scene_abort     <= 1'b0;
     end else begin
@@ -282,6 +275,7 @@ module rsld_scene #(
         seq_started     <= 1'b0;
         scene_new_frame <= 1'b1;
         scene_frame     <= merge_id;
+        scene_rows      <= merge_rows;
       end
 
       if (seq_active && (seq_frame_start || group_load)) seq_started <= 1'b1;
@@ -317,9 +311,9 @@ module rsld_scene #(
         in_adopted         <= 1'b0;
         in_gen             <= next_gen;
         in_id              <= bin_frame;
-        in_rows            <= rows_clamped;
-        rows_of[next_gen]  <= rows_clamped;
-        last_of[next_gen]  <= rows_clamped - 1'b1;
+        in_rows            <= bin_rows;
+        rows_of[next_gen]  <= bin_rows;
+        last_of[next_gen]  <= bin_rows - 1'b1;
         avail_of[next_gen] <= '0;
         for (int h = 0; h < 2; h++) if (pp_gen[h] == next_gen) pp_busy[h] <= 1'b0;
       end

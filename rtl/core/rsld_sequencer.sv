@@ -9,12 +9,12 @@ module rsld_sequencer #(
 ) (
   input  logic          clk,
   input  logic          rst_n,
-  input  logic [8:0]    cfg_rows,
 
   // providers
   input  logic          scene_ready,
   input  logic          ref_ready,
   input  logic [7:0]    scene_frame,
+  input  logic [8:0]    scene_rows,
   input  logic          scene_new_frame,
   input  logic          scene_abort,
   output logic [8:0]    next_pass,
@@ -22,6 +22,7 @@ module rsld_sequencer #(
   output logic          group_load,
   output logic          seq_frame_start,
   output logic          load_next,
+  output logic [8:0]    frame_rows,
 
   // position issue, one cycle ahead of lane stage 0
   output logic          issue_valid,
@@ -47,7 +48,7 @@ module rsld_sequencer #(
   logic       group_zero;
   logic       pending;
   logic [7:0] pending_frame;
-  logic [8:0] frame_rows;
+  logic [8:0] pending_rows;
   logic [7:0] frame_number;
 
   logic       abort_now, start_now, last_group, last_pass;
@@ -59,24 +60,13 @@ module rsld_sequencer #(
   assign load_next  = in_frame && !abort_now && !seq_frame_start && !group_load
                       && scene_ready && ref_ready && (!issue_valid || issue_last);
 
-  // clamp the frame height to 16..480
-  logic [8:0] rows_clamped;
-
-  always_comb begin
-    if (cfg_rows < 9'd16)
-      rows_clamped = 9'd16;
-    else if (cfg_rows > 9'(rsld_pkg::ROWS_MAX))
-      rows_clamped = 9'(rsld_pkg::ROWS_MAX);
-    else
-      rows_clamped = cfg_rows;
-  end
-
   // frame state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_frame        <= 1'b0;
       pending         <= 1'b0;
       pending_frame   <= '0;
+      pending_rows    <= 9'd16;
       frame_rows      <= 9'd16;
       frame_number    <= '0;
       seq_frame_start <= 1'b0;
@@ -89,6 +79,7 @@ module rsld_sequencer #(
       if (scene_new_frame) begin
         pending       <= 1'b1;
         pending_frame <= scene_frame;
+        pending_rows  <= scene_rows;
       end else if (scene_abort && !in_frame) begin
         pending       <= 1'b0;
       end
@@ -98,7 +89,7 @@ module rsld_sequencer #(
       end else if (start_now) begin
         in_frame     <= 1'b1;
         pending      <= 1'b0;
-        frame_rows   <= rows_clamped;
+        frame_rows   <= pending_rows;
         frame_number <= pending_frame;
         next_pass    <= '0;
         next_group   <= '0;

@@ -31,13 +31,12 @@ module tb_correlator;
   logic [31:0] plan        [64];
   logic [15:0] delays      [FRAMES_MAX * ROWS_CASE * 32 * 2];
 
-  core_config_t cfg;
-
   logic [8:0]  next_pass;
   logic [4:0]  next_group;
   logic        group_load, seq_frame_start;
   logic        scene_ready, ref_ready;
   logic [7:0]  scene_frame;
+  logic [8:0]  scene_rows, frame_rows_seen;
   logic        scene_new_frame, scene_abort;
   logic [L-1:0][4:0]  s_enter, s_leave, r_enter, r_leave;
   logic [L-1:0][11:0] s_sum, r_sum;
@@ -55,9 +54,9 @@ module tb_correlator;
   logic [15:0] pass_overruns;
 
   rsld_correlator #(.VARIANT(VARIANT)) dut (
-    .clk, .rst_n, .cfg,
-    .next_pass, .next_group, .group_load, .seq_frame_start,
-    .scene_ready, .scene_frame, .scene_new_frame, .scene_abort,
+    .clk, .rst_n,
+    .next_pass, .next_group, .group_load, .seq_frame_start, .frame_rows(frame_rows_seen),
+    .scene_ready, .scene_frame, .scene_rows, .scene_new_frame, .scene_abort,
     .s_enter, .s_leave, .s_sum, .s_dev,
     .ref_ready, .r_enter, .r_leave, .r_sum, .r_recip,
     .res_valid, .res_row, .res_col, .res_best,
@@ -146,7 +145,7 @@ module tb_correlator;
     log_file = $fopen({path, "events.txt"}, "w");
     if (log_file == 0) $fatal(1, "cannot open the event log");
 
-    cfg = '0;
+    scene_rows = 9'd16;
     scene_ready = 1'b0;
     ref_ready = 1'b0;
     scene_new_frame = 1'b0;
@@ -169,12 +168,12 @@ module tb_correlator;
       abort_kind   = int'(plan[5 + current * 7]);
       abort_offset = int'(plan[6 + current * 7]);
       gap          = int'(plan[7 + current * 7]);
-      cfg.rows = 9'(frame_rows);
 
       // announce the frame unless an abort by new frame already did
       if (current == 0 || int'(plan[5 + (current - 1) * 7]) != 2) begin
         repeat (gap) @(negedge clk);
         scene_frame = 8'(frame_number);
+        scene_rows = 9'(frame_rows);
         scene_new_frame = 1'b1;
         @(negedge clk);
         scene_new_frame = 1'b0;
@@ -183,6 +182,8 @@ module tb_correlator;
                current, frame_number, frame_rows, cycle);
 
       while (!seq_frame_start) @(negedge clk);
+      if (frame_rows_seen != 9'(frame_rows))
+        $fatal(1, "tb: sequencer took %0d rows for a frame of %0d", frame_rows_seen, frame_rows);
       since_load = 0;
       waiting = 1'b1;
       frame_done = 1'b0;
@@ -202,6 +203,7 @@ module tb_correlator;
             scene_abort = 1'b1;
           end else begin
             scene_frame = 8'(int'(plan[1 + (current + 1) * 7]));
+            scene_rows = 9'(int'(plan[2 + (current + 1) * 7]));
             scene_new_frame = 1'b1;
           end
           @(negedge clk);

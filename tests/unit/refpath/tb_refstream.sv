@@ -43,7 +43,7 @@ module tb_refstream;
 
   rsld_refstream #(.VARIANT(VARIANT)) dut (
     .clk, .rst_n, .cfg,
-    .next_pass, .next_group, .group_load, .seq_frame_start,
+    .next_pass, .next_group, .group_load, .seq_frame_start, .frame_rows(9'(ROWS)),
     .ref_ready, .r_enter, .r_leave, .r_sum, .r_recip, .ref_missing,
     .ref_req_valid, .ref_req_ready, .ref_req_row,
     .ref_rsp_valid, .ref_rsp_data, .ref_rsp_row, .ref_rsp_last, .ref_abort

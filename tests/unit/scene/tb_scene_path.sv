@@ -74,6 +74,7 @@ module tb_scene_path;
   logic [9:0]  bin_col;
   logic [8:0]  bin_row;
   logic [7:0]  bin_frame;
+  logic [8:0]  bin_rows;
   logic        ir_valid, ir_ready, ir_last;
   logic [31:0] ir_data;
   logic [15:0] lines_replaced;
@@ -83,7 +84,7 @@ module tb_scene_path;
   rsld_capture #(.VARIANT(VARIANT)) u_capture (
     .pclk, .pclk_rst_n, .sensor_data, .sensor_hsync, .sensor_vsync,
     .core_clk, .core_rst_n, .cfg,
-    .bin_valid, .bin_pixel, .bin_col, .bin_row, .bin_frame, .bin_sof, .bin_replaced, .bin_abort,
+    .bin_valid, .bin_pixel, .bin_col, .bin_row, .bin_frame, .bin_rows, .bin_sof, .bin_replaced, .bin_abort,
     .usb_clk, .usb_rst_n, .ir_valid, .ir_ready, .ir_data, .ir_last,
     .lines_replaced, .capture_synced, .frames_ir_lost
   );
@@ -94,15 +95,16 @@ module tb_scene_path;
   logic       seq_frame_start = 1'b0;
   logic       scene_ready, scene_new_frame, scene_abort;
   logic [7:0] scene_frame;
+  logic [8:0] scene_rows;
   logic [L-1:0][4:0]  s_enter, s_leave;
   logic [L-1:0][11:0] s_sum;
   logic [L-1:0][20:0] s_dev;
 
   rsld_scene #(.VARIANT(VARIANT)) u_scene (
-    .clk(core_clk), .rst_n(core_rst_n), .cfg,
-    .bin_valid, .bin_pixel, .bin_col, .bin_row, .bin_frame, .bin_sof, .bin_replaced, .bin_abort,
+    .clk(core_clk), .rst_n(core_rst_n),
+    .bin_valid, .bin_pixel, .bin_col, .bin_row, .bin_frame, .bin_rows, .bin_sof, .bin_replaced, .bin_abort,
     .next_pass, .next_group, .group_load, .seq_frame_start,
-    .scene_ready, .scene_frame, .scene_new_frame, .scene_abort,
+    .scene_ready, .scene_frame, .scene_rows, .scene_new_frame, .scene_abort,
     .s_enter, .s_leave, .s_sum, .s_dev
   );
 
@@ -211,7 +213,7 @@ module tb_scene_path;
 
   always @(posedge core_clk) begin
     if (core_rst_n && scene_new_frame) begin
-      if (new_pending) protocol_errors++;
+      if (new_pending || scene_rows != 9'(rows)) protocol_errors++;
       new_pending <= 1'b1;
       $fdisplay(event_file, "new %0d %0.3f", scene_frame, $realtime / 1000.0);
       $display("tb: %0.3f us scene frame %0d ready", $realtime / 1000.0, scene_frame);
