@@ -405,7 +405,7 @@ The registers are 32 bits wide in the ctrl domain, at byte addresses. Address bi
      - 8:0
      - RW
      - 480
-     - matching rows per frame. A write is clamped to 16 to 480 (any value with bits 31:9 set reads 480) and reads back clamped. At frame start. Write it only while run is clear, or the frame at the change can be cut.
+     - matching rows per frame. A write is clamped to 16 to 480 (any value with bits 31:9 set reads 480) and reads back clamped. At the next VSYNC rise, for every unit.
    * - 0x03C
      - LINE_PCLK
      - 15:0
@@ -595,7 +595,7 @@ Where requests meet
    * - Requests
      - Outcome
    * - A register write during a frame
-     - The ctrl register changes at once. A core setting reaches the core within about 0.1 us and takes effect at the next frame start of the unit that uses it, so one frame uses one value of each field. Two writes that belong together (DEPTH_A and DEPTH_B, for example) can land on either side of a frame start, and that frame then uses the new A with the old B. Write them while CONTROL bit 0 is clear to avoid it. FRAME_ROWS is the exception, see the register table.
+     - The ctrl register changes at once. A core setting reaches the core within about 0.1 us and takes effect at the next frame start of the unit that uses it, so one frame uses one value of each field. Two writes that belong together (DEPTH_A and DEPTH_B, for example) can land on either side of a frame start, and that frame then uses the new A with the old B. Write them while CONTROL bit 0 is clear to avoid it.
    * - Register reads while frames stream
      - The read is executed at once, and its REG_DATA waits for the end of the packet in progress (see Stream rules). A later read, and the commands behind it, wait until that REG_DATA has been queued. A later write goes ahead.
    * - A write and a read of the same register in consecutive commands

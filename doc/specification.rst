@@ -231,7 +231,7 @@ The core is split into units with the ports listed in ``rtl/core/rsld_core.sv``.
 Group loads
 ~~~~~~~~~~~
 
-The correlator contains the sequencer. It drives ``next_pass`` and ``next_group``, the group that will be loaded next, and ``seq_frame_start`` for one cycle when it begins pass 0 of a new frame. Each provider (scene and reference) raises its ready (``scene_ready``, ``ref_ready``) when its vectors for (next_pass, next_group) are valid and holds them stable for two cycles after ``group_load``. The sequencer pulses ``group_load`` for one cycle when both are ready and advances to the next group. The lanes take the load through a registered fan-out tree and capture the vectors two cycles after ``group_load``. Groups of one pass are loaded every D cycles with no gap. The providers must therefore have the vectors of group g+1 ready within D cycles of the load of group g. The only gaps are between passes, within the turnaround budget when the data is ready.
+The correlator contains the sequencer. It drives ``next_pass`` and ``next_group``, the group that will be loaded next, ``seq_frame_start`` for one cycle when it begins pass 0 of a new frame, and ``frame_rows``, the row count of that frame. Each provider (scene and reference) raises its ready (``scene_ready``, ``ref_ready``) when its vectors for (next_pass, next_group) are valid and holds them stable for two cycles after ``group_load``. The sequencer pulses ``group_load`` for one cycle when both are ready and advances to the next group. The lanes take the load through a registered fan-out tree and capture the vectors two cycles after ``group_load``. Groups of one pass are loaded every D cycles with no gap. The providers must therefore have the vectors of group g+1 ready within D cycles of the load of group g. The only gaps are between passes, within the turnaround budget when the data is ready.
 
 For lane k of group g in pass p, with ``c = g*L + k`` (values 0 for columns outside 0 to 639, and for rows below 0):
 
@@ -254,7 +254,7 @@ The scene store holds 16 normalized rows, each column in one 80-bit word: the te
 Scene frames
 ~~~~~~~~~~~~
 
-The scene provider raises ``scene_new_frame`` for one cycle when row 0 of a new frame is ready and reports the frame number in ``scene_frame``. The sequencer starts pass 0 of that frame at its next pass boundary. ``scene_abort`` (one cycle) tells the sequencer that the current frame was cut (clock loss, store overrun, or a newer frame that needs the store). The sequencer then abandons the frame, raises ``res_frame_abort`` and waits for the next new frame. A new frame that arrives while the sequencer is inside a frame is treated the same way, and the new frame starts at once.
+The scene provider raises ``scene_new_frame`` for one cycle when row 0 of a new frame is ready and reports the frame number in ``scene_frame`` and its row count in ``scene_rows``. The sequencer starts pass 0 of that frame at its next pass boundary. ``scene_abort`` (one cycle) tells the sequencer that the current frame was cut (clock loss, store overrun, or a newer frame that needs the store). The sequencer then abandons the frame, raises ``res_frame_abort`` and waits for the next new frame. A new frame that arrives while the sequencer is inside a frame is treated the same way, and the new frame starts at once.
 
 Two frames can meet in the store when the core is late at the end of a frame and the next frame's first rows arrive. The newer frame always wins: when a row of the incoming frame needs a buffer that still holds a row of the older frame, the older frame is cut and reported with FRAME_END bit 3.
 
@@ -273,7 +273,7 @@ The peak stage turns results into pixels and emits every pixel of rows 0 to rows
 Settings
 ~~~~~~~~
 
-The register file passes the core settings to the core as one snapshot, and each unit takes the fields it uses at its own frame start: capture takes run, rows and line period at the VSYNC rise, the scene store and the sequencer take rows at their frame starts, the peak stage takes depth enable and the thresholds, and the output unit takes A, B and region_min. A write therefore takes effect at the next frame start of the unit that uses it. Because the units start a frame at different times, a FRAME_ROWS write that lands between the capture's VSYNC and the sequencer's frame start makes the two disagree, and the scene store cuts that frame. Change FRAME_ROWS while CONTROL bit 0 is clear to avoid losing a frame.
+The register file passes the core settings to the core as one snapshot, and each unit takes the fields it uses at its own frame start: capture takes run, rows and line period at the VSYNC rise, the peak stage takes depth enable and the thresholds, and the output unit takes A, B and region_min. A write therefore takes effect at the next frame start of the unit that uses it. The row count travels with the frame, and the scene store, the sequencer, the reference streamer and the peak stage all use the count that capture took at that frame's VSYNC rise. A FRAME_ROWS write at any time therefore takes effect in every unit with the next VSYNC rise.
 
 Sensor timing
 -------------
