@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed against the requirements before design work. Each finding below came with a concrete failing case, and each changed the plan as stated. No requirement was eased. Rows R1 to R11 are the findings of that review. Rows C1 to C5 come from a later reading of the plan, and each of them held. Rows T1 to T10 come from the review of the changes made for timing closure and the full-rate bridge, rows T11 to T18 from the review of the core retiming, rows T19 to T27 from the review of the changes that closed Range, rows F1 to F10 from the review of Fast at 120 positions and of its two retiming changes, and rows S1 to S17 from the review of the shell revision.
+The architecture was reviewed against the requirements before design work. Each finding below came with a concrete failing case, and each changed the plan as stated. No requirement was eased. Rows R1 to R11 are the findings of that review. Rows C1 to C5 come from a later reading of the plan, and each of them held. Rows T1 to T10 come from the review of the changes made for timing closure and the full-rate bridge, rows T11 to T18 from the review of the core retiming, rows T19 to T27 from the review of the changes that closed Range, rows F1 to F10 from the review of Fast at 120 positions and of its two retiming changes, rows S1 to S17 from the review of the shell revision, and rows V1 to V10 from the verification of release 1.2 against the requirements and the documents.
 
 Architecture review
 -------------------
@@ -453,3 +453,68 @@ The shell revision adds a taken bit per slot to the bridge write queue, with BRI
      - The shell revision has not been placed and routed. The input delays, the retimed FIFO write side and the training logic are new shell cells, so identical sites in both images, closure with hold on four seeds, the crossing bounds and the 24 delay steps of ``flow/io_delays.py`` are shown for none of them.
      - Changed. The shell was locked again on its strips at commit 19053e5 and both images were placed and routed on four seeds in its release run.
      - runs/release-19053e5: every image routed with the shell on the same sites, every crossing within its bound, hold met with 0.134 ns, 34 inputs at 24 steps in ``flow/io_delays.py``, and six of eight images meeting every clock (Range seeds 1, 3 and 4, Fast seeds 2, 3 and 4)
+
+Verification of release 1.2
+---------------------------
+
+Release 1.2 was checked against the requirements and the project's documents by running the top-level testbench on directed cases and by reading the RTL and the flow. Each row below gave a wrong result on the RTL or flow of release 1.2, and each test named in the last column failed there and passes now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 27 30 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - V1
+     - major
+     - Range. VSYNC rises at pixel 160 of sensor line 6 while HSYNC is high, and the next frame's line 0 starts 200 PCLK later. The zero completion of the cut IR_ROW still runs, one word per PCLK, when the new line opens its packet, so the cut row carries an IR_ROW header and the next frame's pixels.
+     - Changed in the RTL. A cut row is closed at once on the pclk side with one cut word, and the usb side fills it with zeros to its full length, so the next line can open its own packet in the next cycle. A line whose HSYNC rises with the VSYNC rise opens no packet.
+     - ``tests/top/run_top.py --test line_cuts`` (Range), cuts at pixels 160 and 1,000 of line 6
+   * - V2
+     - major
+     - Range. PCLK stops at pixel 600 of sensor line 10 and stays stopped. The zero completion of the open IR_ROW needs PCLK, so the bridge merge waits on the IR source, and no FRAME_END or REG_DATA leaves until PCLK returns.
+     - Changed in the RTL. The clock loss that the core side declares reaches the usb side through a level synchronizer, and the usb side completes the open packet with zeros once the IR FIFO holds no more of its words. Words of that packet that the pclk side writes before its resync are dropped on the usb side.
+     - ``--test line_cuts`` (IR_ROW complete and FRAME_END with bit 3 within 30 us of the stop, REG_DATA of a STATUS read within 10 us)
+   * - V3
+     - major
+     - Either variant. A 45 us host stall starts with the FIFO empty after DEPTH_ROW 8 of a 16-row frame. The seven rows after the last matching row enter the bridge FIFO back to back, 4,487 words in about 50 us, and the last row does not fit.
+     - Changed in the RTL and the specification. The post filter paces the bottom border rows and the flush rows to the longest row spacing of the frame, and the depth and IR stall limits and the latency are derived again in the Output discard rule and the latency table.
+     - ``--test flush_stall`` (Range and Fast), stalls after DEPTH_ROW 8 and DEPTH_ROW 5
+   * - V4
+     - major
+     - Either variant. Calibration mode is set at sensor line 20 (Range) or 10 (Fast) of a frame with depth. The streamer drops its reference rows at once while the peak stage keeps depth enabled, so rows 4 to 11 read reason 2.
+     - Changed in the RTL. The streamer takes calibration mode at its frame start, and a lost reference or an abort still drops its rows at once.
+     - ``--test calibration_reload`` (Range), frame 1
+   * - V5
+     - major
+     - Either variant. FRAME_ROWS goes from 20 to 16 just after the VSYNC rise of a frame. The scene store takes 20 at the frame's first pixel and the sequencer 16 at its frame start, the store never releases the frame, and the next frame is lost without FRAME_START, FRAME_END or a count.
+     - Changed in the RTL. The row count that capture takes at the VSYNC rise travels with the frame to the scene store, the sequencer, the streamer and the peak stage.
+     - ``--test frame_rows`` (Fast)
+   * - V6
+     - minor
+     - Either variant. REF_RELOAD is written at sensor line 8 of a frame with depth. The border pixels after the loss keep the depth enable of the frame start and read reason 1 instead of 9.
+     - Changed in the RTL. The emitter clears its enable with the first pixel of reason 9 or with a closing marker that shows the loss, and the left border of a row waits for the row's first matching pixel.
+     - ``--test calibration_reload``, frame 3
+   * - V7
+     - minor
+     - Either variant. With a reference loaded and every row served, STATUS bit 9 rises after the load and after each frame's last pass, because the late-row count runs between frames.
+     - Changed in the RTL. The count runs only while the sequencer is in a frame and wants a group (``group_wanted``).
+     - ``--test calibration_reload`` (STATUS 100 us after the load and 30 us after a FRAME_END), ``tests/unit/refpath`` ``tb_refstream``
+   * - V8
+     - major
+     - The HyperRAM-up level reaches the ctrl and core synchronizers from a LUT that decodes the controller's binary state. A state change of several bits can make a runt low, which aborts the core's rows and reloads the reference.
+     - Changed in the RTL, the shell and the flow. The level leaves an SCLK register, and ``flow/check_sync_sources.py`` fails any synchronizer whose first stage samples logic. The shell was locked again.
+     - ``make check-sync`` in CI on the shell, core and linked netlists (the shell of release 1.2 fails on ``u_up_ctrl`` and ``u_up_core``), ``tests/unit/flow/test_sync_sources.py``, and the structural test of ``flow/check_crossings.py`` on every routed image
+   * - V9
+     - major
+     - ``make pnr`` ran ``flow/io_delays.py`` without the expected step count, so any nonzero bridge input delay passed.
+     - Changed in the flow. The count is read from the DELAYG cells of the synthesized shell, and every routed image fails its I/O check for another count or a missing delay.
+     - ``tests/unit/flow/test_crossings.py`` (a planted 30-step input and an 18-step shell netlist fail), and every routed image of the release run
+   * - V10
+     - minor
+     - The routed column of the flash budget read not run, although MISO hold has the smallest margin and depends on the shortest routed path.
+     - Changed in the flow. ``flow/io_delays.py --flash`` prints the routed flash paths of every image, and the budget takes them from the release run.
+     - I/O timing budgets, section SPI flash, from the release run

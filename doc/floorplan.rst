@@ -21,15 +21,16 @@ The PLLs are in the four corners, the DQS, ECLK and CLKDIVF cells of the HyperRA
 Shell region
 ------------
 
-The shell pins are on three sides: the sensor and laser on the left edge (rows 29 to 44), the HyperRAM on the right edge (rows 17 to 29), and the bridge on the bottom edge and the lower right edge. The shell region is therefore made of three strips, each a rectangular region of its own, and every shell cell that the packer does not place itself is held in one of them by the unit it belongs to.
+The shell pins are on three sides: the sensor and laser on the left edge (rows 29 to 44), the HyperRAM on the right edge (rows 17 to 29), and the bridge on the bottom edge and the lower right edge. The shell region is therefore made of three strips, each a rectangular region of its own, and every shell cell that the packer does not place itself is held in one of them by the unit it belongs to. The safety monitor and the register file are held in the part of the bottom strip left of column 87, so that the bridge logic has the columns under its data pins (96 to 121) to itself.
 
-======  ===========  ==========  ===============================================================
-Strip   Columns      Rows        Shell units
-======  ===========  ==========  ===============================================================
-left    2 to 5       2 to 93     I2C master, laser driver, sensor inputs
-right   120 to 124   2 to 93     HyperRAM controller, PHY, FIFOs and flash loader (EBRs in column 120)
-bottom  2 to 124     86 to 93    bridge, register bus and file, safety monitor, clocks, resets
-======  ===========  ==========  ===============================================================
+===========  ===========  ==========  ===============================================================
+Strip        Columns      Rows        Shell units
+===========  ===========  ==========  ===============================================================
+left         2 to 5       2 to 93     I2C master, laser driver, sensor inputs
+right        120 to 124   2 to 93     HyperRAM controller, PHY, FIFOs and flash loader (EBRs in column 120)
+bottom left  2 to 87      86 to 93    safety monitor, register file
+bottom       2 to 124     86 to 93    bridge, register bus, clocks, resets and the rest of the shell
+===========  ===========  ==========  ===============================================================
 
 The strips are not one region. The placers of nextpnr 0.11.1 limit a region-held cell only by the bounding box of its region, which for all three strips is the whole die, and in the trials with one shell region the annealer made no progress (see Results).
 
