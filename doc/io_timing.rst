@@ -5,7 +5,7 @@ Each external interface of the camera is timed here by hand, because nextpnr-ecp
 
 Every figure marked "assumed" is a typical value for the kind of device named and must be replaced with the figure of the part on the board. The FPGA figures for the I/O registers are also assumed, and you must confirm them against the ECP5 family data sheet for speed grade 8 (external switching characteristics). Board trace delays are assumed, at about 7 ps/mm on inner layers. A margin is the slack left after the requirement, and a negative margin means the budget does not close.
 
-The column "Routed" is filled from the release run of the present layout with ``flow/io_delays.py``, which prints the routed delays between the pads and the I/O registers from the routed netlist and the timing report of nextpnr. That run has not been made at this revision, so the column reads "not run".
+The column "Routed" holds what nextpnr times of each path in the routed images of the release run, printed by ``flow/io_delays.py`` from the routed netlist and the timing report. nextpnr does not time the paths between a pad and its I/O register, so those rows read "not timed", and the fabric paths of the flash, which have no I/O register, are the only routed figures.
 
 Sensor
 ------
@@ -43,7 +43,7 @@ The sensor drives PCLK, D[9:0], HSYNC and VSYNC at 1.8 V and changes them on the
    * - PCLK ball to input register clock, and data ball to input register
      - 
      - 
-     - not run
+     - not timed
 
 The rising capture edge follows the launching falling edge by the low phase, and the next data change follows the capture edge by the high phase and the sensor's minimum clock to output.
 
@@ -113,7 +113,7 @@ The clock travels from the bridge to the FPGA. For signals into the FPGA the clo
      - -0.5
      - 0.5
      - assumed
-     - not run
+     - not timed
    * - FPGA input register setup and hold with the zero-delay PLL, without input delay
      - 1.0 setup
      - 0.5 hold
@@ -123,17 +123,17 @@ The clock travels from the bridge to the FPGA. For signals into the FPGA the clo
      - 0.42
      - 0.78
      - step and spread assumed
-     - not run
+     - not timed
    * - Insertion delay of the input delay at zero steps
      - 0.0
      - 0.15
      - assumed
-     - not run
+     - not timed
    * - FPGA output register clock to pad, and output enable and disable, LVCMOS33 at default drive
      - 1.5
      - 4.5
      - assumed
-     - not run
+     - not timed
 
 ==============================  ==========================================================  ==========
 Check                           Arithmetic                                                  Margin
@@ -499,7 +499,7 @@ LASER_EN and LASER_PULSE are output registers in the I/O cells on ctrl, which ru
    * - Output register clock to pad, global clock without PLL, LVCMOS18 (assumed)
      - 2.0
      - 6.0
-     - not run
+     - not timed
    * - Typical laser diode driver, enable input to optical output (assumed)
      - 20.0
      - 100.0

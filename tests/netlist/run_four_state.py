@@ -358,7 +358,8 @@ def compile_and_run(out, name, bench, sources, include, plusargs):
 
 
 # End of the whole-design run: the sensor start, every frame with three blanking
-# lines, and 200 us for the last rows to reach the host
+# lines, and 500 us for the last rows to reach the host. The rows after the last
+# matching row leave at the row rate, about 330 us in Range (specification, Latency).
 SENSOR_START_US = 25
 BLANK_LINES = 3
 LINE_PCLK = {"range": 1640, "fast": 2190}
@@ -366,7 +367,7 @@ LINE_PCLK = {"range": 1640, "fast": 2190}
 
 def design_limit(variant, rows, frames):
     lines = (2 * rows if variant == "range" else rows) + BLANK_LINES
-    return round(SENSOR_START_US + frames * lines * LINE_PCLK[variant] / 96.0 + 200.0)
+    return round(SENSOR_START_US + frames * lines * LINE_PCLK[variant] / 96.0 + 500.0)
 
 
 def run_design(args, ports, pins):

@@ -87,7 +87,7 @@ An unknown enable, select, reset or load gives the merge of the values it choose
 | `sensor_d`, `sensor_hsync`, `sensor_vsync` | one frame of 16 rows from 25 us with 3 blanking lines, lines of 1,640 PCLK (Range) or 2,190 PCLK (Fast), pseudo-random pixels |
 | `usb_wakeup_n` | high |
 
-Bidirectional pins have weak pulls: up on the flash, I2C and bridge pins, down on the HyperRAM pins. No flash or HyperRAM device is attached, so the loader finds an erased header and the reference is never loaded. Calibration mode lets the frame run with depth disabled (every pixel reason 9, FRAME_END 0x0011). The sensor does not wait for `sensor_reset_n`, which the FPGA does not need. The run ends 200 us after the last sensor line (`--limit-us` to change it, `--rows` and `--frames` for the frame).
+Bidirectional pins have weak pulls: up on the flash, I2C and bridge pins, down on the HyperRAM pins. No flash or HyperRAM device is attached, so the loader finds an erased header and the reference is never loaded. Calibration mode lets the frame run with depth disabled (every pixel reason 9, FRAME_END 0x0011). The sensor does not wait for `sensor_reset_n`, which the FPGA does not need. The run ends 500 us after the last sensor line, because the rows after the last matching row leave at the row rate (`--limit-us` to change it, `--rows` and `--frames` for the frame).
 
 ### Checks
 
