@@ -50,66 +50,75 @@ The test command that CI runs is `make test`. Stages rerun when the content of t
 
 ## Status
 
-Release 1.2 is stated from the release run of commit 19053e5 on a clean clone (`make release PYTHON=/usr/bin/python3`, record in runs/release-19053e5). It qualifies the revised shell, whose lock was written again at 19053e5. Range seed 1 and Fast seed 2 are the release images. Three stages of the run failed, each on the test side and each fixed afterwards without a change to the RTL, and one image seed of each variant missed a clock. The figures below come from that run unless they name another. Later commits change tests, test models, documents, records and the committed Fast seed, and CI passed on them (see the closing line of this section).
+The figures below come from the release run of commit 7dd4d3f on a clean clone (`make release PYTHON=/usr/bin/python3`, record in runs/release-7dd4d3f) unless they name another run. Nine of its eleven stages passed. The out-of-context stage failed on two units, and the four-state stage failed on its own time limit, which commit 3b490f0 corrects without a change to the RTL (known issues 1 and 2). Release 1.3 is therefore not stated, and release 1.2 (commit 19053e5, runs/release-19053e5) remains the last stated release. Range seed 1 and Fast seed 2 are the committed images, both set before the run.
 
-What changed at the pins in release 1.2, so the interface timing must be qualified again:
+The shell of 7dd4d3f differs from that of release 1.2 in one register: the HyperRAM-up level leaves an SCLK register on its way to the ctrl and core synchronizers. The shell was locked again (constraints/shell_sites.txt, commit 8fb8c1c), so the interface timing must be qualified again for the new placement of the shell's fabric. Nothing changed at the pins. The flash paths, which have no I/O registers, are the only routed figures of the I/O timing budgets. The core was repaired for cut IR rows, a PCLK stop during an IR row, host stalls at the frame-end flush, calibration mode and FRAME_ROWS changed inside a frame, border pixels after a reference loss and a false streamer error between frames (design review, rows V1 to V10). No ECO was used.
+
+| Target | State | Figure and run |
+|---|---|---|
+| Bit-exact model of both variants, full frames | met | model/tests, 45 tests |
+| 95% of pixels within a quarter position on the generated scenes | met | 97.7% to 100% (runs/accuracy), 97.5% to 100% on seven fresh cases (runs/accuracy-fresh), 97.6% to 100% at 120 positions (runs/accuracy-120); the model has not changed since |
+| RTL agrees with the model word for word, short frames and crops | met | top-level suite of the CI stage, 21 runs; 26 crops, 0 words failed (`make cases`) |
+| RTL agrees with the model at rated frame size | met | Range 2,765,866 and Fast 1,378,824 words and checks, 0 failed, 12 of 12 runner checks in each |
+| Frame rate and correlation rate | met in simulation | frame period 16,655.2 and 11,109.0 us, 3,040 and 2,040 busy cycles a pass with no turnaround cycle, PASS_OVERRUNS 0, 2.9512 G and 3.3184 G window correlations a second |
+| Last depth word within 2 ms of the last IR row | met in simulation | 335.6 us (Range) and 236.1 us (Fast), with the frame-end rows paced to the row rate |
+| Laser cut-off within 1 ms | met in simulation | LASER_EN low 7.9 us (Range) and 8.4 us (Fast) after PCLK stops in a full frame |
+| Bridge rate | met in simulation | 254.8 MB/s (Range) and 314.6 MB/s (Fast) sustained with host pauses against 147.9 and 110.8 MB/s |
+| Host stall at any point of a frame within the stated limit | met in simulation | 45 us stalls at the frame-end flush and after the last sensor-paced row, both variants (`flush_stall`); limits 162 us (Range) and 109 us (Fast) in the specification, Output discard rule |
+| Shell netlist identical in both images | met | check_shell in the CI stage |
+| Shell placed on the same sites in both images | met | every routed image against the committed image of the other variant (`check_sites`) |
+| 90 MHz core and every other clock, committed seed and one other | met | Range seed 1: core 104.6, PCLK 111.5, usb 118.5, SCLK 119.2, ctrl 76.1 MHz, and seeds 2 and 3; Fast seed 2: core 105.9, PCLK 97.5, usb 127.6, SCLK 112.0, ctrl 69.1 MHz, and seed 4. Range seed 4 and Fast seeds 1 and 3 did not route within 120 minutes (known issue 3) |
+| Hold inside every clock | met, with an assumed residual skew | every routed image, worst margin 0.134 ns with an assumed 0.20 ns skew between branch wires |
+| Every listed clock crossing within its bound, every synchronizer fed from a register | met | every routed image, 34 rows, 0 paths outside them; the netlist check of every synchronizer's first stage in the CI stage |
+| I/O registers on the pins, bridge input delays | met | every routed image, 34 inputs at the 24 steps of the shell netlist (`io_delays.py --delay-netlist`) |
+| Flash paths against their budget | met on assumed buffer delays | routed 4.81 to 6.11 ns over the five images, smallest margin 11.4 ns (CS# hold), MISO hold 12.0 ns (I/O timing budgets, section SPI flash) |
+| Bitstream packs | met | the five routed images |
+| Every core unit at 120 MHz out of context, bridge at 133 MHz on its pins | not met | 10 of 12 units; the Range correlator reached 116.5 MHz and the Fast output unit 119.5 MHz (known issue 1); bridge 140.4 MHz |
+| Line coverage of the RTL by the top-level tests, 90% | met | 97.2% of 3,987 line points |
+| Netlist smoke test | met | Range 20,224 and Fast 10,273 words, 0 failed; gate-level unit runs pass and fail with the blackbox block RAM |
+| No unknown control output after reset (Icarus) | met after a test fix | the release run's Range frame ended after the run's 200 us limit; with 500 us (commit 3b490f0) both variants pass 73 of 73 checks and the planted run fails as required |
+| Resources | within the device | Range 50,519 LUT, 63,185 FF, 153 EBR, 106 multipliers; Fast 53,388 LUT, 66,791 FF, 121 EBR, 118 multipliers; shell 2,894 LUT, 2 EBR |
+
+What changed at the pins in release 1.2, and holds at 7dd4d3f:
 
 | Change | Pins | Tested by |
 |---|---|---|
 | A single-edge TXE# refusal no longer loses or repeats a word: each word is taken exactly once, each early word is counted in BRIDGE_SLIPS (0x054) and marks the next FRAME_END (word 1 bit 16). The order still cannot be kept at one word a cycle, and the host guide says what to drop (interface document, section Single-edge refusals) | bridge data, WR# | Murphi models, 23 cases (`make model`); bridge unit tests with random single-edge refusals, 698,886 checks, 0 failed, eight planted faults caught; the host guide run against the bridge, register reads and frames |
 | FRAME_END word 1 waits for an edge without a word, one cycle a frame | bridge data, WR# | as above |
-| Every synchronous bridge input passes 24 DELAYG steps ahead of its input register (release 1.1: none) | bridge data, byte enables, TXE#, RXF# | `io_delays.py --input-delay`, 34 inputs at 24 steps in every routed image |
+| Every synchronous bridge input passes 24 DELAYG steps ahead of its input register (release 1.1: none) | bridge data, byte enables, TXE#, RXF# | `io_delays.py --delay-netlist`, 34 inputs at 24 steps in every routed image |
 | The HyperRAM read pulse is trained at start-up (READCLKSEL until BURSTDET and the data pass), a failed training runs once more and then sets STATUS bit 10 with the laser off, read bursts in operation are watched for BURSTDET with a move to the other passing setting (HRAM_READ, 0x058), DLL updates use PAUSE, and DQSBUFM takes the DLL code (RDLOADN and WRLOADN low) | HyperRAM RWDS, DQ | refpath unit tests with the RWDS arrival swept from 1.0 to 7.0 ns and outside every setting, and resets in the training and in PAUSE sequences (129 checks, each seen failing once) |
-| The flash stays open to SPI_CMD while the loader waits for the HyperRAM, so a board whose training fails can be reflashed | flash | refpath and control unit tests; the waiting case itself has no project test yet (known issue 3) |
+| The flash stays open to SPI_CMD while the loader waits for the HyperRAM, so a board whose training fails can be reflashed | flash | refpath and control unit tests; the waiting case itself has no project test yet (known issue 4) |
 
-| Target | State | Figure and run |
-|---|---|---|
-| Bit-exact model of both variants, full frames | met | model/tests, 45 tests |
-| 95% of pixels within a quarter position on the generated scenes | met | 97.7% to 100% (runs/accuracy), 97.5% to 100% on seven fresh cases (runs/accuracy-fresh), 97.6% to 100% at 120 positions (runs/accuracy-120); the core has not changed since |
-| RTL agrees with the model word for word, short frames and crops | met | top-level suite of the CI run; 26 crops, 0 words failed (`make cases`) |
-| RTL agrees with the model at rated frame size | met | Range 2,765,866 and Fast 1,378,824 words and checks, 0 failed, 12 of 12 runner checks in each |
-| Frame rate and correlation rate | met in simulation | frame period 16,655.2 and 11,109.0 us, 3,040 and 2,040 busy cycles a pass with no turnaround cycle, PASS_OVERRUNS 0, 2.9512 G and 3.3184 G window correlations a second |
-| Last depth word within 2 ms of the last IR row | met in simulation | 180.5 us (Range) and 147.7 us (Fast) |
-| Laser cut-off within 1 ms | met in simulation | LASER_EN low 7.9 us (Range) and 8.4 us (Fast) after PCLK stops in a full frame |
-| Bridge rate | met in simulation | 254.6 MB/s (Range) and 314.5 MB/s (Fast) sustained with host pauses against 147.9 and 110.8 MB/s |
-| Shell netlist identical in both images | met | check_shell in the CI suite |
-| Shell placed on the same sites in both images | met | every routed image of the run against the committed image of the other variant (`check_sites`) |
-| 90 MHz core and every other clock, committed seed and one other | met | Range seed 1: core 100.8, PCLK 109.9, usb 108.1, SCLK 99.4, ctrl 71.2 MHz, and seeds 3 and 4; Fast seed 2: core 93.7, PCLK 108.9, usb 135.3, SCLK 95.9, ctrl 75.1 MHz, and seeds 3 and 4. Range seed 2 missed PCLK at 95.0 MHz and Fast seed 1 the core at 88.4 MHz (known issue 1) |
-| Hold inside every clock | met, with an assumed residual skew | every image of the run, worst margin 0.134 ns with an assumed 0.20 ns skew between branch wires |
-| Every listed clock crossing within its bound | met | every routed image, 33 rows |
-| I/O registers on the pins, bridge input delays | met | every routed image (`io_delays.py`) |
-| Bitstream packs | met | the six images that meet every clock |
-| Every core unit at 120 MHz out of context, bridge at 133 MHz on its pins | met | 12 of 12 units (correlator 130.7 / 130.1 MHz); bridge 140.4 MHz |
-| Line coverage of the RTL by the top-level tests, 90% | met | 97.0% of 3,958 line points |
-| Netlist smoke test | met | Range 20,224 and Fast 10,273 words, 0 failed; gate-level unit runs pass and fail with the blackbox block RAM |
-| No unknown control output after reset (Icarus) | met after a fix | failed in the release run for lack of an IB model; with it (commit da401aa) both variants and the planted run pass |
-| Resources | within the device | Range 50,266 LUT, 63,134 FF, 153 EBR, 106 multipliers; Fast 53,276 LUT, 66,743 FF, 121 EBR, 118 multipliers; shell 2,911 LUT, 2 EBR |
-
-CI (`.ci/run`, then `make test`) passed every stage on a clean clone of commit d8bc174 in 22 minutes 47 seconds, with an empty HOME, on a machine shared with other runs. The commits after it change documents and records only.
+CI (`make test` with an empty environment, as `.ci/run` calls it) passed every stage on a clean clone of commit 41ded61, whose RTL, tests and flow checks are those of 7dd4d3f, in about 30 minutes on a machine shared with place-and-route runs. The CI stage of the release run passed on 7dd4d3f itself. The commits after 7dd4d3f change the four-state run's time limit, documents and records only.
 
 ## Known issues
 
 Each entry gives its reason. Figures name the run that made them.
 
-1. In the release run of 19053e5 two of the eight images missed a clock: Fast seed 1, then the committed seed, reached 88.4 MHz on the core clock through a comparison in correlator lane 13 (11.3 ns, 8.97 ns of it routing), and Range seed 2 reached 95.0 MHz on PCLK. The shell clocks met in all eight. Fast seed 2 became the committed seed after the run, because seeds 2, 3 and 4 met every clock, and `flow/seeds.py --check-only` was run again on the same images with that choice (runs/release-19053e5). Which core seeds close remains a matter of routing spread, with 2% to 8% margin on the core clock.
-2. The release run of 19053e5 failed three stages, none of them on the RTL. The CI suite failed because 7 of the 129 checks of the reset testbench were never seen failing under a planted fault (fixed by new plants in 6d98495) and because `tb_bridge_slip` passed its 600 s limit on the loaded machine (limit raised in 34ee0af). The four-state run stopped for lack of an IB model (added in da401aa, after which it passed for both variants). The place-and-route stage failed on the committed Fast seed of the run (known issue 1).
-3. Three behaviours of the shell revision have no project test yet: the move of the read pulse to the other passing setting after a burst without BURSTDET and the HRAM_READ count (checked only by a scratch testbench, 11 of 11), a second training that passes after a failed first one, and SPI_CMD access while the loader waits for the HyperRAM (checked only by a scratch loader testbench, 16 of 16, which fails 11 checks on the loader before the change). A load waits for as long as a host leaves its SPI command open with CS# low, and the laser stays off meanwhile (interface document, Where requests meet). An unfinished testbench run outside the project saw the pulse move and the retry work (25 checks passed), but its planted faults were never run, so it was not added.
-4. The interface timing budgets use assumed figures throughout. The bridge input hold closes with 24 DELAYG steps on an assumed 25 ps step with a spread of 30%, an assumed insertion delay and an assumed usb period jitter of 0.15 ns, because the family data sheet was not at hand: 18 to 27 steps close both checks, with 0.30 ns on each side at 25 ps and 0.12 ns at the ends of the spread (I/O timing budgets, section Bridge). nextpnr does not time the pad-to-IOLOGIC paths, so the routed column of the budgets holds only the fabric paths that io_delays.py reports, and its hold check gives ECP5 global clocks zero delay.
-5. The bridge needs the host to hold TXE# high for at least two edges once it raises it. With a one-edge refusal every word is still taken exactly once and each early word is counted and marked, but the order cannot be kept at one word a cycle, so the unit test that checks strict order stays a listed miss (352 early words, 0 lost or repeated on seed 1). The host guide relies on header checks that a payload word can pass by chance (a dark IR pixel of 0 or 1 meets the zero fields), and once BRIDGE_SLIPS saturates its second check drops every frame until a usb reset. The guide testbench does not produce a refused FRAME_END word 1, a saturated count, an IR_ROW payload that reads as a DEPTH_ROW header, dropped sensor lines or an IR FIFO overflow, so those rules were checked against the documents only (design review S2 to S5).
-6. DQSBUFM's RDLOADN and WRLOADN are tied low, reading the trailing N as active low, as an open-source ECP5 DDR PHY also does. The section of the high-speed I/O application note that describes margin control was not at hand, so the level must be confirmed on a board; the behavioural model only flags any other level (design review S9). The read training and the watch of BURSTDET are tested against behavioural models of the DQS primitives only, so the DATAVALID framing and the real window are unverified on the device.
-7. The whole-cycle move of the read pulse is not implemented, so setting 7 has no neighbour above it and an arrival above 19.75 ns fails the training (design review S11, open). A burst without BURSTDET still passes its data and is only counted, each move of the pulse costs one bad burst, and for a passing run of three or more settings the alternate is always the one above the middle, so a downward drift costs two misses (design review S10). The arrival drift after training is an assumed 1.0 ns.
-8. `ref_abort` reaches the core only for an hram reset while the HyperRAM side was up, not for a reset during the training or after a failed one, because the core holds no reference rows before the reference loads. The specification was changed to match the RTL after the reset testbench found the difference.
-9. The Range capture unit's PCLK logic is held in a region beside its consumers, because without it the placer kept the input stage that drives the slot logic at the sensor pins. The heap legaliser of nextpnr 0.11.1 can run without end on such a region when the small region-held cells find no free site among clustered and locked cells. With the region from column 96, three Range seeds of four stalled (runs/pnr-81bf8c7); with the region from column 80, one or two of four (runs/pnr-81bf8c7, runs/release-005009c, runs/pnr-4e74d69). A region of every site outside the HyperRAM corner, holding every free cell, made the legaliser stall on three of six Range runs and fail on both Fast runs (runs/pnr-4e74d69). Fast uses no region.
-10. A locked flip-flop whose data the packer left on DI, away from its driver, cannot be routed, so the pre-place script moves such data to M. This relies on the packing of nextpnr 0.11.1 and must be checked again with another version (doc/floorplan.rst).
-11. Some units exceed their own estimates: the streamer with the HyperRAM controller (about 4,050 LUTs against 3,500), the capture unit's EBRs in Range (7 against 4, for a 2,048-word IR FIFO) and the output unit's EBRs (14 against 11, for a 4,096-word bridge FIFO). The device totals are within the estimates (release run of 005009c).
-12. The four-state run of the whole design runs the RTL before mapping to LUTs, so unknowns that the mapped netlist could add are not checked. In it the reference never loads, so the HyperRAM bus is idle and every depth word reads reason 9, and I2C, soft resets and clock stops are not exercised; the PLL, DDR and DQS models start known. The linked netlists have no net `u_shell.u_hram.hram_rst_n`, which the top-level testbench ties to X, so tests that watch it cannot run on a netlist (runs/netlist).
-13. The no-depth-row cut-off takes two frame limits (34 ms in Range). The 1 ms requirement for stopped frames is met by the frame-overdue cut-off, and this one only backs it up.
-14. The line coverage leaves the flash loader at 82% and the register file at 91%, because no top-level test reloads during a load or writes every register (release run of 005009c).
-15. The crops of the accuracy cases are the first 24 rows of each case, so the box of the occlusion cases and the dropped lines of two fresh cases are not in them (runs/accuracy-120). The full-length runs cover a dropped line and the steps case at 480 rows.
-16. The register defaults of the model were chosen on the original generated scenes and frozen at 5a4a22b. The thirteen later cases were written after that and nothing was tuned on them, but all cases come from one generator, which may be easier than a real unit (runs/accuracy-fresh, runs/accuracy-120).
-17. The peak rule counts the shoulder of a rising plateau of equal keys as a second peak, which lowers the confidence of such a pixel (design review T9).
-18. The simulated scene store returns the old word when a read meets a write of the same column, so the lane vectors alone would not show a missing hold; only the unit's port check and the testbench's count catch it (tests/unit/scene/check_hold.sh). `tests/unit/scene/run_tests.py --icarus` does not build, because Icarus rejects the sensor model's real array; the scene tests run under Verilator.
-19. The Fast streamer needs 107 of the 120 cycles of a group from a load to its next ready in its unit test, so a slower reference at full size would make groups wait (design review T16). The full-length runs had no pass wait beyond the turnaround budget (runs/full-length).
-20. A pixel that the filter emits while it completes a row cut in the middle is sent with reason 1, the border reason, so it reads like a border pixel, and FRAME_END bit 3 tells the two apart (design review T24). The peak stage pauses four cycles after a row, so a cut from the correlator never lands on the filter's pad steps; the sweep of those cut points places them at the output unit's input (design review T25).
-21. The hold check adds an assumed residual clock skew of 0.20 ns, not a data sheet figure, between clock pins that start from different branch wires, because nextpnr routes clocks in detail only from the branch wire of a tile down (about 0.13 ns). Between pins on one branch wire it adds none. On the Range seed-1 image of release 1.0 the check still passed with a residual skew of 0.38 ns and failed 101 inputs at 0.39 ns, so a real skew between branches above about 0.38 ns would break hold; nextpnr's data cannot tell (runs/hold-eee8d1f).
-22. Fast keeps the 2,190-PCLK sensor line of release 1.0, so its turnaround budget is 13 cycles a pass instead of 32. The full-length run used none of it (runs/full-length), but a sensor line below 2,190 PCLK at 96 MHz makes the core fall behind.
+1. Two units miss the 120 MHz out-of-context target in the release run of 7dd4d3f. The Range correlator reached 116.5 MHz on the sequencer's group-load decision (`abort_now` through `slot_open`, `scene_ready` and `load_next` to the clock enable of `issue_column`, 8.58 ns with 4.19 ns on `load_next` alone), where release 1.2 reached 130.7 MHz before the sequencer gained its `group_wanted` and `frame_rows` ports. The Fast output unit reached 119.5 MHz on the fill test of its input queue (127.0 MHz in release 1.2). In the full device the core clock meets 90 MHz with 7.7% to 17.7% of margin on every routed image, and the RTL was left as laid out. No retiming has been tried yet (runs/release-7dd4d3f).
+2. The four-state stage of the release run of 7dd4d3f failed on its own time limit. The run ended 200 us after the last sensor line, while the paced frame-end rows now reach the host about 330 us after it in Range, so the frame had not ended (12 of 16 rows). Its 72 checks of unknown outputs passed. Commit 3b490f0 ends the run after 500 us, and `make four-state` on a clean clone of it passed for both variants with the planted run failing as required. The Fast run of the release run did not run, because make stopped at the Range failure.
+3. Three of the eight images of the release run of 7dd4d3f did not route within the 120 minutes that `flow/seeds.py` allows (Range seed 4 and Fast seeds 1 and 3, thousands of wires overused at the end). Both committed seeds and Range seeds 2 and 3 and Fast seed 4 met every clock. The tightest release clock is PCLK in Fast seed 2, 97.5 MHz against 96.0 (1.5%), on the PCLK reset of the capture unit with 9.40 ns of routing. The lock of 8fb8c1c holds the safety monitor and register file left of column 87, because on the lock of 88a73fa, without that split, no image routed (runs/pnr-88a73fa).
+4. Three behaviours of the shell revision have no project test yet: the move of the read pulse to the other passing setting after a burst without BURSTDET and the HRAM_READ count (checked only by a scratch testbench, 11 of 11), a second training that passes after a failed first one, and SPI_CMD access while the loader waits for the HyperRAM (checked only by a scratch loader testbench, 16 of 16, which fails 11 checks on the loader before the change). A load waits for as long as a host leaves its SPI command open with CS# low, and the laser stays off meanwhile (interface document, Where requests meet). An unfinished testbench run outside the project saw the pulse move and the retry work (25 checks passed), but its planted faults were never run, so it was not added.
+5. The interface timing budgets use assumed figures throughout. The bridge input hold closes with 24 DELAYG steps on an assumed 25 ps step with a spread of 30%, an assumed insertion delay and an assumed usb period jitter of 0.15 ns, because the family data sheet was not at hand: 18 to 27 steps close both checks, with 0.30 ns on each side at 25 ps and 0.12 ns at the ends of the spread (I/O timing budgets, section Bridge). nextpnr does not time the pad-to-IOLOGIC paths, so the routed column of the budgets holds only the fabric paths of the flash that io_delays.py reports, and its hold check gives ECP5 global clocks zero delay. The flash budget adds assumed buffer delays (1.0 to 4.0 ns out, 0.5 to 1.5 ns in) to the routed paths. The flow compares each routed input delay with the step count of the shell netlist, not with the budget's window of 18 to 27 steps.
+6. The bridge needs the host to hold TXE# high for at least two edges once it raises it. With a one-edge refusal every word is still taken exactly once and each early word is counted and marked, but the order cannot be kept at one word a cycle, so the unit test that checks strict order stays a listed miss (352 early words, 0 lost or repeated on seed 1). The host guide relies on header checks that a payload word can pass by chance (a dark IR pixel of 0 or 1 meets the zero fields), and once BRIDGE_SLIPS saturates its second check drops every frame until a usb reset. The guide testbench does not produce a refused FRAME_END word 1, a saturated count, an IR_ROW payload that reads as a DEPTH_ROW header, dropped sensor lines or an IR FIFO overflow, so those rules were checked against the documents only (design review S2 to S5).
+7. DQSBUFM's RDLOADN and WRLOADN are tied low, reading the trailing N as active low, as an open-source ECP5 DDR PHY also does. The section of the high-speed I/O application note that describes margin control was not at hand, so the level must be confirmed on a board; the behavioural model only flags any other level (design review S9). The read training and the watch of BURSTDET are tested against behavioural models of the DQS primitives only, so the DATAVALID framing and the real window are unverified on the device.
+8. The whole-cycle move of the read pulse is not implemented, so setting 7 has no neighbour above it and an arrival above 19.75 ns fails the training (design review S11, open). A burst without BURSTDET still passes its data and is only counted, each move of the pulse costs one bad burst, and for a passing run of three or more settings the alternate is always the one above the middle, so a downward drift costs two misses (design review S10). The arrival drift after training is an assumed 1.0 ns.
+9. `ref_abort` reaches the core only for an hram reset while the HyperRAM side was up, not for a reset during the training or after a failed one, because the core holds no reference rows before the reference loads. The specification was changed to match the RTL after the reset testbench found the difference.
+10. The Range capture unit's PCLK logic is held in a region beside its consumers, because without it the placer kept the input stage that drives the slot logic at the sensor pins. The heap legaliser of nextpnr 0.11.1 can run without end on such a region when the small region-held cells find no free site among clustered and locked cells. With the region from column 96, three Range seeds of four stalled (runs/pnr-81bf8c7); with the region from column 80, one or two of four (runs/pnr-81bf8c7, runs/release-005009c, runs/pnr-4e74d69). A region of every site outside the HyperRAM corner, holding every free cell, made the legaliser stall on three of six Range runs and fail on both Fast runs (runs/pnr-4e74d69). Fast uses no region.
+11. A locked flip-flop whose data the packer left on DI, away from its driver, cannot be routed, so the pre-place script moves such data to M. This relies on the packing of nextpnr 0.11.1 and must be checked again with another version (doc/floorplan.rst).
+12. Some units exceed their own estimates: the streamer with the HyperRAM controller (about 4,050 LUTs against 3,500), the capture unit's EBRs in Range (7 against 4, for a 2,048-word IR FIFO) and the output unit's EBRs (14 against 11, for a 4,096-word bridge FIFO). The device totals are within the estimates (release run of 005009c).
+13. The four-state run of the whole design runs the RTL before mapping to LUTs, so unknowns that the mapped netlist could add are not checked. In it the reference never loads, so the HyperRAM bus is idle and every depth word reads reason 9, and I2C, soft resets and clock stops are not exercised; the PLL, DDR and DQS models start known. The linked netlists have no net `u_shell.u_hram.hram_rst_n`, which the top-level testbench ties to X, so tests that watch it cannot run on a netlist (runs/netlist).
+14. The no-depth-row cut-off takes two frame limits (34 ms in Range). The 1 ms requirement for stopped frames is met by the frame-overdue cut-off, and this one only backs it up.
+15. The line coverage leaves the flash loader at 82% and the register file at 91%, because no top-level test reloads during a load or writes every register (release run of 005009c).
+16. The crops of the accuracy cases are the first 24 rows of each case, so the box of the occlusion cases and the dropped lines of two fresh cases are not in them (runs/accuracy-120). The full-length runs cover a dropped line and the steps case at 480 rows.
+17. The register defaults of the model were chosen on the original generated scenes and frozen at 5a4a22b. The thirteen later cases were written after that and nothing was tuned on them, but all cases come from one generator, which may be easier than a real unit (runs/accuracy-fresh, runs/accuracy-120).
+18. The peak rule counts the shoulder of a rising plateau of equal keys as a second peak, which lowers the confidence of such a pixel (design review T9).
+19. The simulated scene store returns the old word when a read meets a write of the same column, so the lane vectors alone would not show a missing hold; only the unit's port check and the testbench's count catch it (tests/unit/scene/check_hold.sh). `tests/unit/scene/run_tests.py --icarus` does not build, because Icarus rejects the sensor model's real array; the scene tests run under Verilator.
+20. The Fast streamer needs 107 of the 120 cycles of a group from a load to its next ready in its unit test, so a slower reference at full size would make groups wait (design review T16). The full-length runs had no pass wait beyond the turnaround budget (runs/full-length).
+21. A pixel that the filter emits while it completes a row cut in the middle is sent with reason 1, the border reason, so it reads like a border pixel, and FRAME_END bit 3 tells the two apart (design review T24). The peak stage pauses four cycles after a row, so a cut from the correlator never lands on the filter's pad steps; the sweep of those cut points places them at the output unit's input (design review T25). With depth disabled, such a pixel also reads 1, where the order of the invalidation rules gives 9 (specification, Invalidation). This was found while the border reasons after a reference loss were repaired and is not mended.
+22. The hold check adds an assumed residual clock skew of 0.20 ns, not a data sheet figure, between clock pins that start from different branch wires, because nextpnr routes clocks in detail only from the branch wire of a tile down (about 0.13 ns). Between pins on one branch wire it adds none. On the Range seed-1 image of release 1.0 the check still passed with a residual skew of 0.38 ns and failed 101 inputs at 0.39 ns, so a real skew between branches above about 0.38 ns would break hold; nextpnr's data cannot tell (runs/hold-eee8d1f).
+23. Fast keeps the 2,190-PCLK sensor line of release 1.0, so its turnaround budget is 13 cycles a pass instead of 32. The full-length run used none of it (runs/full-length), but a sensor line below 2,190 PCLK at 96 MHz makes the core fall behind.
+24. The core sees a reference lost while calibration mode is set only at its next frame start, because it receives depth enable and calibration mode but not the reference-loaded flag (specification, Reference rows). In that frame the streamer keeps requesting rows during a reload, and after an hram abort in that case the peak stage reads reason 2 for the rest of the frame. Clearing calibration mode in the few microseconds between the sequencer's frame start and the peak stage's can give group 0 of pass 0 disabled vectors inside an enabled frame. Neither case has a test.
+25. The frame-end rows are paced to the longest row spacing that the post filter measured over rows 6 to rows-5 of the frame, so a dropped line or a pass that waits lengthens the pacing of its frame (303 us latency in a Fast stream frame with a dropped line). The counter saturates at 182 us a row, which bounds the latency below 1.4 ms. The next frame's start waits for the flush, which the full-length runs exercise at the rated sensor timing only.
+26. The synchronizer source check finds synchronizers by their `async_reg` attribute and the Gray stage names of the FIFOs, so a synchronizer written without them would not be seen. The asynchronous reset inputs of the reset synchronizers come from LUTs that combine reset levels and PLL locks, and the check does not cover them.
+27. Two kinds of check of the new top-level tests were never seen failing: the order and once-only checks of the DEPTH_ROW packets of the frames that `calibration_reload` and `frame_rows` judge, and their check of the sensor line at which a register write landed.
