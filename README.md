@@ -89,7 +89,7 @@ What changed at the pins in release 1.2, and holds at 7dd4d3f:
 | The HyperRAM read pulse is trained at start-up (READCLKSEL until BURSTDET and the data pass), a failed training runs once more and then sets STATUS bit 10 with the laser off, read bursts in operation are watched for BURSTDET with a move to the other passing setting (HRAM_READ, 0x058), DLL updates use PAUSE, and DQSBUFM takes the DLL code (RDLOADN and WRLOADN low) | HyperRAM RWDS, DQ | refpath unit tests with the RWDS arrival swept from 1.0 to 7.0 ns and outside every setting, and resets in the training and in PAUSE sequences (129 checks, each seen failing once) |
 | The flash stays open to SPI_CMD while the loader waits for the HyperRAM, so a board whose training fails can be reflashed | flash | refpath and control unit tests; the waiting case itself has no project test yet (known issue 4) |
 
-CI (`make test` with an empty environment, as `.ci/run` calls it) passed every stage on a clean clone of commit 41ded61, whose RTL, tests and flow checks are those of 7dd4d3f, in about 30 minutes on a machine shared with place-and-route runs. The CI stage of the release run passed on 7dd4d3f itself. The commits after 7dd4d3f change the four-state run's time limit, documents and records only.
+CI (`make test` with an empty environment, as `.ci/run` calls it) passed every stage on a clean clone of commit 41ded61, whose RTL, tests and flow checks are those of 7dd4d3f, in 27 minutes on a machine shared with place-and-route runs. The CI stage of the release run passed on 7dd4d3f itself. The commits after 7dd4d3f change the four-state run's time limit, documents and records only.
 
 ## Known issues
 
