@@ -79,7 +79,7 @@ package rsld_pkg;
   // core settings, held stable in the core domain, taken at frame start
   typedef struct packed {
     logic        run;            // capture and output enabled
-    logic        depth_enable;   // reference loaded and not in calibration
+    logic        ref_loaded;     // reference-loaded flag
     logic        calibration;    // calibration mode
     logic [8:0]  rows;           // matching rows per frame, 16 to 480
     logic [15:0] line_pclk;      // nominal sensor line period in PCLK

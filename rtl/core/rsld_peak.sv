@@ -132,7 +132,7 @@ module rsld_peak #(
       result_frame_start      <= res_frame_start;
       result_frame_end        <= res_frame_end;
       result_frame_abort      <= res_frame_abort;
-      settings.depth_enable   <= cfg.depth_enable;
+      settings.depth_enable   <= cfg.ref_loaded && !cfg.calibration;
       settings.calibration    <= cfg.calibration;
       settings.rows           <= frame_rows;
       settings.texture_min    <= cfg.texture_min;

@@ -56,8 +56,10 @@ module rsld_refstream #(
   logic        response_last;
   logic        abort;
 
-  assign depth_enable_next = (cfg.calibration && !cfg.depth_enable && !seq_frame_start) ? depth_enable
-                                                                                      : cfg.depth_enable;
+  logic cfg_depth;
+  assign cfg_depth = cfg.ref_loaded && !cfg.calibration;
+  assign depth_enable_next = (cfg.calibration && !cfg_depth && !seq_frame_start) ? depth_enable
+                                                                                : cfg_depth;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

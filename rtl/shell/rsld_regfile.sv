@@ -264,7 +264,7 @@ module rsld_regfile (
   always_comb begin
     settings                = '0;
     settings.run            = run;
-    settings.depth_enable   = ref_loaded && !calibration;
+    settings.ref_loaded     = ref_loaded;
     settings.calibration    = calibration;
     settings.rows           = frame_rows;
     settings.line_pclk      = line_pclk;

@@ -8,8 +8,8 @@ module tb_shell_load;
 
   localparam int WORDS = 16 * 640;
 
-  // run and depth_enable are the top two bits of the core settings
-  localparam int DEPTH_ENABLE = $bits(rsld_pkg::core_config_t) - 2;
+  // run and ref_loaded are the top two bits of the core settings
+  localparam int REF_LOADED = $bits(rsld_pkg::core_config_t) - 2;
 
   logic osc_50m = 1'b0;
   logic sensor_pclk = 1'b0;
@@ -81,8 +81,8 @@ module tb_shell_load;
     $readmemh({CASES, "/expected.hex"}, expected);
   end
 
-  always @(cfg[DEPTH_ENABLE])
-    $display("tb_shell_load: %0.3f us depth_enable %b", $realtime / 1000.0, cfg[DEPTH_ENABLE]);
+  always @(cfg[REF_LOADED])
+    $display("tb_shell_load: %0.3f us ref_loaded %b", $realtime / 1000.0, cfg[REF_LOADED]);
 
   initial begin
     int bad;
@@ -98,13 +98,13 @@ module tb_shell_load;
       if ({u_hram.memory[4*i+3], u_hram.memory[4*i+2], u_hram.memory[4*i+1], u_hram.memory[4*i]} !== expected[i])
         bad++;
 
-    if (cfg[DEPTH_ENABLE]) $display("PASS reference loaded by 20 ms");
+    if (cfg[REF_LOADED]) $display("PASS reference loaded by 20 ms");
     else                   $display("FAIL reference not loaded by 20 ms");
     if (bad == 0) $display("PASS HyperRAM image, %0d words", WORDS);
     else          $display("FAIL HyperRAM image, %0d of %0d words differ", bad, WORDS);
     if (u_hram.errors == 0 && u_flash.errors == 0) $display("PASS no device model errors");
     else $display("FAIL device model errors: HyperRAM %0d, flash %0d", u_hram.errors, u_flash.errors);
-    $display("RESULT %s", (cfg[DEPTH_ENABLE] && bad == 0 && u_hram.errors == 0 && u_flash.errors == 0) ? "PASS" : "FAIL");
+    $display("RESULT %s", (cfg[REF_LOADED] && bad == 0 && u_hram.errors == 0 && u_flash.errors == 0) ? "PASS" : "FAIL");
     $finish;
   end
 

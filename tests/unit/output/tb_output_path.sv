@@ -199,7 +199,7 @@ module tb_output_path;
       case (command)
         "V": if (a != VARIANT) $fatal(1, "stimulus is for variant %0d", a);
         "C": begin
-          cfg.depth_enable   <= a[0];
+          cfg.ref_loaded     <= a[0];
           cfg.texture_min    <= 21'(b);
           cfg.ncc_min        <= 8'(c);
           cfg.confidence_min <= 8'(d);

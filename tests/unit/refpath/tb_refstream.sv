@@ -204,7 +204,7 @@ module tb_refstream;
 
     cfg = '0;
     cfg.run          = 1'b1;
-    cfg.depth_enable = 1'b1;
+    cfg.ref_loaded = 1'b1;
     cfg.rows         = 9'(ROWS);
 
     #1 rst_n = 1'b0;
@@ -287,7 +287,7 @@ module tb_refstream;
 
     // depth disabled: no requests, invalid centres, the pipeline keeps its pace
     $display("frame 6: depth disabled");
-    cfg.depth_enable = 1'b0;
+    cfg.ref_loaded = 1'b0;
     repeat (400) @(negedge clk);
     requests_before = requests;
     wrong_before    = wrong_lanes;
@@ -300,7 +300,7 @@ module tb_refstream;
 
     // back on, rows fetched between frames are not late
     $display("frame 7: depth enabled again");
-    cfg.depth_enable = 1'b1;
+    cfg.ref_loaded = 1'b1;
     repeat (4 * D) @(negedge clk);
     check("ref_missing stays low while rows are fetched between frames", !ref_missing);
     wrong_before = wrong_lanes;

@@ -42,7 +42,7 @@ python3 tests/netlist/run_units.py
 python3 tests/netlist/run_units.py --plant --out build/netlist_units_plant
 ```
 
-The script runs three netlists under Verilator with the models above, in about four minutes. The first is `tests/netlist/ebr/ebr_shapes.sv`, which has every block RAM shape of the linked netlists plus byte enables. Its netlist must match the RTL on each of 200,000 random cycles. The second is `rsld_hram_subsystem`, synthesized on its own with `synth_ecp5` and run under the quick sequence of `tests/unit/refpath/tb_hram_subsystem.sv` with `NETLIST` defined. The third is the shell netlist of `make synth-shell` under `tests/netlist/tb_shell_load.sv`, with the flash and HyperRAM models on its pins, the core side idle and TXE# and RXF# held high, so the bridge inputs and their delays carry no traffic. It must show `depth_enable` and the whole 16-row image in the HyperRAM model by 20 ms. With `--plant` the block RAMs are left to the yosys blackbox and every run must fail.
+The script runs three netlists under Verilator with the models above, in about four minutes. The first is `tests/netlist/ebr/ebr_shapes.sv`, which has every block RAM shape of the linked netlists plus byte enables. Its netlist must match the RTL on each of 200,000 random cycles. The second is `rsld_hram_subsystem`, synthesized on its own with `synth_ecp5` and run under the quick sequence of `tests/unit/refpath/tb_hram_subsystem.sv` with `NETLIST` defined. The third is the shell netlist of `make synth-shell` under `tests/netlist/tb_shell_load.sv`, with the flash and HyperRAM models on its pins, the core side idle and TXE# and RXF# held high, so the bridge inputs and their delays carry no traffic. It must show `ref_loaded` and the whole 16-row image in the HyperRAM model by 20 ms. With `--plant` the block RAMs are left to the yosys blackbox and every run must fail.
 
 ## Line coverage
 
