@@ -22,7 +22,7 @@ BUILD = ROOT / "build" / "top"
 
 VARIANTS = {"range": 0, "fast": 1}
 TESTS = ["stream", "overflow", "pclk_stop", "osc_stop", "vsync_stop", "resets", "bad_crc", "erased", "i2c",
-         "watchdog", "calibration_reload", "frame_rows", "line_cuts", "flush_stall"]
+         "watchdog", "calibration_reload", "frame_rows", "line_cuts", "flush_stall", "depth_on", "reference_lost"]
 FRAMES = {"stream": 2, "overflow": 3, "pclk_stop": 6, "osc_stop": 5, "vsync_stop": 6, "resets": 11,
           "bad_crc": 2, "erased": 2, "i2c": 4, "watchdog": 12, "line_cuts": 7, "flush_stall": 3}
 
@@ -34,8 +34,14 @@ ROWS = {"i2c": 16, "watchdog": 16, "line_cuts": 16, "flush_stall": 16}
 SEGMENTS = {
     "calibration_reload": [(16, 2, False), (16, 1, True), (16, 1, False)],
     "frame_rows": [(20, 1, True), (16, 2, True)],
+    "depth_on": [(16, 3, True), (16, 3, False), (16, 1, True), (16, 1, False)],
+    "reference_lost": [(16, 2, False), (16, 1, True), (16, 2, False), (16, 1, True)],
 }
-CASES = {"calibration_reload": "plane_tilted", "frame_rows": "plane_tilted"}
+CASES = {"calibration_reload": "plane_tilted", "frame_rows": "plane_tilted", "depth_on": "plane_tilted",
+         "reference_lost": "plane_tilted"}
+
+# Tests whose segments all take the row count of --rows
+ROWS_FREE = {"depth_on", "reference_lost"}
 SETTINGS = ["depth_a", "depth_b", "texture_min", "ncc_min", "confidence_min", "region_min"]
 FLASH_BASE = 0x400000
 TB_FILES = ["sensor_model.sv", "hyperram_model.sv", "spi_flash_model.sv", "i2c_sensor_model.sv", "bridge_host.sv",
@@ -253,8 +259,10 @@ def main():
     args = parser.parse_args()
 
     segments = SEGMENTS.get(args.test)
-    if segments and (args.rows or args.frames):
+    if segments and (args.frames or (args.rows and args.test not in ROWS_FREE)):
         fail(f"the {args.test} test sets its own rows and frames")
+    if segments and args.rows:
+        segments = [(args.rows, count, disabled) for _, count, disabled in segments]
     args.case = args.case or CASES.get(args.test, "short_tilted")
     args.rows = args.rows or (segments[0][0] if segments else ROWS.get(args.test, 24))
     if not 16 <= args.rows <= 480:

@@ -399,6 +399,7 @@ module tb_top #(
 
   `include "tb_setting_tests.svh"
   `include "tb_cut_tests.svh"
+  `include "tb_reference_tests.svh"
 
   // Tests
   initial begin
@@ -583,6 +584,10 @@ module tb_top #(
       "line_cuts": line_cuts();
 
       "flush_stall": flush_stall();
+
+      "depth_on": depth_on();
+
+      "reference_lost": reference_lost();
 
       default: check($sformatf("test %s", test_name), 1'b0, "is not known");
     endcase
