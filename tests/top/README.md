@@ -80,6 +80,8 @@ The first register read (ID) is queued at time 0, so the bridge must take it in 
 | `frame_rows` | 3 | calibration mode with FRAME_ROWS 20, then FRAME_ROWS = 16 written 35 us (Fast) or 55 us (Range) after the VSYNC rise of frame 0, which the sensor sends with 20 rows, followed by frames 1 and 2 with 16 | frame 0 is whole at 20 rows or ends with FRAME_END bit 3 and the rows that it sent, its words read reason 9 as the model's do, frames 1 and 2 match exactly, FRAME_COUNT equals the FRAME_START packets received, and FRAMES_DISCARDED equals the frames without FRAME_START plus those with FRAME_END bit 2 |
 | `line_cuts` | 7 | Range only, line 0 starting 200 PCLK after every VSYNC rise. PCLK stopped at pixel 600 of line 10 in frame 1 for 300 us, with a STATUS read 50 us after the stop, then VSYNC raised while HSYNC is high at pixel 160 of line 6 in frame 3 and at pixel 1,000 of line 6 in frame 5 | within 30 us of the stop the IR_ROW of line 10 is complete and FRAME_END with bit 3 has arrived, and the read gets its REG_DATA within 10 us with STATUS bit 8 clear. The IR_ROW of each cut line holds the model's pixels up to the cut (at most 32 fewer at the PCLK stop, the pixel at the VSYNC rise either way) and zeros to pixel 1,279, the next frame's line 0 comes in an IR_ROW of its own that matches exactly, a cut frame sends no depth packet or ends with FRAME_END bit 3 and the number of rows sent, every header parses, and the other frames match exactly |
 | `flush_stall` | 3 | TXE# held high for 45 us from the last word of DEPTH_ROW rows-8 in frame 1, the last row before the frame-end flush, and of DEPTH_ROW rows-11 in frame 2, the last row whose pass waits for a sensor line. Nothing else is queued at either point | both frames end with the model's FRAME_END (no bit 2) and all their DEPTH_ROW packets, and every word matches |
+| `depth_on` | 8 | CONTROL 0x7 (calibration mode) from the start and 0x3 written at sensor line 20 in Range or 10 in Fast of frame 2, then REF_RELOAD at the same line of frame 5, with the sensor held after frame 5 and released so that the load ends half way between FRAME_START and the last sensor line of frame 6. STATUS is read every 100 us from the CONTROL write to FRAME_END of frame 3 and from the end of the load to FRAME_END of frame 7 | STATUS bit 9 is clear and bit 0 set in every read, PASS_OVERRUNS does not change in either case, frames 2 and 6 match the model with depth disabled, frames 3, 4 and 7 match it with depth, frame 5 follows the reload rule of `calibration_reload`, and the last depth word of every frame is within 2 ms of its last sensor line |
+| `reference_lost` | 6 | CONTROL 0x7 written at sensor line 12 in Range or 6 in Fast of frame 1 and REF_RELOAD at line 18 or 9 of the same frame, the sensor held after frame 2 until the reference is loaded again and CONTROL set back to 0x3, then CONTROL 0x7 and SOFT_RESET bit 2 (hram) at the same lines of frame 4 | frames 1 and 4 match the model up to one pixel, no later than row 4 column 4, and read 0x00000090 from there to their end with FRAME_END 0x0011 and all their rows, frames 0, 2, 3 and 5 match exactly, STATUS bit 0 is clear after each loss, and the core's request port takes no reference row from 1 us after the reference-loaded flag falls until it rises again |
 
 In `line_cuts` the 30 us after the PCLK stop are the 2.8 us in which capture declares the clock lost and the time to send what can be queued ahead of the cut frame's FRAME_END: the DEPTH_ROW on the bus, the rest of the open IR_ROW and the last DEPTH_ROW, which the filter completes, with a third more for the host's random stalls. The cut at pixel 160 comes a few microseconds after the frame's first binned rows, before the sequencer has started the frame, so that frame may send no depth packet at all. In `flush_stall` the host raises TXE# within the edge at which it takes the row's last word, and it prints how many words the bridge offered into the stall, which is 0 when nothing was queued.
 
@@ -94,6 +96,8 @@ In a disturbed frame a row packet that differs from the model still passes in tw
 The `calibration_reload` and `frame_rows` tests judge the depth packets of some frames themselves. The host keeps the FRAME_START, DEPTH_ROW and FRAME_END packets of such a frame (`judged` in `bridge_host.sv`) without comparing them, and the test walks the depth words in raster order against the model. The frame of the reference reload must follow the model up to the first pixel that reads reason 9 and read 0x00000090 from there to its end. Pass 8 gives row 4 and needs binned row 10, which arrives after the reload at line 8, so the loss must show by row 4 column 4. Frame 0 of `frame_rows` may be cut, and then its last DEPTH_ROW may end in border words, as under Stream rules in the interface document.
 
 These two tests need frames that differ in rows or depth setting. The runner runs the model once for each group of frames that share both (`SEGMENTS` in `run_top.py`), numbers the frames on with `--first-frame` and joins the sensor frames and the expected packets. The reference comes from the first group. Each group renders its frames from the case's frame 0, so the tests use `plane_tilted`, which has no dropped line. `+rows_write_us` moves the FRAME_ROWS write of `frame_rows`.
+
+`depth_on` and `reference_lost` run `plane_tilted` with 16 rows and segments of the same kind, and `--rows` sets the rows of all their frames, such as 64 for the form of `depth_on` in which the delay of a frame that turns depth on overruns the scene store. With 16 rows the store absorbs such a delay, so only STATUS bit 9 and PASS_OVERRUNS show it. Every write that the peak stage must take at its next frame start comes after the frame's FRAME_START has reached the host, and the test checks this, because the units take their settings at their own frame starts and the host sees only the output unit's. `depth_on` aims the end of the load from the flash bytes read since the reload, and fails when the reference-loaded flag rises before frame 6's FRAME_START or after its last sensor line. `reference_lost` counts the requests that `rsld_top` takes on `ref_req_valid` and `ref_req_ready` while the shell's `ref_loaded` is low. Both tests read nets inside the design, so they run on the RTL only.
 
 ## Reset test
 
