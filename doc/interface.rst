@@ -638,7 +638,7 @@ Where requests meet
    * - Depth and IR packets ready together
      - The kind that did not go last goes first, so depth and IR packets alternate while both wait. Which packet is ready first depends on timing, so the order of the two kinds is free apart from this rule.
    * - Reference row requests and flash-load writes at the HyperRAM
-     - The controller serves one burst at a time and picks a row read ahead of a load write at each burst boundary, so a read waits for at most one write burst. A load runs only while the reference-loaded flag is clear, and the core stops requesting rows about 0.1 us after the flag falls. If calibration mode was set earlier in the same frame, the core stops at its next frame start instead, because it cannot see the flag while calibration mode is set. A row read already started then completes, and the core drops its words.
+     - The controller serves one burst at a time and picks a row read ahead of a load write at each burst boundary, so a read waits for at most one write burst. A load runs only while the reference-loaded flag is clear, and the core stops requesting rows about 0.1 us after the flag falls. A row read already started then completes, and the core drops its words.
    * - A core reset during a reference row
      - Words of the old row that arrive after the reset are dropped by their row number, and the next row request is served in full.
    * - A register read while the core or the safety monitor updates that register

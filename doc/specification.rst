@@ -261,7 +261,7 @@ Two frames can meet in the store when the core is late at the end of a frame and
 Reference rows
 ~~~~~~~~~~~~~~
 
-The streamer fetches one reference row (2,560 bytes, row ``y+4`` of the pass) per pass from HyperRAM and keeps pixels for 11 rows and sums for 6 rows, because the sums of a row are needed four passes after its pixels. It fills a group one lane every two cycles, 68 cycles in Range and 76 in Fast, within the D cycles of a group. Requests carry the row number, and the streamer discards any returned word whose row number is not the one it waits for. A row with a missing word is requested again. When a row is still missing D + 32 cycles after the sequencer wanted it, STATUS bit 9 (streamer error) is set until the next frame start. The wait is counted only in cycles with ``group_wanted`` high, so rows fetched between frames never set the bit. The streamer drops every row it holds on ``ref_abort`` (hram reset) and as soon as the reference-loaded flag falls. Calibration mode disables depth in the streamer only at its next frame start, as in the peak stage. The core sees the reference-loaded flag only while calibration mode is clear, so a reference lost after calibration mode was set in the same frame is also dropped at the next frame start.
+The streamer fetches one reference row (2,560 bytes, row ``y+4`` of the pass) per pass from HyperRAM and keeps pixels for 11 rows and sums for 6 rows, because the sums of a row are needed four passes after its pixels. It fills a group one lane every two cycles, 68 cycles in Range and 76 in Fast, within the D cycles of a group. Requests carry the row number, and the streamer discards any returned word whose row number is not the one it waits for. A row with a missing word is requested again. When a row is still missing D + 32 cycles after the sequencer wanted it, STATUS bit 9 (streamer error) is set until the next frame start. The wait is counted only in cycles with ``group_wanted`` high, so rows fetched between frames never set the bit. The streamer fetches rows whenever the reference-loaded flag is set, calibration mode included, so a frame that turns depth on finds its first rows already held. It chooses depth for a frame at ``seq_frame_start``, enabled when the flag is set and calibration mode is clear, and drives that choice as ``frame_depth``. Depth turned on inside a frame therefore waits for the next frame start. The streamer drops every row it holds on ``ref_abort`` (hram reset), and as soon as the flag falls it drops its rows and disables depth for the rest of the frame.
 
 Results
 ~~~~~~~
@@ -273,7 +273,7 @@ The peak stage turns results into pixels and emits every pixel of rows 0 to rows
 Settings
 ~~~~~~~~
 
-The register file passes the core settings to the core as one snapshot, and each unit takes the fields it uses at its own frame start: capture takes run, rows and line period at the VSYNC rise, the streamer takes calibration mode, the peak stage takes depth enable and the thresholds, and the output unit takes A, B and region_min. A write therefore takes effect at the next frame start of the unit that uses it. The row count travels with the frame, and the scene store, the sequencer, the reference streamer and the peak stage all use the count that capture took at that frame's VSYNC rise. A FRAME_ROWS write at any time therefore takes effect in every unit with the next VSYNC rise.
+The register file passes the core settings to the core as one snapshot, and each unit takes the fields it uses at its own frame start: capture takes run, rows and line period at the VSYNC rise, the streamer takes calibration mode and the reference-loaded flag, the peak stage takes the thresholds and the streamer's ``frame_depth``, and the output unit takes A, B and region_min. A write therefore takes effect at the next frame start of the unit that uses it. The reference-loaded flag also acts inside a frame, because its fall disables depth at once in the streamer and the peak stage. The row count travels with the frame, and the scene store, the sequencer, the reference streamer and the peak stage all use the count that capture took at that frame's VSYNC rise. A FRAME_ROWS write at any time therefore takes effect in every unit with the next VSYNC rise.
 
 Sensor timing
 -------------

@@ -104,6 +104,7 @@ module rsld_core #(
   logic [L-1:0][11:0]     r_sum;
   logic [L-1:0][23:0]     r_recip;
   logic                   ref_missing;
+  logic                   frame_depth;
 
   // correlator results
   logic        res_valid;
@@ -172,7 +173,7 @@ module rsld_core #(
   rsld_refstream #(.VARIANT(VARIANT)) u_refstream (
     .clk(core_clk), .rst_n(core_rst_n_refstream), .cfg,
     .next_pass, .next_group, .group_load, .seq_frame_start, .group_wanted, .frame_rows,
-    .ref_ready, .r_enter, .r_leave, .r_sum, .r_recip, .ref_missing,
+    .ref_ready, .r_enter, .r_leave, .r_sum, .r_recip, .ref_missing, .frame_depth,
     .ref_req_valid, .ref_req_ready, .ref_req_row,
     .ref_rsp_valid, .ref_rsp_data, .ref_rsp_row, .ref_rsp_last, .ref_abort
   );
@@ -189,13 +190,15 @@ module rsld_core #(
     .pass_overruns
   );
 
-  // The peak stage samples the sequencer's height at its frame start, which comes
-  // during the first pass, long before the sequencer can start another frame.
+  // The peak stage samples the sequencer's height and the streamer's depth choice at its
+  // frame start, which comes during the first pass, long before the sequencer can start
+  // another frame.
   rsld_peak #(.VARIANT(VARIANT)) u_peak (
     .clk(core_clk), .rst_n(core_rst_n_peak), .cfg,
     .res_valid, .res_row, .res_col, .res_best,
     .res_kb, .res_kl, .res_kr, .res_k2, .res_dev,
     .res_frame_start, .res_frame, .res_frame_end, .res_frame_abort, .frame_rows,
+    .frame_depth,
     .pk_valid, .pk_row, .pk_col, .pk_dsub, .pk_best, .pk_conf, .pk_reason,
     .pk_frame_start, .pk_frame, .pk_frame_end, .pk_frame_abort, .pk_hold
   );

@@ -26,6 +26,7 @@ module rsld_peak #(
   input  logic                     res_frame_end,
   input  logic                     res_frame_abort,
   input  logic [8:0]               frame_rows,
+  input  logic                     frame_depth,
 
   output logic                     pk_valid,
   output logic [8:0]               pk_row,
@@ -55,7 +56,7 @@ module rsld_peak #(
   // Settings taken from the configuration
   typedef struct packed {
     logic        depth_enable;
-    logic        calibration;
+    logic        ref_loaded;
     logic [8:0]  rows;
     logic [20:0] texture_min;
     logic [7:0]  ncc_min;
@@ -132,8 +133,8 @@ module rsld_peak #(
       result_frame_start      <= res_frame_start;
       result_frame_end        <= res_frame_end;
       result_frame_abort      <= res_frame_abort;
-      settings.depth_enable   <= cfg.ref_loaded && !cfg.calibration;
-      settings.calibration    <= cfg.calibration;
+      settings.depth_enable   <= frame_depth;
+      settings.ref_loaded     <= cfg.ref_loaded;
       settings.rows           <= frame_rows;
       settings.texture_min    <= cfg.texture_min;
       settings.ncc_min        <= cfg.ncc_min;
@@ -253,10 +254,9 @@ module rsld_peak #(
         frame_texture_min    <= settings.texture_min;
         frame_ncc_min        <= settings.ncc_min;
         frame_confidence_min <= settings.confidence_min;
-      end else if (!settings.depth_enable && !settings.calibration) begin
-        // The streamer drops its rows when the reference is lost, so the rest of the frame
-        // is marked as having no reference rather than no candidate. Calibration mode still
-        // waits for the next frame start.
+      end else if (!settings.ref_loaded) begin
+        // Mark the rest of the frame as having no reference rather than no candidate,
+        // because the streamer drops its rows when the reference is lost.
         frame_depth_enable <= 1'b0;
       end
 

@@ -21,6 +21,7 @@ module rsld_refstream #(
   output logic [rsld_pkg::lanes(VARIANT)-1:0][11:0] r_sum,
   output logic [rsld_pkg::lanes(VARIANT)-1:0][23:0] r_recip,
   output logic                   ref_missing,
+  output logic                   frame_depth,
 
   output logic                   ref_req_valid,
   input  logic                   ref_req_ready,
@@ -44,33 +45,43 @@ module rsld_refstream #(
 
   // Local settings and response port
   // The shell drives cfg and the response port from far across the die, so both are
-  // registered on arrival. Calibration mode turns depth off only at the frame start, as in
-  // the peak stage, while a lost reference or an abort turns it off at once. The core cannot
-  // see a reference lost while calibration mode is already set, so that too waits for the
-  // frame start.
+  // registered on arrival. Rows are fetched whenever the reference is loaded, calibration
+  // mode included, so that a frame that turns depth on finds its first rows in the ring.
+  // Depth itself is chosen at the sequencer's frame start and holds for the frame, and the
+  // peak stage takes the same choice. A lost reference turns depth off at once, and an
+  // abort drops the rows and the fill in progress.
   logic        depth_enable;
   logic        depth_enable_next;
+  logic        depth_choice;
+  logic        depth_choice_next;
+  logic        usable;
+  logic        usable_next;
   logic        response_valid;
   logic [31:0] response_data;
   logic [8:0]  response_row;
   logic        response_last;
   logic        abort;
 
-  logic cfg_depth;
-  assign cfg_depth = cfg.ref_loaded && !cfg.calibration;
-  assign depth_enable_next = (cfg.calibration && !cfg_depth && !seq_frame_start) ? depth_enable
-                                                                                : cfg_depth;
+  assign usable_next       = cfg.ref_loaded && !abort;
+  assign depth_choice_next = cfg.ref_loaded && (seq_frame_start ? !cfg.calibration : depth_choice);
+  assign depth_enable_next = depth_choice_next && !abort;
+
+  assign frame_depth = depth_choice;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       depth_enable   <= 1'b0;
+      depth_choice   <= 1'b0;
+      usable         <= 1'b0;
       response_valid <= 1'b0;
       response_data  <= '0;
       response_row   <= '0;
       response_last  <= 1'b0;
       abort          <= 1'b0;
     end else begin
-      depth_enable   <= depth_enable_next && !abort;
+      depth_enable   <= depth_enable_next;
+      depth_choice   <= depth_choice_next;
+      usable         <= usable_next;
       response_valid <= ref_rsp_valid;
       response_data  <= ref_rsp_data;
       response_row   <= ref_rsp_row;
@@ -216,7 +227,7 @@ module rsld_refstream #(
   logic [3:0]         pick_pixel_slot;
   logic [2:0]         pick_sum_slot;
 
-  assign fetch_enable = depth_enable;
+  assign fetch_enable = usable;
 
   // The search runs in three stages: candidate row, tag compares with the free slots,
   // then the slot choice. A candidate a few cycles old is still a row that was wanted,

@@ -65,6 +65,7 @@ module tb_output_path;
     .res_valid, .res_row, .res_col, .res_best,
     .res_kb, .res_kl, .res_kr, .res_k2, .res_dev,
     .res_frame_start, .res_frame, .res_frame_end, .res_frame_abort, .frame_rows(cfg.rows),
+    .frame_depth(cfg.ref_loaded),
     .pk_valid, .pk_row, .pk_col, .pk_dsub, .pk_best, .pk_conf, .pk_reason,
     .pk_frame_start, .pk_frame, .pk_frame_end, .pk_frame_abort, .pk_hold
   );

@@ -41,11 +41,12 @@ module tb_refstream;
   logic [8:0]  ref_rsp_row = '0;
   logic        ref_rsp_last = 1'b0;
   logic        ref_abort = 1'b0;
+  logic        frame_depth;
 
   rsld_refstream #(.VARIANT(VARIANT)) dut (
     .clk, .rst_n, .cfg,
     .next_pass, .next_group, .group_load, .seq_frame_start, .group_wanted, .frame_rows(9'(ROWS)),
-    .ref_ready, .r_enter, .r_leave, .r_sum, .r_recip, .ref_missing,
+    .ref_ready, .r_enter, .r_leave, .r_sum, .r_recip, .ref_missing, .frame_depth,
     .ref_req_valid, .ref_req_ready, .ref_req_row,
     .ref_rsp_valid, .ref_rsp_data, .ref_rsp_row, .ref_rsp_last, .ref_abort
   );
