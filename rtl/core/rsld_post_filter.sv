@@ -564,11 +564,14 @@ module rsld_post_filter (
   logic [11:0] last_centre;
   logic [7:0]  last_side;
   logic        last_real;
+  logic        last_no_reference;
 
   assign last        = median_meta[MEDIAN_STAGES-1];
   assign last_centre = median_centre[MEDIAN_STAGES-1];
   assign last_side   = median_carry[MEDIAN_STAGES-1];
   assign last_real   = last.median_row_real && (last.x >= 10'd3) && (last.x <= 10'd642);
+
+  assign last_no_reference = last_centre == NO_DSUB && last_side[3:0] == REASON_NO_REFERENCE;
 
   assign out_valid       = last.valid && (last.event_item || last_real);
   assign out_event       = last.event_item;
@@ -578,10 +581,11 @@ module rsld_post_filter (
   assign out_col         = last.x - 10'd3;
   // A pixel emitted while a cut row is completed has a window that reaches
   // past the last pixel of the frame, so it is sent with reason 1, like the border.
+  // A pixel that read reason 9 keeps it, because that rule comes first.
   assign out_pixel_valid = last_centre != NO_DSUB && !last.cut;
   assign out_dsub        = median_s7;
   assign out_conf        = (last_centre != NO_DSUB && !last.cut) ? last_side : 8'd0;
-  assign out_reason      = last.cut ? REASON_BORDER :
+  assign out_reason      = (last.cut && !last_no_reference) ? REASON_BORDER :
                            (last_centre != NO_DSUB) ? REASON_VALID : last_side[3:0];
 
 endmodule
