@@ -692,8 +692,11 @@ module rsld_capture #(
     logic        cut_line;
     logic [31:0] header_word;
     logic [31:0] data_word;
+    logic [31:0] close_word;
 
-    assign header_now  = stage_valid && stage_first && frame_on && !frame_drop && !cut;
+    // A cut in the cycle of a line's first pixel still sends the line's header, and the
+    // packet then closes at once, because that pixel belongs to the line.
+    assign header_now  = stage_valid && stage_first && frame_on && !frame_drop;
 
     // Judge the room one cycle early and against 384 free words rather than 321, which
     // needs no comparator after the FIFO's own pointer arithmetic. The FIFO holds
@@ -713,6 +716,16 @@ module rsld_capture #(
     assign header_word = {PKT_IR_ROW, frame_id, 6'd0, line_index};
     assign data_word   = {stage_data[9:2], word_low};
 
+    // keep the pixels of a part word, which sit at the top of word_low
+    always_comb begin
+      case (stage_index[1:0])
+        2'd1:    close_word = {24'd0, word_low[23:16]};
+        2'd2:    close_word = {16'd0, word_low[23:8]};
+        2'd3:    close_word = {8'd0, word_low};
+        default: close_word = '0;
+      endcase
+    end
+
     always_comb begin
       ir_word_valid = 1'b0;
       ir_word_data  = '0;
@@ -724,7 +737,7 @@ module rsld_capture #(
         ir_word_data  = {word_count == 9'(IR_WORDS - 1), data_word};
       end else if (close_now) begin
         ir_word_valid = 1'b1;
-        ir_word_data  = {1'b1, 32'd0};
+        ir_word_data  = {1'b1, close_word};
       end
     end
 
@@ -774,10 +787,11 @@ module rsld_capture #(
           if (word_count == 9'(IR_WORDS - 1)) packet_open <= 1'b0;
         end
 
-        // Close a line that ended early or was cut with one word that carries the last flag
-        // early. The usb side fills the rest of the packet with zeros, so the next line can
-        // open its own packet in the following cycle however soon it starts.
-        closing <= packet_open && !close_now && (closing || cut_line);
+        // Close a line that ended early or was cut with one word that holds its last pixels
+        // and carries the last flag early. The usb side fills the rest of the packet with
+        // zeros, so the next line can open its own packet in the following cycle however soon
+        // it starts.
+        closing <= (packet_open || (header_now && ir_room)) && !close_now && (closing || cut_line);
         if (close_now) packet_open <= 1'b0;
 
         // a packet word that found the FIFO closed ends the packet and the IR frame
@@ -797,7 +811,7 @@ module rsld_capture #(
     logic [9:0] failed_count;
     logic [9:0] lost_count;
 
-    assign line_refused  = stage_valid && stage_first && frame_on && !cut && (frame_drop || !ir_room);
+    assign line_refused  = stage_valid && stage_first && frame_on && (frame_drop || !ir_room);
     assign packet_failed = ir_write_failed && !ir_word_vsync;
 
     // Count the two causes apart and add the counts afterwards, which keeps the adder
