@@ -39,6 +39,9 @@ module sensor_model #(
   int    cut_frames [$];
   int    cut_lines [$];
   int    cut_pixels [$];
+  int    short_frames [$];
+  int    short_lines [$];
+  int    short_pixels [$];
   bit    hold;
 
   int    active_lines;
@@ -144,6 +147,20 @@ module sensor_model #(
   function automatic int cut_pixel(input int frame, input int line);
     foreach (cut_frames[i]) if (cut_frames[i] == frame && cut_lines[i] == line) return cut_pixels[i];
     return -1;
+  endfunction
+
+  // Lower HSYNC after a number of pixels, leaving the rest of the line slot without data
+  task automatic add_short_line(input int frame, input int line, input int pixels);
+    if (pixels < 1 || pixels >= PIXELS) $fatal(1, "sensor: a short line of %0d pixels is outside 1 to %0d", pixels,
+                                               PIXELS - 1);
+    short_frames.push_back(frame);
+    short_lines.push_back(line);
+    short_pixels.push_back(pixels);
+  endtask
+
+  function automatic int line_pixels(input int frame, input int line);
+    foreach (short_frames[i]) if (short_frames[i] == frame && short_lines[i] == line) return short_pixels[i];
+    return PIXELS;
   endfunction
 
   // Read one little-endian 16-bit pixel. A short file is fatal, so a truncated model run never passes.
@@ -254,9 +271,11 @@ module sensor_model #(
     int rise_slot;
     int rise_column;
     int cut;
+    int length;
     line    = slot - vblank_lines;
     active  = (line >= 0) && (column >= hsync_start) && (column < hsync_start + PIXELS);
     dropped = (line >= 0) && is_dropped(frame_index, line);
+    length  = (line >= 0) ? line_pixels(frame_index, line) : PIXELS;
 
     // VSYNC at the head of the frame, or from vsync_lead PCLK before line 0 to the end of that slot
     rise_slot   = (vsync_lead > 0) ? vblank_lines - 1 : 0;
@@ -269,8 +288,8 @@ module sensor_model #(
       else $display("sensor: %0.3f us frame %0d starts without VSYNC", $realtime / 1000.0, frame_index);
     end
 
-    // pixels of an active line, none on a dropped one
-    if (active && !dropped) begin
+    // pixels of an active line, none on a dropped one or after the end of a short one
+    if (active && !dropped && column < hsync_start + length) begin
       hsync = 1'b1;
       data  = next_pixel();
     end else begin
@@ -281,6 +300,9 @@ module sensor_model #(
 
     if (dropped && column == 0)
       $display("sensor: %0.3f us frame %0d line %0d dropped", $realtime / 1000.0, frame_index, line);
+    if (active && !dropped && column == hsync_start + length)
+      $display("sensor: %0.3f us frame %0d line %0d ends after %0d pixels", $realtime / 1000.0, frame_index, line,
+               length);
     if (line == active_lines - 1 && column == hsync_start + PIXELS)
       last_line_time[frame_index] = $realtime;
 
