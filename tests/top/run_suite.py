@@ -25,6 +25,7 @@ SUITE = [
     ("range", "vsync_stop"), ("fast", "bad_crc"), ("range", "erased"), ("range", "i2c"), ("fast", "watchdog"),
     ("range", "calibration_reload"), ("fast", "frame_rows"),
     ("range", "line_cuts"), ("range", "flush_stall"), ("fast", "flush_stall"),
+    ("range", "cut_no_depth"), ("fast", "cut_no_depth"), ("range", "one_pixel_line"),
     ("range", "stream", "host_stalls", HOST_STALLS),
     ("fast", "stream", "top_steps", ["--case", "top_steps"]),
     ("range", "stream", "top_plane_tilted", ["--case", "top_plane_tilted"]),

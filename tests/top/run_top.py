@@ -22,7 +22,8 @@ BUILD = ROOT / "build" / "top"
 
 VARIANTS = {"range": 0, "fast": 1}
 TESTS = ["stream", "overflow", "pclk_stop", "osc_stop", "vsync_stop", "resets", "bad_crc", "erased", "i2c",
-         "watchdog", "calibration_reload", "frame_rows", "line_cuts", "flush_stall"]
+         "watchdog", "calibration_reload", "frame_rows", "line_cuts", "flush_stall", "cut_no_depth",
+         "one_pixel_line"]
 FRAMES = {"stream": 2, "overflow": 3, "pclk_stop": 6, "osc_stop": 5, "vsync_stop": 6, "resets": 11,
           "bad_crc": 2, "erased": 2, "i2c": 4, "watchdog": 12, "line_cuts": 7, "flush_stall": 3}
 
@@ -34,8 +35,11 @@ ROWS = {"i2c": 16, "watchdog": 16, "line_cuts": 16, "flush_stall": 16}
 SEGMENTS = {
     "calibration_reload": [(16, 2, False), (16, 1, True), (16, 1, False)],
     "frame_rows": [(20, 1, True), (16, 2, True)],
+    "cut_no_depth": [(16, 3, True)],
+    "one_pixel_line": [(16, 3, True)],
 }
-CASES = {"calibration_reload": "plane_tilted", "frame_rows": "plane_tilted"}
+CASES = {"calibration_reload": "plane_tilted", "frame_rows": "plane_tilted", "cut_no_depth": "plane_tilted",
+         "one_pixel_line": "plane_tilted"}
 SETTINGS = ["depth_a", "depth_b", "texture_min", "ncc_min", "confidence_min", "region_min"]
 FLASH_BASE = 0x400000
 TB_FILES = ["sensor_model.sv", "hyperram_model.sv", "spi_flash_model.sv", "i2c_sensor_model.sv", "bridge_host.sv",

@@ -330,3 +330,140 @@
     check_stalled_frame(2, rows - 11);
     check_framing();
   endtask
+
+  // Short lines in calibration mode. Fast cuts its binned row 8 at pixel 320, Range the second
+  // line of binned row 8 at pixel 640, so both cuts fall in the middle of a row.
+  localparam int          SHORT_FRAME       = 1;
+  localparam int          SHORT_LINE        = VARIANT == 0 ? 17 : 8;
+  localparam int          SHORT_PIXELS      = VARIANT == 0 ? 640 : 320;
+  localparam int          ONE_PIXEL_LINE    = 10;
+  localparam logic [15:0] END_CUT_NO_DEPTH  = 16'h0018;
+
+  // Start the sensor in calibration mode, with the short line set and its frame judged here
+  task automatic start_short_line(input int line, input int pixels, output bit ok);
+    ok = expected_frames.size() >= SHORT_FRAME + 2;
+    if (!ok) begin
+      check("short line", 1'b0, $sformatf("(%0d frames, the test needs %0d)", expected_frames.size(),
+                                          SHORT_FRAME + 2));
+      return;
+    end
+    u_sensor.add_short_line(SHORT_FRAME, line, pixels);
+    mark_judged(SHORT_FRAME);
+    mark_lenient(SHORT_FRAME);
+    mark_padded(SHORT_FRAME);
+
+    configure(1'b1);
+    u_host.reg_write(REG_CONTROL, 32'h7);
+    expect_register(REG_CONTROL, 32'h1f, 32'h7, "CONTROL");
+    sensor_start = 1'b1;
+    wait_for_stream(timeout_us * 1000.0);
+  endtask
+
+  // Every DEPTH_ROW that a frame cut in calibration mode sends reads reason 9, the completed
+  // part of a half-emitted row included, and its FRAME_END reports the cut and the rows sent
+  task automatic check_cut_no_depth(input int index, input int least_rows, input string what);
+    int          frame;
+    int          rows_field;
+    int          kept;
+    int          out_of_order;
+    int          repeated;
+    int          differ;
+    int          tail;
+    string       first_differ;
+    string       tail_words;
+    longint      key;
+    logic [31:0] got;
+    bit          seen;
+    logic [15:0] status;
+    int          rows_sent;
+
+    frame = expected_frames[index];
+    check_judged_start(frame, 1'b0, rows_field);
+
+    // rows kept, in order from row 0
+    kept = 0;
+    out_of_order = 0;
+    repeated = 0;
+    while (kept < rows && u_host.judged_count.exists(depth_key(8'hA2, frame, kept))) kept++;
+    for (int row = 0; row < 512; row++) begin
+      key = depth_key(8'hA2, frame, row);
+      if (!u_host.judged_count.exists(key)) continue;
+      if (row >= kept) out_of_order++;
+      if (u_host.judged_count[key] > 1) repeated++;
+    end
+    check($sformatf("frame %0d %s sends DEPTH_ROW 0 to %0d once each%s", frame, what, kept - 1,
+                    least_rows > 0 ? $sformatf(", at least %0d of them", least_rows) : ""),
+          kept >= least_rows && kept < rows && out_of_order == 0 && repeated == 0,
+          $sformatf("(%0d rows in order, %0d out of order, %0d repeated, frame of %0d rows)", kept, out_of_order,
+                    repeated, rows));
+
+    // every word, and the run of other words at the end of the last row
+    differ = 0;
+    tail = 0;
+    first_differ = "";
+    for (int row = 0; row < kept; row++) begin
+      key = depth_key(8'hA2, frame, row);
+      for (int column = 0; column < 640; column++) begin
+        got = judged_word(key, column + 1);
+        if (got === WORD_NO_REFERENCE) continue;
+        differ++;
+        if (row == kept - 1) tail++;
+        if (first_differ == "")
+          first_differ = $sformatf("row %0d column %0d got %s", row, column, describe_word(got));
+      end
+    end
+    tail_words = kept > 0 ? $sformatf(", %0d of them in row %0d", tail, kept - 1) : "";
+    check($sformatf("frame %0d %s reads %08h in every depth word, the half-emitted row included", frame, what,
+                    WORD_NO_REFERENCE), differ == 0,
+          differ == 0 ? $sformatf("(%0d rows)", kept)
+                      : $sformatf("(%0d words differ%s, first at %s)", differ, tail_words, first_differ));
+
+    judged_end(frame, seen, status, rows_sent);
+    check($sformatf("FRAME_END of frame %0d %s reports the cut with depth disabled", frame, what),
+          seen && status === END_CUT_NO_DEPTH && rows_sent == kept,
+          seen ? $sformatf("(status %04h rows %0d, expected %04h rows %0d)", status, rows_sent, END_CUT_NO_DEPTH, kept)
+               : "(none)");
+  endtask
+
+  // FRAME_COUNT counts every frame, and none is discarded, because only the core cuts the frame
+  task automatic check_cut_counters();
+    logic [31:0] value;
+    read_register(REG_FRAME_COUNT, value);
+    check("FRAME_COUNT equals the FRAME_START packets sent", value[15:0] == u_host.start_time.num()
+          && u_host.start_time.num() == frames,
+          $sformatf("(%0d, %0d FRAME_START packets received for %0d frames)", value[15:0], u_host.start_time.num(),
+                    frames));
+    read_register(REG_FRAMES_DISCARDED, value);
+    check("FRAMES_DISCARDED clear after a cut frame", value[15:0] == 0, $sformatf("(%0d)", value[15:0]));
+  endtask
+
+  // A short line in the middle of a row of a frame in calibration mode
+  task automatic cut_no_depth();
+    bit ok;
+    if (VARIANT == 0) watched[row_key(8'hA3, SHORT_FRAME, SHORT_LINE)] = 1'b1;
+    start_short_line(SHORT_LINE, SHORT_PIXELS, ok);
+    if (!ok) return;
+    check_cut_no_depth(SHORT_FRAME, 1, $sformatf("cut at line %0d pixel %0d", SHORT_LINE, SHORT_PIXELS));
+    if (VARIANT == 0)
+      check_cut_row(SHORT_FRAME, SHORT_LINE, SHORT_PIXELS, SHORT_PIXELS,
+                    $sformatf("completed with zeros after its %0d pixels", SHORT_PIXELS));
+    check_cut_counters();
+    check_framing();
+  endtask
+
+  // A sensor line of one pixel in calibration mode, Range only
+  task automatic one_pixel_line();
+    bit ok;
+    if (VARIANT != 0) begin
+      check("one-pixel line", 1'b0, "(Range only, Fast sends no IR_ROW)");
+      return;
+    end
+    for (int line = 0; line <= ONE_PIXEL_LINE; line++) watched[row_key(8'hA3, SHORT_FRAME, line)] = 1'b1;
+    start_short_line(ONE_PIXEL_LINE, 1, ok);
+    if (!ok) return;
+    for (int line = 0; line < ONE_PIXEL_LINE; line++) check_whole_row(SHORT_FRAME, line, "ahead of the short line");
+    check_cut_row(SHORT_FRAME, ONE_PIXEL_LINE, 1, 1, "of one pixel, completed with zeros");
+    check_cut_no_depth(SHORT_FRAME, 0, $sformatf("cut at line %0d pixel 1", ONE_PIXEL_LINE));
+    check_cut_counters();
+    check_framing();
+  endtask

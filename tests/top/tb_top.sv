@@ -584,6 +584,10 @@ module tb_top #(
 
       "flush_stall": flush_stall();
 
+      "cut_no_depth": cut_no_depth();
+
+      "one_pixel_line": one_pixel_line();
+
       default: check($sformatf("test %s", test_name), 1'b0, "is not known");
     endcase
 

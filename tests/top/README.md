@@ -16,8 +16,8 @@ The runner calls `python3 -m rsld.run` for the case, converts its sensor frames,
 | Option | Default | Meaning |
 |---|---|---|
 | `--variant` | | `range` or `fast` |
-| `--case` | `short_tilted`, `plane_tilted` for `calibration_reload` and `frame_rows` | scene in `tests/cases/` |
-| `--rows` | 24, 16 for `i2c`, `watchdog`, `calibration_reload`, `line_cuts` and `flush_stall` | matching rows per frame, 16 to 480, fixed by `calibration_reload` and `frame_rows` |
+| `--case` | `short_tilted`, `plane_tilted` for `calibration_reload`, `frame_rows`, `cut_no_depth` and `one_pixel_line` | scene in `tests/cases/` |
+| `--rows` | 24, 16 for `i2c`, `watchdog`, `calibration_reload`, `line_cuts`, `flush_stall`, `cut_no_depth` and `one_pixel_line` | matching rows per frame, 16 to 480, fixed by `calibration_reload`, `frame_rows`, `cut_no_depth` and `one_pixel_line` |
 | `--frames` | per test | frames streamed back to back |
 | `--test` | `stream` | test from the table under Directed tests |
 | `--tckd-ns` | 1.0 | HyperRAM CK-to-data delay, 1 to 7 ns |
@@ -50,7 +50,7 @@ host:   column 141 got depth 483 conf 131 reason 0, expected depth 483 conf 127 
 | SPI flash | `spi_flash_model.sv` | 16 MB, the model's image at 0x400000, commands 0x03, 0x0B, 0x05, 0x06, 0x04, 0x02, 0x20, 0x9F | mode 0, HOLD# high, SCK period, commands while busy, write enable |
 | Bridge host | `bridge_host.sv` | register commands, packet assembly and comparison, random stalls on `usb_txe_n` and `usb_rxf_n` | bus rules of the bridge |
 
-The sensor line is 1,640 PCLK in Range (1,280 pixels) and 2,190 PCLK in Fast (640 pixels), with 15 and 7 blanking lines a frame. PCLK starts each frame at 96 MHz, slows smoothly to 96 MHz / 1.04 in mid-frame and returns, because the requirements allow no faster pixel clock. A line that the model marks as missing in `lines_N.txt` keeps its slot with no HSYNC and no data. A VSYNC cut raises VSYNC at a given pixel of a line while HSYNC is high, and the sensor goes on with the next frame just after that rise, so the next line 0 follows after the lead. The flash clock has no top-level port, so the flash model takes `dut.u_shell.flash_cclk`.
+The sensor line is 1,640 PCLK in Range (1,280 pixels) and 2,190 PCLK in Fast (640 pixels), with 15 and 7 blanking lines a frame. PCLK starts each frame at 96 MHz, slows smoothly to 96 MHz / 1.04 in mid-frame and returns, because the requirements allow no faster pixel clock. A line that the model marks as missing in `lines_N.txt` keeps its slot with no HSYNC and no data. A VSYNC cut raises VSYNC at a given pixel of a line while HSYNC is high, and the sensor goes on with the next frame just after that rise, so the next line 0 follows after the lead. A short line lowers HSYNC after a set number of pixels and sends no data for the rest of its slot, so the next line starts on time. The flash clock has no top-level port, so the flash model takes `dut.u_shell.flash_cclk`.
 
 The HyperRAM model counts the initial latency from the rising CK edge of the third command-address clock. With the power-on latency of 6 and fixed double latency, the first data byte of a read leaves the device after the rising edge of CK 15, counting the first command-address clock as CK 1, and the first byte of a write is taken on that edge. It fails the test when CS# stays low longer than 4 us, when CS# falls while RESET# is low or within 150 us of power-up, when CS# rises inside the command-address, the latency or a 16-bit word, when DQ or RWDS break 1 ns setup or hold at a CK edge during command-address or write data, when CK is faster than 100 MHz or CK# is not its complement, and when reserved CA bits or an address beyond 8 MB are used. `+hram_early_clocks=1` moves the data one CK earlier, which no device does, and is meant only for finding further faults behind a latency mismatch.
 
@@ -80,8 +80,12 @@ The first register read (ID) is queued at time 0, so the bridge must take it in 
 | `frame_rows` | 3 | calibration mode with FRAME_ROWS 20, then FRAME_ROWS = 16 written 35 us (Fast) or 55 us (Range) after the VSYNC rise of frame 0, which the sensor sends with 20 rows, followed by frames 1 and 2 with 16 | frame 0 is whole at 20 rows or ends with FRAME_END bit 3 and the rows that it sent, its words read reason 9 as the model's do, frames 1 and 2 match exactly, FRAME_COUNT equals the FRAME_START packets received, and FRAMES_DISCARDED equals the frames without FRAME_START plus those with FRAME_END bit 2 |
 | `line_cuts` | 7 | Range only, line 0 starting 200 PCLK after every VSYNC rise. PCLK stopped at pixel 600 of line 10 in frame 1 for 300 us, with a STATUS read 50 us after the stop, then VSYNC raised while HSYNC is high at pixel 160 of line 6 in frame 3 and at pixel 1,000 of line 6 in frame 5 | within 30 us of the stop the IR_ROW of line 10 is complete and FRAME_END with bit 3 has arrived, and the read gets its REG_DATA within 10 us with STATUS bit 8 clear. The IR_ROW of each cut line holds the model's pixels up to the cut (at most 32 fewer at the PCLK stop, the pixel at the VSYNC rise either way) and zeros to pixel 1,279, the next frame's line 0 comes in an IR_ROW of its own that matches exactly, a cut frame sends no depth packet or ends with FRAME_END bit 3 and the number of rows sent, every header parses, and the other frames match exactly |
 | `flush_stall` | 3 | TXE# held high for 45 us from the last word of DEPTH_ROW rows-8 in frame 1, the last row before the frame-end flush, and of DEPTH_ROW rows-11 in frame 2, the last row whose pass waits for a sensor line. Nothing else is queued at either point | both frames end with the model's FRAME_END (no bit 2) and all their DEPTH_ROW packets, and every word matches |
+| `cut_no_depth` | 3 | calibration mode (CONTROL 0x7), HSYNC falling after pixel 640 of line 17 in Range or pixel 320 of line 8 in Fast, in frame 1 | frame 1 sends DEPTH_ROW 0 onwards in order, at least one of them, with 0x00000090 in every word, and FRAME_END 0x0018 with the number of rows sent. In Range the IR_ROW of the short line holds the model's pixels up to the cut and zeros to pixel 1,279. Frames 0 and 2 match exactly, FRAME_COUNT is 3 and FRAMES_DISCARDED is 0 |
+| `one_pixel_line` | 3 | Range only, calibration mode, HSYNC high for one PCLK in line 10 of frame 1 | the IR_ROW packets of lines 0 to 9 match exactly, the IR_ROW of line 10 holds the model's pixel 0 and zeros from pixel 1, and the depth packets, FRAME_END and counters are judged as in `cut_no_depth`, with any number of rows sent |
 
 In `line_cuts` the 30 us after the PCLK stop are the 2.8 us in which capture declares the clock lost and the time to send what can be queued ahead of the cut frame's FRAME_END: the DEPTH_ROW on the bus, the rest of the open IR_ROW and the last DEPTH_ROW, which the filter completes, with a third more for the host's random stalls. The cut at pixel 160 comes a few microseconds after the frame's first binned rows, before the sequencer has started the frame, so that frame may send no depth packet at all. In `flush_stall` the host raises TXE# within the edge at which it takes the row's last word, and it prints how many words the bridge offered into the stall, which is 0 when nothing was queued.
+
+A short line cuts the frame, and the filter completes the DEPTH_ROW that the cut leaves half emitted. With depth disabled every pixel reads reason 9, the border included, and reason 9 comes ahead of reason 1, so `cut_no_depth` requires 0x00000090 in the completed part of that row as well. The IR_ROW packets after the short line are compared where they arrive, and none is required. `one_pixel_line` judges its depth words by the same rule, so it fails on a completion with reason 1 as well as on a missing IR_ROW.
 
 The suite also runs `stream` in Range as `host_stalls`, with the host refusing two-edge TXE# stalls at random (`+txe_refuse_pml`, per thousand edges) and holding long stalls (`+txe_long_every`, `+txe_long_min` and `+txe_long_max`, in edges). Every TXE# refusal of the host model lasts at least two edges, as the bus rules of the bridge require, and the host prints its refusal counts at the end.
 
@@ -126,3 +130,5 @@ The `i2c` and `watchdog` tests run 16 rows, whose reference (40,992 bytes) loads
 `calibration_reload` loads the same 16-row reference and streams four frames. In Range it took 259 s in all (96 s build, 160 s simulation). `frame_rows` loads a 20-row reference (51,232 bytes) in 19.5 ms, and in Fast it took 300 s (121 s build, 177 s simulation). Both were measured with three runs side by side and the build not cached.
 
 `line_cuts` and `flush_stall` run 16 rows as well. With three runs side by side and the build not cached, `line_cuts` took 237 s in all (91 s build, 143 s simulation), and `flush_stall` 223 s in Range and 218 s in Fast (84 s build and about 135 s simulation each). A failing run of either waits out the stream timeout, which adds about 50 s.
+
+`cut_no_depth` and `one_pixel_line` stream three 16-row frames. With three runs side by side and the build not cached, `cut_no_depth` took 243 s in Range (138 s build on one core, 104 s simulation) and 194 s in Fast (89 s build on two cores, 104 s simulation), and `one_pixel_line` 104 s of simulation on the cached Range build. The runs were on the RTL of 53f8406, where both tests fail. A failing run of either still ends with the stream, because the cut frame is judged by the test and its missing packets are not waited for.
