@@ -226,7 +226,7 @@ Word        Bits     Contents
 1 to 320    31:24    pixel 4 x (word-1) + 3
 ==========  =======  ======================================================
 
-A dropped sensor line sends no IR_ROW, and the lines after it keep their line numbers. A line that ends early, or that is cut by a clock loss or a new VSYNC, is completed with zero pixels.
+A dropped sensor line sends no IR_ROW, and the lines after it keep their line numbers. A line that ends early, or that is cut by a clock loss or a new VSYNC, is completed with zero pixels. A line that ends early or is cut by VSYNC keeps every pixel it sent, a line of one pixel included. A line cut by a clock loss is completed from the usb side, so its last few pixels before the loss can also read 0.
 
 FRAME_END
 ~~~~~~~~~
@@ -272,7 +272,7 @@ Stream rules
 * A REG_DATA packet goes out only between two stream packets, never inside one. It waits at most for the end of the packet in progress, plus your own stalls. A DEPTH_ROW is sent only when all 641 words are ready, so it ends at the bridge write rate. An IR_ROW starts as soon as its first words are captured and follows its sensor line, so in Range it can hold the bus until the line's last pixel (1,280 PCLK, 13.3 us at 96 MHz).
 * A REG_DATA enters the bridge's 4-word write queue at the first packet boundary after the read is answered, and the queue runs at most 4 words ahead of the bus. A read answered while a DEPTH_ROW is on the bus, more than 4 words before its end, therefore comes out directly after the row's last word and ahead of the next stream packet, even when that packet is already waiting. Refusals of two edges or more do not change this order, because replayed words keep their places in the stream. A refusal of a single edge can move the REG_DATA header or its value (see Single-edge refusals).
 * A DEPTH_ROW that does not fit in the output FIFO is dropped with the rest of its frame, and FRAME_END reports bit 2 and the rows sent. A frame whose FRAME_START does not fit sends no packet at all and counts in FRAMES_DISCARDED. Output resumes with the next FRAME_START.
-* A frame cut inside the core ends with FRAME_END bit 3 and the number of rows sent. A frame that the core abandons before the lanes have run its first group (cut in its first lines, or still waiting for a reference row when the next frame arrives) sends no depth packet and is counted in neither FRAME_COUNT nor FRAMES_DISCARDED. Every row sent before the cut has the values of an uncut frame, except in the last DEPTH_ROW when the cut falls in the middle of a row: from the first pixel whose filter window reaches past the cut to the end of that row, the words read reason 1, as at the frame border.
+* A frame cut inside the core ends with FRAME_END bit 3 and the number of rows sent. A frame that the core abandons before the lanes have run its first group (cut in its first lines, or still waiting for a reference row when the next frame arrives) sends no depth packet and is counted in neither FRAME_COUNT nor FRAMES_DISCARDED. Every row sent before the cut has the values of an uncut frame, except in the last DEPTH_ROW when the cut falls in the middle of a row: from the first pixel whose filter window reaches past the cut to the end of that row, the words read reason 1, as at the frame border, or reason 9 while depth is disabled.
 * A frame in progress at a usb or core reset ends without FRAME_END. A DEPTH_ROW already started at a core reset is completed with zero words, so the packet lengths always hold. The next packet of that stream is a FRAME_START.
 * A host stall loses no packet when it stays within the depth and IR limits that the specification derives in section Output discard rule. Keep several bulk transfers queued on the host so that no stall is longer.
 

@@ -304,7 +304,7 @@ The core side of capture watches a PCLK-domain counter bit that changes every 8 
 Output discard rule
 ~~~~~~~~~~~~~~~~~~~
 
-The output unit writes a packet into the bridge FIFO only when the whole packet fits, so the host never receives a split packet. When a DEPTH_ROW does not fit, that row and the rest of the frame are discarded, the frame ends with FRAME_END bit 2 and the number of rows sent, and ``FRAMES_DISCARDED`` counts it. A cut frame ends with FRAME_END bit 3 in the same way. The filter emits a DEPTH_ROW while it steps through the pixels of the row three below it, so a cut in the middle of a row leaves the DEPTH_ROW three rows above it half emitted. The filter completes that row with steps that carry no pixel, and every pixel that those steps emit is sent with reason 1, as at the border, because its region or median window reaches past the last pixel of the frame. The pixels emitted before the cut keep their values, and the rows after that row are not sent. A cut at a row boundary sends only complete rows. When FRAME_START does not fit, the whole frame is discarded without any packet. Space for FRAME_END is always kept. Output resumes with the next FRAME_START. IR_ROW packets follow the same rule on their own FIFO, and an IR frame that loses a packet sends no further IR_ROW until the next VSYNC. Capture counts the IR_ROW packets of each frame that it could not queue, and that frame's FRAME_END reports the count in status bits 15:6 with bit 5 set. Packets that a usb reset flushes from the IR FIFO are not counted.
+The output unit writes a packet into the bridge FIFO only when the whole packet fits, so the host never receives a split packet. When a DEPTH_ROW does not fit, that row and the rest of the frame are discarded, the frame ends with FRAME_END bit 2 and the number of rows sent, and ``FRAMES_DISCARDED`` counts it. A cut frame ends with FRAME_END bit 3 in the same way. The filter emits a DEPTH_ROW while it steps through the pixels of the row three below it, so a cut in the middle of a row leaves the DEPTH_ROW three rows above it half emitted. The filter completes that row with steps that carry no pixel, and every pixel that those steps emit is sent with reason 1, as at the border, because its region or median window reaches past the last pixel of the frame. A pixel that reads reason 9 keeps it, because that rule comes first. The pixels emitted before the cut keep their values, and the rows after that row are not sent. A cut at a row boundary sends only complete rows. When FRAME_START does not fit, the whole frame is discarded without any packet. Space for FRAME_END is always kept. Output resumes with the next FRAME_START. IR_ROW packets follow the same rule on their own FIFO, and an IR frame that loses a packet sends no further IR_ROW until the next VSYNC. Capture counts the IR_ROW packets of each frame that it could not queue, and that frame's FRAME_END reports the count in status bits 15:6 with bit 5 set. Packets that a usb reset flushes from the IR FIFO are not counted.
 
 The bridge FIFO holds 4,096 words in both variants, and a DEPTH_ROW opens only with 645 words free. The sensor paces the matching rows but not the seven rows after the last of them, the four bottom border rows of the peak stage and the three rows of the region and median flush, which are formed in 643 cycles (7.1 us) each. The filter therefore paces these seven rows. It measures the longest spacing of two matching-row starts in the frame (rows 6 to rows-5, in core cycles, counted up to 16,383), and each of the seven rows starts only when that spacing has passed since the previous row started. For the bottom border rows the filter raises ``pk_hold``, and the peak stage waits. The bridge FIFO thus takes the flush rows at the row rate of the frame, about 34.2 us apart in Range and 22.8 us in Fast at the standard line, and it sees no burst of rows at any point of a frame.
 
