@@ -261,7 +261,7 @@ Two frames can meet in the store when the core is late at the end of a frame and
 Reference rows
 ~~~~~~~~~~~~~~
 
-The streamer fetches one reference row (2,560 bytes, row ``y+4`` of the pass) per pass from HyperRAM and keeps pixels for 11 rows and sums for 6 rows, because the sums of a row are needed four passes after its pixels. It fills a group one lane every two cycles, 68 cycles in Range and 76 in Fast, within the D cycles of a group. Requests carry the row number, and the streamer discards any returned word whose row number is not the one it waits for. A row with a missing word is requested again. When a row is still missing D + 32 cycles after the sequencer wanted it, STATUS bit 9 (streamer error) is set until the next frame start. The wait is counted only in cycles with ``group_wanted`` high, so rows fetched between frames never set the bit. The streamer drops every row it holds on ``ref_abort`` (hram reset) and as soon as the reference-loaded flag falls. Calibration mode disables depth in the streamer only at its next frame start, as in the peak stage. The core sees the reference-loaded flag only while calibration mode is clear, so a reference lost after calibration mode was set in the same frame is also dropped at the next frame start.
+The streamer fetches one reference row (2,560 bytes, row ``y+4`` of the pass) per pass from HyperRAM and keeps pixels for 11 rows and sums for 6 rows, because the sums of a row are needed four passes after its pixels. It fills a group one lane every two cycles, 68 cycles in Range and 76 in Fast, within the D cycles of a group. Requests carry the row number, and the streamer discards any returned word whose row number is not the one it waits for. A row with a missing word is requested again. When a row is still missing D + 32 cycles after the sequencer wanted it, STATUS bit 9 (streamer error) is set until the next frame start. The wait is counted only in cycles with ``group_wanted`` high, so rows fetched between frames never set the bit. The streamer fetches rows whenever the reference-loaded flag is set, calibration mode included, so a frame that turns depth on finds its first rows already held. It chooses depth for a frame at ``seq_frame_start``, enabled when the flag is set and calibration mode is clear, and drives that choice as ``frame_depth``. Depth turned on inside a frame therefore waits for the next frame start. The streamer drops every row it holds on ``ref_abort`` (hram reset), and as soon as the flag falls it drops its rows and disables depth for the rest of the frame.
 
 Results
 ~~~~~~~
@@ -273,7 +273,7 @@ The peak stage turns results into pixels and emits every pixel of rows 0 to rows
 Settings
 ~~~~~~~~
 
-The register file passes the core settings to the core as one snapshot, and each unit takes the fields it uses at its own frame start: capture takes run, rows and line period at the VSYNC rise, the streamer takes calibration mode, the peak stage takes depth enable and the thresholds, and the output unit takes A, B and region_min. A write therefore takes effect at the next frame start of the unit that uses it. The row count travels with the frame, and the scene store, the sequencer, the reference streamer and the peak stage all use the count that capture took at that frame's VSYNC rise. A FRAME_ROWS write at any time therefore takes effect in every unit with the next VSYNC rise.
+The register file passes the core settings to the core as one snapshot, and each unit takes the fields it uses at its own frame start: capture takes run, rows and line period at the VSYNC rise, the streamer takes calibration mode and the reference-loaded flag, the peak stage takes the thresholds and the streamer's ``frame_depth``, and the output unit takes A, B and region_min. A write therefore takes effect at the next frame start of the unit that uses it. The reference-loaded flag also acts inside a frame, because its fall disables depth at once in the streamer and the peak stage. The row count travels with the frame, and the scene store, the sequencer, the reference streamer and the peak stage all use the count that capture took at that frame's VSYNC rise. A FRAME_ROWS write at any time therefore takes effect in every unit with the next VSYNC rise.
 
 Sensor timing
 -------------
@@ -304,7 +304,7 @@ The core side of capture watches a PCLK-domain counter bit that changes every 8 
 Output discard rule
 ~~~~~~~~~~~~~~~~~~~
 
-The output unit writes a packet into the bridge FIFO only when the whole packet fits, so the host never receives a split packet. When a DEPTH_ROW does not fit, that row and the rest of the frame are discarded, the frame ends with FRAME_END bit 2 and the number of rows sent, and ``FRAMES_DISCARDED`` counts it. A cut frame ends with FRAME_END bit 3 in the same way. The filter emits a DEPTH_ROW while it steps through the pixels of the row three below it, so a cut in the middle of a row leaves the DEPTH_ROW three rows above it half emitted. The filter completes that row with steps that carry no pixel, and every pixel that those steps emit is sent with reason 1, as at the border, because its region or median window reaches past the last pixel of the frame. The pixels emitted before the cut keep their values, and the rows after that row are not sent. A cut at a row boundary sends only complete rows. When FRAME_START does not fit, the whole frame is discarded without any packet. Space for FRAME_END is always kept. Output resumes with the next FRAME_START. IR_ROW packets follow the same rule on their own FIFO, and an IR frame that loses a packet sends no further IR_ROW until the next VSYNC. Capture counts the IR_ROW packets of each frame that it could not queue, and that frame's FRAME_END reports the count in status bits 15:6 with bit 5 set. Packets that a usb reset flushes from the IR FIFO are not counted.
+The output unit writes a packet into the bridge FIFO only when the whole packet fits, so the host never receives a split packet. When a DEPTH_ROW does not fit, that row and the rest of the frame are discarded, the frame ends with FRAME_END bit 2 and the number of rows sent, and ``FRAMES_DISCARDED`` counts it. A cut frame ends with FRAME_END bit 3 in the same way. The filter emits a DEPTH_ROW while it steps through the pixels of the row three below it, so a cut in the middle of a row leaves the DEPTH_ROW three rows above it half emitted. The filter completes that row with steps that carry no pixel, and every pixel that those steps emit is sent with reason 1, as at the border, because its region or median window reaches past the last pixel of the frame. A pixel that reads reason 9 keeps it, because that rule comes first. The pixels emitted before the cut keep their values, and the rows after that row are not sent. A cut at a row boundary sends only complete rows. When FRAME_START does not fit, the whole frame is discarded without any packet. Space for FRAME_END is always kept. Output resumes with the next FRAME_START. IR_ROW packets follow the same rule on their own FIFO, and an IR frame that loses a packet sends no further IR_ROW until the next VSYNC. Capture counts the IR_ROW packets of each frame that it could not queue, and that frame's FRAME_END reports the count in status bits 15:6 with bit 5 set. Packets that a usb reset flushes from the IR FIFO are not counted.
 
 The bridge FIFO holds 4,096 words in both variants, and a DEPTH_ROW opens only with 645 words free. The sensor paces the matching rows but not the seven rows after the last of them, the four bottom border rows of the peak stage and the three rows of the region and median flush, which are formed in 643 cycles (7.1 us) each. The filter therefore paces these seven rows. It measures the longest spacing of two matching-row starts in the frame (rows 6 to rows-5, in core cycles, counted up to 16,383), and each of the seven rows starts only when that spacing has passed since the previous row started. For the bottom border rows the filter raises ``pk_hold``, and the peak stage waits. The bridge FIFO thus takes the flush rows at the row rate of the frame, about 34.2 us apart in Range and 22.8 us in Fast at the standard line, and it sees no burst of rows at any point of a frame.
 

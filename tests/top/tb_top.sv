@@ -585,6 +585,10 @@ module tb_top #(
 
       "flush_stall": flush_stall();
 
+      "cut_no_depth": cut_no_depth();
+
+      "one_pixel_line": one_pixel_line();
+
       "depth_on": depth_on();
 
       "reference_lost": reference_lost();
