@@ -71,7 +71,8 @@
           errors == 0 && reads > 0 && u_host.end_status.exists(frame),
           errors > 0 ? $sformatf("(%0d of %0d reads failed, the first %08h at %0.3f us)", errors, reads, first_bad,
                                  first_bad_time / 1000.0)
-                     : $sformatf("(%0d reads%s)", reads, u_host.end_status.exists(frame) ? "" : ", no FRAME_END"));
+                     : $sformatf("(%0d reads, FRAME_END %s)", reads,
+                                 u_host.end_status.exists(frame) ? "arrived" : "missing"));
   endtask
 
   task automatic read_pass_overruns(output int count);
