@@ -53,13 +53,24 @@ module rsld_sequencer #(
   logic [7:0] frame_number;
 
   logic       abort_now, start_now, last_group, last_pass;
+  logic       slot_ready, slot_open;
 
+  // The register half of the slot test is formed a cycle ahead in slot_ready,
+  // because the group-load decision through abort_now was the slowest path of
+  // the correlator. Only the providers' flags remain in front of load_next.
   assign abort_now  = in_frame && (scene_abort || scene_new_frame);
   assign start_now  = !in_frame && pending && !scene_new_frame && !scene_abort;
   assign last_group = (next_group == 5'(G - 1));
   assign last_pass  = (next_pass == frame_rows - 9'd1);
-  assign load_next  = in_frame && !abort_now && !seq_frame_start && !group_load
-                      && scene_ready && ref_ready && (!issue_valid || issue_last);
+  assign slot_open  = slot_ready && !scene_abort && !scene_new_frame;
+  assign load_next  = slot_open && scene_ready && ref_ready;
+
+  // open a slot when the frame goes on, no group loads and the issue ends
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) slot_ready <= 1'b0;
+    else        slot_ready <= in_frame && !abort_now && !load_next
+                              && (!issue_valid || issue_last || issue_position == 8'(D - 2));
+  end
 
   // frame state
   always_ff @(posedge clk or negedge rst_n) begin
@@ -161,7 +172,7 @@ module rsld_sequencer #(
   end
 
 `ifndef SYNTHESIS
-  // check the group-0 flag against the group count once out of reset
+  // check the group-0 flag and the slot register once out of reset
   logic checking;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -172,6 +183,8 @@ module rsld_sequencer #(
   always_ff @(posedge clk) begin
     if (checking && group_zero != (next_group == '0))
       $fatal(1, "sequencer: group-0 flag disagrees with next_group");
+    if (checking && slot_ready != (in_frame && !seq_frame_start && !group_load && (!issue_valid || issue_last)))
+      $fatal(1, "sequencer: slot register disagrees with the issue state");
   end
 `endif
 
@@ -181,16 +194,13 @@ module rsld_sequencer #(
   // first pass of a frame, which waits for the streamer's first rows.
   localparam logic [5:0] WAIT_LIMIT = 6'(TURNAROUND + 1);
 
-  logic       slot_open;
   logic       waiting;
   logic       waiting_q;
   logic [5:0] reference_wait;
 
   // The providers' ready flags reach here combinationally, so the wait is
   // counted one cycle late from a register to keep them off this path.
-  assign slot_open = in_frame && !abort_now && !seq_frame_start && !group_load
-                     && (!issue_valid || issue_last);
-  assign waiting   = slot_open && group_zero && next_pass != '0 && scene_ready && !ref_ready;
+  assign waiting = slot_open && group_zero && next_pass != '0 && scene_ready && !ref_ready;
 
   // tell the streamer when a group is wanted
   always_ff @(posedge clk or negedge rst_n) begin
