@@ -58,7 +58,7 @@ module rsld_correlator #(
   localparam int STAGES = 28;
 
   // sequencer
-  logic          load_next;
+  logic          load_next, load_lanes;
   logic          issue_valid, issue_first, issue_last;
   logic [7:0]    issue_position;
   logic [AW-1:0] issue_addr;
@@ -71,7 +71,7 @@ module rsld_correlator #(
   rsld_sequencer #(.D(D), .L(L), .G(G), .TURNAROUND(turnaround(VARIANT))) u_sequencer (
     .clk, .rst_n,
     .scene_ready, .ref_ready, .scene_frame, .scene_rows, .scene_new_frame, .scene_abort,
-    .next_pass, .next_group, .group_load, .seq_frame_start, .load_next, .group_wanted, .frame_rows,
+    .next_pass, .next_group, .group_load, .seq_frame_start, .load_next, .load_lanes, .group_wanted, .frame_rows,
     .issue_valid, .issue_position, .issue_first, .issue_last, .issue_addr,
     .issue_pass, .issue_column, .issue_pass0, .issue_skip, .issue_group0,
     .issue_frame_first, .issue_frame_last, .issue_frame, .issue_abort,
@@ -259,7 +259,7 @@ module rsld_correlator #(
 
   rsld_fanout #(.W(CONTROL_W), .BRANCHES(3), .LEAVES(LANE_GROUPS)) u_control_tree (
     .clk,
-    .d ({load_next, issue_valid, issue_addr, issue_pass0, issue_skip,
+    .d ({load_lanes, issue_valid, issue_addr, issue_pass0, issue_skip,
          stage[3].first, stage[3].group0, stage[14].first,
          stage[20].valid, stage[20].first, stage[20].last, stage[20].position}),
     .q (group_control)

@@ -22,6 +22,7 @@ module rsld_sequencer #(
   output logic          group_load,
   output logic          seq_frame_start,
   output logic          load_next,
+  output logic          load_lanes,
   output logic          group_wanted,
   output logic [8:0]    frame_rows,
 
@@ -53,24 +54,40 @@ module rsld_sequencer #(
   logic [7:0] frame_number;
 
   logic       abort_now, start_now, last_group, last_pass;
-  logic       slot_ready, slot_open;
+  logic       slot_next, slot_ready, slot_lanes, slot_open;
 
   // The register half of the slot test is formed a cycle ahead in slot_ready,
   // because the group-load decision through abort_now was the slowest path of
   // the correlator. Only the providers' flags remain in front of load_next.
+  // A twin of the decision, load_lanes, loads the fields that go to the lane
+  // control tree, so neither copy has to reach both the tree and the stage
+  // pipeline in one cycle.
   assign abort_now  = in_frame && (scene_abort || scene_new_frame);
   assign start_now  = !in_frame && pending && !scene_new_frame && !scene_abort;
   assign last_group = (next_group == 5'(G - 1));
   assign last_pass  = (next_pass == frame_rows - 9'd1);
   assign slot_open  = slot_ready && !scene_abort && !scene_new_frame;
   assign load_next  = slot_open && scene_ready && ref_ready;
+  assign load_lanes = slot_lanes && !scene_abort && !scene_new_frame && scene_ready && ref_ready;
 
   // open a slot when the frame goes on, no group loads and the issue ends
+  assign slot_next = in_frame && !abort_now && !load_next
+                     && (!issue_valid || issue_last || issue_position == 8'(D - 2));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) slot_ready <= 1'b0;
-    else        slot_ready <= in_frame && !abort_now && !load_next
-                              && (!issue_valid || issue_last || issue_position == 8'(D - 2));
+    else        slot_ready <= slot_next;
   end
+
+  // keep the twin apart from slot_ready in synthesis
+`ifdef SYNTHESIS
+  (* keep *) FD1S3DX u_slot_lanes (.CK(clk), .CD(!rst_n), .D(slot_next), .Q(slot_lanes));
+`else
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) slot_lanes <= 1'b0;
+    else        slot_lanes <= slot_next;
+  end
+`endif
 
   // frame state
   always_ff @(posedge clk or negedge rst_n) begin
@@ -126,17 +143,13 @@ module rsld_sequencer #(
       issue_position    <= '0;
       issue_first       <= 1'b0;
       issue_last        <= 1'b0;
-      issue_addr        <= '0;
       issue_pass        <= '0;
       issue_column      <= '0;
-      issue_pass0       <= 1'b0;
-      issue_skip        <= 1'b0;
       issue_group0      <= 1'b0;
       issue_frame_first <= 1'b0;
       issue_frame_last  <= 1'b0;
       issue_frame       <= '0;
       issue_abort       <= 1'b0;
-      slot_base         <= '0;
       column_base       <= '0;
     end else begin
       group_load  <= load_next;
@@ -149,20 +162,15 @@ module rsld_sequencer #(
         issue_position    <= '0;
         issue_first       <= 1'b1;
         issue_last        <= (D == 1);
-        issue_addr        <= group_zero ? '0 : slot_base;
         issue_column      <= group_zero ? '0 : column_base;
         issue_pass        <= next_pass;
-        issue_pass0       <= (next_pass == '0);
-        issue_skip        <= (next_pass < 9'd9);
         issue_group0      <= group_zero;
         issue_frame_first <= (next_pass == '0) && group_zero;
         issue_frame_last  <= last_pass && last_group;
         issue_frame       <= frame_number;
-        slot_base         <= (group_zero ? '0 : slot_base) + AW'(D);
         column_base       <= (group_zero ? '0 : column_base) + 10'(L);
       end else if (issue_valid && !issue_last) begin
         issue_position <= issue_position + 8'd1;
-        issue_addr     <= issue_addr + AW'(1);
         issue_first    <= 1'b0;
         issue_last     <= (issue_position == 8'(D - 2));
       end else begin
@@ -171,8 +179,25 @@ module rsld_sequencer #(
     end
   end
 
+  // issue the lane fields with the twin decision
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_addr  <= '0;
+      issue_pass0 <= 1'b0;
+      issue_skip  <= 1'b0;
+      slot_base   <= '0;
+    end else if (load_lanes) begin
+      issue_addr  <= group_zero ? '0 : slot_base;
+      issue_pass0 <= (next_pass == '0);
+      issue_skip  <= (next_pass < 9'd9);
+      slot_base   <= (group_zero ? '0 : slot_base) + AW'(D);
+    end else if (!abort_now && issue_valid && !issue_last) begin
+      issue_addr <= issue_addr + AW'(1);
+    end
+  end
+
 `ifndef SYNTHESIS
-  // check the group-0 flag and the slot register once out of reset
+  // check the group-0 flag and the slot registers once out of reset
   logic checking;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -185,6 +210,8 @@ module rsld_sequencer #(
       $fatal(1, "sequencer: group-0 flag disagrees with next_group");
     if (checking && slot_ready != (in_frame && !seq_frame_start && !group_load && (!issue_valid || issue_last)))
       $fatal(1, "sequencer: slot register disagrees with the issue state");
+    if (checking && slot_lanes != slot_ready)
+      $fatal(1, "sequencer: slot registers disagree");
   end
 `endif
 
