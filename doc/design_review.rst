@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed against the requirements before design work. Each finding below came with a concrete failing case, and each changed the plan as stated. No requirement was eased. Rows R1 to R11 are the findings of that review. Rows C1 to C5 come from a later reading of the plan, and each of them held. Rows T1 to T10 come from the review of the changes made for timing closure and the full-rate bridge, rows T11 to T18 from the review of the core retiming, rows T19 to T27 from the review of the changes that closed Range, rows F1 to F10 from the review of Fast at 120 positions and of its two retiming changes, rows S1 to S17 from the review of the shell revision, and rows V1 to V10 from the verification of release 1.2 against the requirements and the documents.
+The architecture was reviewed against the requirements before design work. Each finding below came with a concrete failing case, and each changed the plan as stated. No requirement was eased. Rows R1 to R11 are the findings of that review. Rows C1 to C5 come from a later reading of the plan, and each of them held. Rows T1 to T10 come from the review of the changes made for timing closure and the full-rate bridge, rows T11 to T18 from the review of the core retiming, rows T19 to T27 from the review of the changes that closed Range, rows F1 to F10 from the review of Fast at 120 positions and of its two retiming changes, rows S1 to S17 from the review of the shell revision, rows V1 to V10 from the verification of release 1.2 against the requirements and the documents, and rows W1 to W5 from the verification of the repairs of rows V1 to V10.
 
 Architecture review
 -------------------
@@ -518,3 +518,43 @@ Release 1.2 was checked against the requirements and the project's documents by 
      - The routed column of the flash budget read not run, although MISO hold has the smallest margin and depends on the shortest routed path.
      - Changed in the flow. ``flow/io_delays.py --flash`` prints the routed flash paths of every image, and the budget takes them from the release run.
      - I/O timing budgets, section SPI flash, from the release run
+
+Verification of the repairs
+---------------------------
+
+The repairs of rows V1 to V10 were checked in the same way. Each row below gave a wrong result on the RTL of those repairs, and each test named in the last column failed there and passes now, except W5, which is a timing target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 27 30 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - W1
+     - major
+     - Either variant. Calibration mode is cleared, or a reference load ends, inside a frame. The streamer turns depth on at once, so the frame's groups wait while its rows are fetched, STATUS bit 9 rises and PASS_OVERRUNS counts. With 64-row frames the core falls about a millisecond behind and the next frame is cut after a few rows.
+     - Changed in the RTL. The streamer fetches rows whenever the reference is loaded, calibration mode included, chooses depth for a frame at the sequencer's frame start and holds it for the frame, and the peak stage takes that choice at its own frame start.
+     - ``--test depth_on`` (Range and Fast), STATUS every 100 us, PASS_OVERRUNS and every word of the frames before and after
+   * - W2
+     - major
+     - Either variant. Calibration mode is set inside a frame with depth, and later in the same frame REF_RELOAD or an hram reset clears the reference. The core saw depth enable only as loaded and not calibrating, so the frame kept its depth, the streamer kept requesting rows during the reload, and after the hram reset rows 4 to 11 read reason 2.
+     - Changed in the RTL and the shell. The register file sends the reference-loaded flag itself, and its fall disables depth at once in the streamer and the peak stage. The shell was locked again.
+     - ``--test reference_lost`` (Range and Fast), the words after the loss, FRAME_END bit 4 and the row requests after the flag falls
+   * - W3
+     - minor
+     - Either variant, calibration mode. A sensor line ends early in the middle of a matching row. The filter completes the half-emitted DEPTH_ROW with reason 1, where reason 9 comes first.
+     - Changed in the RTL. A completed pixel whose centre reads reason 9 keeps it.
+     - ``--test cut_no_depth`` (Range and Fast)
+   * - W4
+     - minor
+     - Range. A sensor line has HSYNC high for one PCLK. The cut of the short line falls in the cycle that writes the IR_ROW header, so no IR_ROW is sent and no lost packet is counted. The last one to three pixels of any line that ends or is cut inside a word read 0.
+     - Changed in the RTL. The header is written in that cycle and the packet closes in the next, and the closing word holds the pixels of the part word.
+     - ``--test one_pixel_line`` (Range)
+   * - W5
+     - major
+     - Out of context the Range correlator reached 116.5 MHz on the sequencer's group-load decision and the Fast output unit 119.5 MHz on the fill test of its input queue, against 120 MHz.
+     - Changed in the RTL, with the same behaviour in every cycle. The sequencer forms the register half of its slot test a cycle ahead and loads the lane control tree from a copy of the decision, and the output unit's queue keeps its free count in a register.
+     - ``make ooc``, and simulation assertions that compare the new registers with the old expressions in every test. Formal comparisons of the old and new sequencer and FIFO under sby passed once and are not part of the project.
