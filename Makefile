@@ -107,10 +107,13 @@ $(addprefix pack-,$(VARIANTS)): pack-%: synth-%
 # shell lock, each checked for shell sites, crossings and I/O registers
 SEEDS ?= 1 2 3 4
 COMMITTED_SEED_range ?= 1
-COMMITTED_SEED_fast ?= 2
+COMMITTED_SEED_fast ?= 3
+# An image that routes finishes router2 within minutes of placement, about 30 minutes in all on a
+# loaded machine, while one still routing after 50 minutes has not converged on any lock so far.
+SEED_MINUTES ?= 75
 pnr: synth
 	$(PYTHON) flow/seeds.py --root $(ROOT) --out $(BUILD)/pnr --seeds $(SEEDS) --shell $(BUILD)/synth/shell/shell.json \
-	  --committed range:$(COMMITTED_SEED_range),fast:$(COMMITTED_SEED_fast)
+	  --committed range:$(COMMITTED_SEED_range),fast:$(COMMITTED_SEED_fast) --timeout-minutes $(SEED_MINUTES)
 
 # one image on its committed seed, or on SEED
 $(addprefix pnr-,$(VARIANTS)): pnr-%: synth-%
@@ -118,9 +121,11 @@ $(addprefix pnr-,$(VARIANTS)): pnr-%: synth-%
 	  --out $(BUILD)/pnr/$*/seed$(or $(SEED),$(COMMITTED_SEED_$*)) --pack
 
 # shell site lock, redone after any change to the shell: Range placed once with the shell held in
-# its strips, and the sites of every shell cell written out
+# its strips, and the sites of every shell cell written out. Seed 1 packed the safety monitor against
+# the right end of its strip on the current shell, and no image routed on that lock.
+LOCK_SEED ?= 2
 shell-lock: synth-range
-	$(PYTHON) flow/pnr.py --variant range --seed 1 --root $(ROOT) --out $(BUILD)/pnr/lock --lock none \
+	$(PYTHON) flow/pnr.py --variant range --seed $(LOCK_SEED) --root $(ROOT) --out $(BUILD)/pnr/lock --lock none \
 	  --placer heap --allow-fail --place-only
 	$(PYTHON) flow/shell_lock.py $(BUILD)/pnr/lock/routed.json --out constraints/shell_sites.txt
 
