@@ -115,7 +115,7 @@ In Range the streamer's core logic is held in the tiles (60,2) to (107,49), left
 Shell site lock
 ---------------
 
-From commit c5e8d36 the lock is written from a Range placement with the shell held in its strips (``make shell-lock``). A LUT and the flip-flop on its DI, or a carry chain, go to the strip that most of their cells belong to, because the heap legaliser cannot place a cluster split between two strips (runs/pnr-c5e8d36). The lock in use was written at commit 8fb8c1c from the Range netlist of commit 6935077, with the safety monitor and register file in the bottom-left strip. It lists 6,217 shell cells. Of its 6,049 slice cells, 3,350 sit in columns 110 and up, 2,693 in rows 86 and up and 6 in columns 2 to 5, none in the core's columns, and the two shell EBRs sit in column 120 (rows 22 and 46). With the whole bottom strip open to them, the safety monitor, register bus and register file crowded 1,794 slice cells into columns 90 to 109 under the bridge data pins, and no locked image routed (runs/pnr-88a73fa). The lock in use has 766 there. The locks of release 1.0 and 1.1 came from an unlocked placement without strips, as described below.
+From commit c5e8d36 the lock is written from a Range placement with the shell held in its strips (``make shell-lock``). A LUT and the flip-flop on its DI, or a carry chain, go to the strip that most of their cells belong to, because the heap legaliser cannot place a cluster split between two strips (runs/pnr-c5e8d36). The lock in use was written at commit 13604fa from the Range netlist of commit 232f23b on placement seed 2 (``make shell-lock``, ``LOCK_SEED`` 2), with the safety monitor and register file in the bottom-left strip. It lists 6,222 shell cells. Of its 6,054 slice cells, 3,267 sit in columns 110 and up, 2,781 in rows 86 and up and 5 in columns 2 to 5, and the two shell EBRs sit in column 120 (rows 22 and 46). One LUT, a clock-enable term of the safety monitor from the loader's reference-loaded logic, was left outside the strips by the lock placement and sits at X104/Y69 in the core's columns, on the same site in both images. With the whole bottom strip open to them, the safety monitor, register bus and register file crowded 1,794 slice cells into columns 90 to 109 under the bridge data pins, and no locked image routed (runs/pnr-88a73fa). A lock is judged by routing both images on it. On the seed-1 placement of the same netlist no image routed (runs/pnr-b1a684c), while on the lock in use both committed images did (runs/pnr-13604fa). The locks of release 1.0 and 1.1 came from an unlocked placement without strips, as described below.
 
 ``constraints/shell_sites.txt`` lists the site, cell type and cell of every shell cell: slices (LUT and flip-flop slots), distributed RAM, EBRs, I/O cells and I/O registers, PLLs, DQSBUFM, DDRDLL, ECLKSYNCB, the ECLK buffer, CLKDIVF, OSCG, USRMCLK and the global clock buffers. Its first line gives the command that wrote it.
 
