@@ -10,7 +10,8 @@ ROOT = Path(__file__).resolve().parents[2]
 MODELS = Path(__file__).resolve().parent / "ecp5"
 
 # Nets that the top-level testbench reaches inside the shell by name
-SHELL_NETS = ["flash_cclk", "pclk_rst_n", "core_rst_n", "usb_rst_n", "u_hram.hram_rst_n"]
+SHELL_NETS = ["flash_cclk", "pclk_rst_n", "core_rst_n", "usb_rst_n", "ref_loaded", "u_hram.hram_rst_n"]
+TOP_NETS = ["core_clk", "ref_req_valid", "ref_req_ready"]
 
 
 def say(text):
@@ -111,6 +112,10 @@ def make_wrapper(ports, nets):
     lines.append(",\n".join(f"    .{name}({name})" for name, _, _ in ports))
     lines += ["  );", ""]
 
+    for net in TOP_NETS:
+        lines.append(f"  wire {net} = {source(net, nets, top=True)};")
+    lines.append("")
+
     # one generate scope per level, so dut.u_shell.u_hram.hram_rst_n resolves
     lines.append("  if (1) begin : u_shell")
     for net in SHELL_NETS:
@@ -123,8 +128,8 @@ def make_wrapper(ports, nets):
     return "\n".join(lines)
 
 
-def source(net, nets):
-    name = f"u_shell.{net}"
+def source(net, nets, top=False):
+    name = net if top else f"u_shell.{net}"
     if name in nets:
         return f"u_netlist.\\{name} "
     say(f"{name} is not in the netlist, tied to X (tests that watch it cannot run on the netlist)")
