@@ -35,10 +35,10 @@ The flow uses the tools of the `chip` machine as installed: yosys with read_slan
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: lint, model tests, unit testbenches, the crossing and I/O checkers on a small image, the hold check on a small routed image, the top-level stream, error, reset, host-stall, clock-loss, line-cut, frame-end stall, mid-frame setting, I2C and watchdog tests and two scene crops on short frames of both variants, synthesis of the shell once and the core per variant, the shell identity check, the synchronizer source check of every netlist, the pin plan check, packing for the device, and the planted faults |
+| `make test` | the CI test: lint, model tests, unit testbenches, the crossing and I/O checkers on a small image, the hold check on a small routed image, the top-level stream, error, reset, host-stall, clock-loss, line-cut, short-line, frame-end stall, mid-frame setting, depth-on, reference-loss, I2C and watchdog tests and two scene crops on short frames of both variants, synthesis of the shell once and the core per variant, the shell identity check, the synchronizer source check of every netlist, the pin plan check, packing for the device, and the planted faults |
 | `make synth` | synthesis and link of both variants, resources in build/synth/VARIANT/resources.txt |
 | `make pnr` | full-size place and route of both images on seeds 1 to 4 with the shell lock, each routed image checked for crossing delays and synchronizer sources, I/O registers, bridge input delays against the DELAYG steps of the shell netlist, routed flash paths and hold, and its shell sites compared with the committed image of the other variant (`COMMITTED_SEED_range` 1, `COMMITTED_SEED_fast` 3), table in build/pnr/seeds.md (outside CI); an image whose place and route has not ended after 75 minutes is stopped and counts as not met |
-| `make shell-lock` | writes constraints/shell_sites.txt again after a change to the shell |
+| `make shell-lock` | writes constraints/shell_sites.txt again after a change to the shell, from the Range placement on `LOCK_SEED` (2); a new lock is judged by routing both images on it |
 | `make model` | the Murphi models of the bridge write path under rumur (`apt-get install rumur`), outside CI |
 | `make ooc` | each core unit synthesized alone and timed out of context at 120 MHz, the correlator with the lane floorplan of the full device, and the bridge alone on its pins at 133 MHz (flow/bridge_timing.py) |
 | `make full` | both variants at rated frame size under Verilator, five frames with host stalls and a PCLK stop (about 80 minutes) |
@@ -50,36 +50,37 @@ The test command that CI runs is `make test`. Stages rerun when the content of t
 
 ## Status
 
-The figures below come from the release run of commit 7dd4d3f on a clean clone (`make release PYTHON=/usr/bin/python3`, record in runs/release-7dd4d3f) unless they name another run. Nine of its eleven stages passed. The out-of-context stage failed on two units, and the four-state stage failed on its own time limit, which commit 3b490f0 corrects without a change to the RTL (known issues 1 and 2). Release 1.3 is therefore not stated, and release 1.2 (commit 19053e5, runs/release-19053e5) remains the last stated release. Range seed 1 and Fast seed 2 are the committed images, both set before the run.
+The figures below come from the release run of commit cf61599 on a clean clone (`make release PYTHON=/usr/bin/python3`, record in runs/release-cf61599) unless they name another run. Every one of its eleven stages passed, so release 1.3 is stated from this run at commit cf61599. Release 1.2 (commit 19053e5, runs/release-19053e5) was the one before. Range seed 1 and Fast seed 3 are the committed images, both set before the run. No ECO was used, so no ECO script or patch belongs to this layout.
 
-The shell of 7dd4d3f differs from that of release 1.2 in one register: the HyperRAM-up level leaves an SCLK register on its way to the ctrl and core synchronizers. The shell was locked again (constraints/shell_sites.txt, commit 8fb8c1c), so the interface timing must be qualified again for the new placement of the shell's fabric. Nothing changed at the pins. The flash paths, which have no I/O registers, are the only routed figures of the I/O timing budgets. The core was repaired for cut IR rows, a PCLK stop during an IR row, host stalls at the frame-end flush, calibration mode and FRAME_ROWS changed inside a frame, border pixels after a reference loss and a false streamer error between frames (design review, rows V1 to V10). No ECO was used.
+The shell of cf61599 differs from that of release 1.2 in two places. The HyperRAM-up level leaves an SCLK register on its way to the ctrl and core synchronizers, and the register file sends the core the reference-loaded flag itself where it sent depth enable, the flag with calibration mode clear. The shell was locked again (constraints/shell_sites.txt, commit 13604fa, runs/pnr-13604fa), so the interface timing must be qualified again for the new placement of the shell's fabric. Nothing changed at the pins. The flash paths, which have no I/O registers, are the only routed figures of the I/O timing budgets. Since release 1.2 the core was repaired for cut IR rows, a PCLK stop during an IR row, host stalls at the frame-end flush, settings changed inside a frame, border pixels after a reference loss, a false streamer error between frames (design review, rows V1 to V10), depth turned on inside a frame, a reference lost with calibration mode set, completed pixels with depth disabled and a sensor line of one pixel (rows W1 to W4), and the sequencer and the output unit's queue were retimed with the same behaviour in every cycle (row W5).
 
 | Target | State | Figure and run |
 |---|---|---|
 | Bit-exact model of both variants, full frames | met | model/tests, 45 tests |
 | 95% of pixels within a quarter position on the generated scenes | met | 97.7% to 100% (runs/accuracy), 97.5% to 100% on seven fresh cases (runs/accuracy-fresh), 97.6% to 100% at 120 positions (runs/accuracy-120); the model has not changed since |
-| RTL agrees with the model word for word, short frames and crops | met | top-level suite of the CI stage, 21 runs; 26 crops, 0 words failed (`make cases`) |
+| RTL agrees with the model word for word, short frames and crops | met | top-level suite of the CI stage, 28 runs; 26 crops, 0 words failed (`make cases`) |
 | RTL agrees with the model at rated frame size | met | Range 2,765,866 and Fast 1,378,824 words and checks, 0 failed, 12 of 12 runner checks in each |
 | Frame rate and correlation rate | met in simulation | frame period 16,655.2 and 11,109.0 us, 3,040 and 2,040 busy cycles a pass with no turnaround cycle, PASS_OVERRUNS 0, 2.9512 G and 3.3184 G window correlations a second |
 | Last depth word within 2 ms of the last IR row | met in simulation | 335.6 us (Range) and 236.1 us (Fast), with the frame-end rows paced to the row rate |
 | Laser cut-off within 1 ms | met in simulation | LASER_EN low 7.9 us (Range) and 8.4 us (Fast) after PCLK stops in a full frame |
-| Bridge rate | met in simulation | 254.8 MB/s (Range) and 314.6 MB/s (Fast) sustained with host pauses against 147.9 and 110.8 MB/s |
+| Bridge rate | met in simulation | 254.8 MB/s (Range) and 314.5 MB/s (Fast) sustained with host pauses against 147.9 and 110.8 MB/s |
 | Host stall at any point of a frame within the stated limit | met in simulation | 45 us stalls at the frame-end flush and after the last sensor-paced row, both variants (`flush_stall`); limits 162 us (Range) and 109 us (Fast) in the specification, Output discard rule |
+| Settings and reference loss inside a frame | met in simulation | `depth_on` and `reference_lost` in both variants: STATUS bit 9 clear and PASS_OVERRUNS unchanged when depth turns on, the frame that turns it on whole and the next with depth, and every word after a loss 0x00000090 with FRAME_END 0x0011, calibration mode set or not |
 | Shell netlist identical in both images | met | check_shell in the CI stage |
 | Shell placed on the same sites in both images | met | every routed image against the committed image of the other variant (`check_sites`) |
-| 90 MHz core and every other clock, committed seed and one other | met | Range seed 1: core 104.6, PCLK 111.5, usb 118.5, SCLK 119.2, ctrl 76.1 MHz, and seeds 2 and 3; Fast seed 2: core 105.9, PCLK 97.5, usb 127.6, SCLK 112.0, ctrl 69.1 MHz, and seed 4. Range seed 4 and Fast seeds 1 and 3 did not route within 120 minutes (known issue 3) |
+| 90 MHz core and every other clock, committed seed and one other | met | Range seed 1: core 102.4, PCLK 111.3, usb 126.5, SCLK 113.6, ctrl 71.5 MHz, and seed 3; Fast seed 3: core 97.0, PCLK 108.3, usb 124.5, SCLK 105.6, ctrl 71.1 MHz, and seed 1. Range seeds 2 and 4 and Fast seeds 2 and 4 did not route within 75 minutes (known issue 1) |
 | Hold inside every clock | met, with an assumed residual skew | every routed image, worst margin 0.134 ns with an assumed 0.20 ns skew between branch wires |
 | Every listed clock crossing within its bound, every synchronizer fed from a register | met | every routed image, 34 rows, 0 paths outside them; the netlist check of every synchronizer's first stage in the CI stage |
 | I/O registers on the pins, bridge input delays | met | every routed image, 34 inputs at the 24 steps of the shell netlist (`io_delays.py --delay-netlist`) |
-| Flash paths against their budget | met on assumed buffer delays | routed 4.81 to 6.11 ns over the five images, smallest margin 11.4 ns (CS# hold), MISO hold 12.0 ns (I/O timing budgets, section SPI flash) |
-| Bitstream packs | met | the five routed images |
-| Every core unit at 120 MHz out of context, bridge at 133 MHz on its pins | not met | 10 of 12 units; the Range correlator reached 116.5 MHz and the Fast output unit 119.5 MHz (known issue 1); bridge 140.4 MHz |
-| Line coverage of the RTL by the top-level tests, 90% | met | 97.2% of 3,987 line points |
+| Flash paths against their budget | met on assumed buffer delays | routed 5.06 to 6.56 ns over the four images, smallest margin 10.6 ns (CS# setup), MISO hold 11.8 ns (I/O timing budgets, section SPI flash) |
+| Bitstream packs | met | the four routed images |
+| Every core unit at 120 MHz out of context, bridge at 133 MHz on its pins | met | 12 of 12 units (core clock, Range / Fast): capture 178.9 / 169.6, scene 134.6 / 138.4, streamer 133.5 / 154.7, correlator 135.2 / 124.1, peak 150.2 / 150.2, output 139.3 / 140.7 MHz; bridge 140.4 MHz |
+| Line coverage of the RTL by the top-level tests, 90% | met | 97.2% of 4,011 line points |
 | Netlist smoke test | met | Range 20,224 and Fast 10,273 words, 0 failed; gate-level unit runs pass and fail with the blackbox block RAM |
-| No unknown control output after reset (Icarus) | met after a test fix | the release run's Range frame ended after the run's 200 us limit; with 500 us (commit 3b490f0) both variants pass 73 of 73 checks and the planted run fails as required |
-| Resources | within the device | Range 50,519 LUT, 63,185 FF, 153 EBR, 106 multipliers; Fast 53,388 LUT, 66,791 FF, 121 EBR, 118 multipliers; shell 2,894 LUT, 2 EBR |
+| No unknown control output after reset (Icarus) | met | both variants 73 of 73 checks, and the planted run fails as required |
+| Resources | within the device | Range 50,536 LUT, 63,171 FF, 153 EBR, 106 multipliers; Fast 53,518 LUT, 66,777 FF, 121 EBR, 118 multipliers; shell 2,895 LUT, 2 EBR |
 
-What changed at the pins in release 1.2, and holds at 7dd4d3f:
+What changed at the pins in release 1.2, and holds at cf61599:
 
 | Change | Pins | Tested by |
 |---|---|---|
@@ -89,15 +90,15 @@ What changed at the pins in release 1.2, and holds at 7dd4d3f:
 | The HyperRAM read pulse is trained at start-up (READCLKSEL until BURSTDET and the data pass), a failed training runs once more and then sets STATUS bit 10 with the laser off, read bursts in operation are watched for BURSTDET with a move to the other passing setting (HRAM_READ, 0x058), DLL updates use PAUSE, and DQSBUFM takes the DLL code (RDLOADN and WRLOADN low) | HyperRAM RWDS, DQ | refpath unit tests with the RWDS arrival swept from 1.0 to 7.0 ns and outside every setting, and resets in the training and in PAUSE sequences (129 checks, each seen failing once) |
 | The flash stays open to SPI_CMD while the loader waits for the HyperRAM, so a board whose training fails can be reflashed | flash | refpath and control unit tests; the waiting case itself has no project test yet (known issue 4) |
 
-CI (`make test` with an empty environment, as `.ci/run` calls it) passed every stage on a clean clone of commit 41ded61, whose RTL, tests and flow checks are those of 7dd4d3f, in 27 minutes on a machine shared with place-and-route runs. The CI stage of the release run passed on 7dd4d3f itself. The commits after 7dd4d3f change the four-state run's time limit, documents and records only.
+The CI stage of the release run (`make test`) passed on cf61599 itself, in 67 minutes beside the other stages. The commits after cf61599 add run records and documents only.
 
 ## Known issues
 
 Each entry gives its reason. Figures name the run that made them.
 
-1. Two units miss the 120 MHz out-of-context target in the release run of 7dd4d3f. The Range correlator reached 116.5 MHz on the sequencer's group-load decision (`abort_now` through `slot_open`, `scene_ready` and `load_next` to the clock enable of `issue_column`, 8.58 ns with 4.19 ns on `load_next` alone), where release 1.2 reached 130.7 MHz before the sequencer gained its `group_wanted` and `frame_rows` ports. The Fast output unit reached 119.5 MHz on the fill test of its input queue (127.0 MHz in release 1.2). In the full device the core clock meets 90 MHz with 7.7% to 17.7% of margin on every routed image, and the RTL was left as laid out. No retiming has been tried yet (runs/release-7dd4d3f).
-2. The four-state stage of the release run of 7dd4d3f failed on its own time limit. The run ended 200 us after the last sensor line, while the paced frame-end rows now reach the host about 330 us after it in Range, so the frame had not ended (12 of 16 rows). Its 72 checks of unknown outputs passed. Commit 3b490f0 ends the run after 500 us, and `make four-state` on a clean clone of it passed for both variants with the planted run failing as required. The Fast run of the release run did not run, because make stopped at the Range failure.
-3. Three of the eight images of the release run of 7dd4d3f did not route within the 120 minutes that `flow/seeds.py` allows (Range seed 4 and Fast seeds 1 and 3, thousands of wires overused at the end). Both committed seeds and Range seeds 2 and 3 and Fast seed 4 met every clock. The tightest release clock is PCLK in Fast seed 2, 97.5 MHz against 96.0 (1.5%), on the PCLK reset of the capture unit with 9.40 ns of routing. The lock of 8fb8c1c holds the safety monitor and register file left of column 87, because on the lock of 88a73fa, without that split, no image routed (runs/pnr-88a73fa).
+1. Four of the eight images of the release run of cf61599 did not route within the 75 minutes that `make pnr` allows a seed (Range seeds 2 and 4, Fast seeds 2 and 4, thousands of wires overused at the end). Both committed seeds and Range seed 3 and Fast seed 1 met every clock. Fast seed 1 met the core clock by 0.3% (90.3 MHz), on a lane's peak logic with 6.13 ns of routing on one net; the committed images have 13.7% (Range) and 7.8% (Fast). Locks are sensitive to the crowding of the bottom shell strip: on the seed-1 lock placement of the same shell no image routed, and with the safety monitor moved further left three Range seeds of three did not route (runs/pnr-b1a684c, runs/pnr-13604fa). The images that routed took 28 to 32 minutes in the release run, and no image of the trials routed after 35 minutes, but a seed that needs longer than 75 minutes on a busier machine would count as not routed.
+2. The lock placement left one shell LUT outside the shell strips: a clock-enable term of the safety monitor from the loader's reference-loaded logic sits at X104/Y69 among the correlator's lane cells. It is locked to the same site in both images and meets its 50 MHz clock, but the strips no longer hold every shell cell (floorplan, section Shell site lock).
+3. Out of context, the Fast correlator reaches 124.1 MHz on a lane's key compare (`peak_right` to `above_best`, 8.06 ns), which depends on placement: one netlist of the retiming work read 119.7 MHz on one placement seed and 124.9 MHz on another. The Range streamer reads 133.5 MHz where the release run of 7dd4d3f read 155.0 MHz, on the fan-out of its pass register to the slot search, and the Range capture unit 178.9 against 190.6 MHz. Both are above 120 MHz, and their logic on those paths did not change (release run of cf61599).
 4. Three behaviours of the shell revision have no project test yet: the move of the read pulse to the other passing setting after a burst without BURSTDET and the HRAM_READ count (checked only by a scratch testbench, 11 of 11), a second training that passes after a failed first one, and SPI_CMD access while the loader waits for the HyperRAM (checked only by a scratch loader testbench, 16 of 16, which fails 11 checks on the loader before the change). A load waits for as long as a host leaves its SPI command open with CS# low, and the laser stays off meanwhile (interface document, Where requests meet). An unfinished testbench run outside the project saw the pulse move and the retry work (25 checks passed), but its planted faults were never run, so it was not added.
 5. The interface timing budgets use assumed figures throughout. The bridge input hold closes with 24 DELAYG steps on an assumed 25 ps step with a spread of 30%, an assumed insertion delay and an assumed usb period jitter of 0.15 ns, because the family data sheet was not at hand: 18 to 27 steps close both checks, with 0.30 ns on each side at 25 ps and 0.12 ns at the ends of the spread (I/O timing budgets, section Bridge). nextpnr does not time the pad-to-IOLOGIC paths, so the routed column of the budgets holds only the fabric paths of the flash that io_delays.py reports, and its hold check gives ECP5 global clocks zero delay. The flash budget adds assumed buffer delays (1.0 to 4.0 ns out, 0.5 to 1.5 ns in) to the routed paths. The flow compares each routed input delay with the step count of the shell netlist, not with the budget's window of 18 to 27 steps.
 6. The bridge needs the host to hold TXE# high for at least two edges once it raises it. With a one-edge refusal every word is still taken exactly once and each early word is counted and marked, but the order cannot be kept at one word a cycle, so the unit test that checks strict order stays a listed miss (352 early words, 0 lost or repeated on seed 1). The host guide relies on header checks that a payload word can pass by chance (a dark IR pixel of 0 or 1 meets the zero fields), and once BRIDGE_SLIPS saturates its second check drops every frame until a usb reset. The guide testbench does not produce a refused FRAME_END word 1, a saturated count, an IR_ROW payload that reads as a DEPTH_ROW header, dropped sensor lines or an IR FIFO overflow, so those rules were checked against the documents only (design review S2 to S5).
@@ -115,10 +116,11 @@ Each entry gives its reason. Figures name the run that made them.
 18. The peak rule counts the shoulder of a rising plateau of equal keys as a second peak, which lowers the confidence of such a pixel (design review T9).
 19. The simulated scene store returns the old word when a read meets a write of the same column, so the lane vectors alone would not show a missing hold; only the unit's port check and the testbench's count catch it (tests/unit/scene/check_hold.sh). `tests/unit/scene/run_tests.py --icarus` does not build, because Icarus rejects the sensor model's real array; the scene tests run under Verilator.
 20. The Fast streamer needs 107 of the 120 cycles of a group from a load to its next ready in its unit test, so a slower reference at full size would make groups wait (design review T16). The full-length runs had no pass wait beyond the turnaround budget (runs/full-length).
-21. A pixel that the filter emits while it completes a row cut in the middle is sent with reason 1, the border reason, so it reads like a border pixel, and FRAME_END bit 3 tells the two apart (design review T24). The peak stage pauses four cycles after a row, so a cut from the correlator never lands on the filter's pad steps; the sweep of those cut points places them at the output unit's input (design review T25). With depth disabled, such a pixel also reads 1, where the order of the invalidation rules gives 9 (specification, Invalidation). This was found while the border reasons after a reference loss were repaired and is not mended.
+21. A pixel that the filter emits while it completes a row cut in the middle is sent with reason 1, the border reason, unless it reads reason 9, so it reads like a border pixel, and FRAME_END bit 3 tells the two apart (design review T24). The peak stage pauses four cycles after a row, so a cut from the correlator never lands on the filter's pad steps; the sweep of those cut points places them at the output unit's input (design review T25).
 22. The hold check adds an assumed residual clock skew of 0.20 ns, not a data sheet figure, between clock pins that start from different branch wires, because nextpnr routes clocks in detail only from the branch wire of a tile down (about 0.13 ns). Between pins on one branch wire it adds none. On the Range seed-1 image of release 1.0 the check still passed with a residual skew of 0.38 ns and failed 101 inputs at 0.39 ns, so a real skew between branches above about 0.38 ns would break hold; nextpnr's data cannot tell (runs/hold-eee8d1f).
 23. Fast keeps the 2,190-PCLK sensor line of release 1.0, so its turnaround budget is 13 cycles a pass instead of 32. The full-length run used none of it (runs/full-length), but a sensor line below 2,190 PCLK at 96 MHz makes the core fall behind.
-24. The core sees a reference lost while calibration mode is set only at its next frame start, because it receives depth enable and calibration mode but not the reference-loaded flag (specification, Reference rows). In that frame the streamer keeps requesting rows during a reload, and after an hram abort in that case the peak stage reads reason 2 for the rest of the frame. Clearing calibration mode in the few microseconds between the sequencer's frame start and the peak stage's can give group 0 of pass 0 disabled vectors inside an enabled frame. Neither case has a test.
-25. The frame-end rows are paced to the longest row spacing that the post filter measured over rows 6 to rows-5 of the frame, so a dropped line or a pass that waits lengthens the pacing of its frame (303 us latency in a Fast stream frame with a dropped line). The counter saturates at 182 us a row, which bounds the latency below 1.4 ms. The next frame's start waits for the flush, which the full-length runs exercise at the rated sensor timing only.
-26. The synchronizer source check finds synchronizers by their `async_reg` attribute and the Gray stage names of the FIFOs, so a synchronizer written without them would not be seen. The asynchronous reset inputs of the reset synchronizers come from LUTs that combine reset levels and PLL locks, and the check does not cover them.
-27. Two kinds of check of the new top-level tests were never seen failing: the order and once-only checks of the DEPTH_ROW packets of the frames that `calibration_reload` and `frame_rows` judge, and their check of the sensor line at which a register write landed.
+24. The frame-end rows are paced to the longest row spacing that the post filter measured over rows 6 to rows-5 of the frame, so a dropped line or a pass that waits lengthens the pacing of its frame (303 us latency in a Fast stream frame with a dropped line). The counter saturates at 182 us a row, which bounds the latency below 1.4 ms. The next frame's start waits for the flush, which the full-length runs exercise at the rated sensor timing only.
+25. The synchronizer source check finds synchronizers by their `async_reg` attribute and the Gray stage names of the FIFOs, so a synchronizer written without them would not be seen. The asynchronous reset inputs of the reset synchronizers come from LUTs that combine reset levels and PLL locks, and the check does not cover them.
+26. Two kinds of check of the top-level tests were never seen failing: the order and once-only checks of the DEPTH_ROW packets of the frames that `calibration_reload` and `frame_rows` judge, and their check of the sensor line at which a register write landed.
+27. The tests of the depth choice and of the reference loss write each setting only after the frame's FRAME_START has reached the host, so a write between the sequencer's frame start and the peak stage's is not tested; the RTL takes the streamer's choice in the peak stage, so the two cannot differ by design. Their row-request check sees requests after a REF_RELOAD but not after an hram reset, because the request port stays closed then, and its 1 us margin and the bound of row 4, column 4 for the loss are readings of the documents, not figures they give. They read nets inside the design, which the netlist wrapper provides by name.
+28. `cut_no_depth` cannot tell which row the cut left half emitted, because with depth disabled every word reads 0x00000090, and it runs one cut position per variant. The bridge host's cut rule accepts reason-1 words after the first difference of a cut row, and the unit checker of the output path writes reason 1 for every completed pixel, so neither would catch reason 1 on a depth-disabled completion. A line cut by a clock loss still loses the pixels of its part word, because the usb side completes the packet. An IR_ROW header refused in the cycle of a VSYNC rise is not counted, because the counts clear in that cycle.
