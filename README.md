@@ -65,7 +65,7 @@ The shell of cf61599 differs from that of release 1.2 in two places. The HyperRA
 | Laser cut-off within 1 ms | met in simulation | LASER_EN low 7.9 us (Range) and 8.4 us (Fast) after PCLK stops in a full frame |
 | Bridge rate | met in simulation | 254.8 MB/s (Range) and 314.5 MB/s (Fast) sustained with host pauses against 147.9 and 110.8 MB/s |
 | Host stall at any point of a frame within the stated limit | met in simulation | 45 us stalls at the frame-end flush and after the last sensor-paced row, both variants (`flush_stall`); limits 162 us (Range) and 109 us (Fast) in the specification, Output discard rule |
-| Settings and reference loss inside a frame | met in simulation | `depth_on` and `reference_lost` in both variants: STATUS bit 9 clear and PASS_OVERRUNS unchanged when depth turns on, the frame that turns it on whole and the next with depth, and every word after a loss 0x00000090 with FRAME_END 0x0011, calibration mode set or not |
+| Settings and reference loss inside a frame | met in simulation | `depth_on` and `reference_lost` in both variants: STATUS bit 9 clear and PASS_OVERRUNS unchanged when depth is turned on inside a frame, that frame whole with depth disabled and the next whole with depth, and every word after a loss 0x00000090 with FRAME_END 0x0011, calibration mode set or not |
 | Shell netlist identical in both images | met | check_shell in the CI stage |
 | Shell placed on the same sites in both images | met | every routed image against the committed image of the other variant (`check_sites`) |
 | 90 MHz core and every other clock, committed seed and one other | met | Range seed 1: core 102.4, PCLK 111.3, usb 126.5, SCLK 113.6, ctrl 71.5 MHz, and seed 3; Fast seed 3: core 97.0, PCLK 108.3, usb 124.5, SCLK 105.6, ctrl 71.1 MHz, and seed 1. Range seeds 2 and 4 and Fast seeds 2 and 4 did not route within 75 minutes (known issue 1) |
