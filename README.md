@@ -98,7 +98,7 @@ Each entry gives its reason. Figures name the run that made them.
 
 1. Four of the eight images of the release run of cf61599 did not route within the 75 minutes that `make pnr` allows a seed (Range seeds 2 and 4, Fast seeds 2 and 4, thousands of wires overused at the end). Both committed seeds and Range seed 3 and Fast seed 1 met every clock. Fast seed 1 met the core clock by 0.3% (90.3 MHz), on a lane's peak logic with 6.13 ns of routing on one net; the committed images have 13.7% (Range) and 7.8% (Fast). Locks are sensitive to the crowding of the bottom shell strip: on the seed-1 lock placement of the same shell no image routed, and with the safety monitor moved further left three Range seeds of three did not route (runs/pnr-b1a684c, runs/pnr-13604fa). The images that routed took 28 to 32 minutes in the release run, and no image of the trials routed after 35 minutes, but a seed that needs longer than 75 minutes on a busier machine would count as not routed.
 2. The lock placement left one shell LUT outside the shell strips: a clock-enable term of the safety monitor from the loader's reference-loaded logic sits at X104/Y69 among the correlator's lane cells. It is locked to the same site in both images and meets its 50 MHz clock, but the strips no longer hold every shell cell (floorplan, section Shell site lock).
-3. Every core unit meets 120 MHz out of context, but four figures are below those of release 1.2 (runs/release-19053e5, against the release run of cf61599): the Fast correlator 124.1 against 130.1 MHz, the Range streamer 133.5 against 143.8 MHz, and the scene store 134.6 / 138.4 against 139.5 / 141.1 MHz. The Fast correlator is limited by a lane's key compare (`peak_right` to `above_best`, 8.06 ns), which depends on placement: one netlist of the retiming work read 119.7 MHz on one placement seed and 124.9 MHz on another. The Range streamer is limited by the fan-out of its pass register to the slot search (3.39 ns of routing on one net), logic that the repairs did not change. The scene store dropped with the row count that now travels with the frame. None of these was retimed, because each change to the RTL would need a new layout and release run.
+3. Every core unit meets 120 MHz out of context, but four figures are below those of release 1.2 (runs/release-19053e5, against the release run of cf61599): the Fast correlator 124.1 against 130.1 MHz, the Range streamer 133.5 against 143.8 MHz, and the scene store 134.6 / 138.4 against 139.5 / 141.1 MHz. The Fast correlator is limited by a lane's key compare (`peak_right` to `above_best`, 8.06 ns), which depends on placement: one netlist of the retiming work read 119.7 MHz on one placement seed and 124.9 MHz on another. The Range streamer is limited by the fan-out of its pass register to the slot search (3.39 ns of routing on one net), logic that the repairs did not change. The scene store has read these figures since the release run of 7dd4d3f, whose repairs gave it the row count of each frame; its limiting path was not read. None of these was retimed, because each change to the RTL would need a new layout and release run.
 4. Three behaviours of the shell revision have no project test yet: the move of the read pulse to the other passing setting after a burst without BURSTDET and the HRAM_READ count (checked only by a scratch testbench, 11 of 11), a second training that passes after a failed first one, and SPI_CMD access while the loader waits for the HyperRAM (checked only by a scratch loader testbench, 16 of 16, which fails 11 checks on the loader before the change). A load waits for as long as a host leaves its SPI command open with CS# low, and the laser stays off meanwhile (interface document, Where requests meet). An unfinished testbench run outside the project saw the pulse move and the retry work (25 checks passed), but its planted faults were never run, so it was not added.
 5. The interface timing budgets use assumed figures throughout. The bridge input hold closes with 24 DELAYG steps on an assumed 25 ps step with a spread of 30%, an assumed insertion delay and an assumed usb period jitter of 0.15 ns, because the family data sheet was not at hand: 18 to 27 steps close both checks, with 0.30 ns on each side at 25 ps and 0.12 ns at the ends of the spread (I/O timing budgets, section Bridge). nextpnr does not time the pad-to-IOLOGIC paths, so the routed column of the budgets holds only the fabric paths of the flash that io_delays.py reports, and its hold check gives ECP5 global clocks zero delay. The flash budget adds assumed buffer delays (1.0 to 4.0 ns out, 0.5 to 1.5 ns in) to the routed paths. The flow compares each routed input delay with the step count of the shell netlist, not with the budget's window of 18 to 27 steps.
 6. The bridge needs the host to hold TXE# high for at least two edges once it raises it. With a one-edge refusal every word is still taken exactly once and each early word is counted and marked, but the order cannot be kept at one word a cycle, so the unit test that checks strict order stays a listed miss (352 early words, 0 lost or repeated on seed 1). The host guide relies on header checks that a payload word can pass by chance (a dark IR pixel of 0 or 1 meets the zero fields), and once BRIDGE_SLIPS saturates its second check drops every frame until a usb reset. The guide testbench does not produce a refused FRAME_END word 1, a saturated count, an IR_ROW payload that reads as a DEPTH_ROW header, dropped sensor lines or an IR FIFO overflow, so those rules were checked against the documents only (design review S2 to S5).
