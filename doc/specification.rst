@@ -294,7 +294,7 @@ Dropped lines
 
 Capture counts line slots from the VSYNC rise. A slot counts as dropped when no HSYNC rise arrives within 1.5 x LINE_PCLK of the previous line start. A dropped line 0 is found from the distance between VSYNC and line 0, which capture learns from earlier frames, so it cannot be found in the first frame after a pclk reset. Line 0 counts as dropped when no HSYNC rise comes within LINE_PCLK / 2 after the learned distance. After two frames in a row that lost line 0, capture forgets that distance, because a longer vertical blanking looks exactly the same.
 
-A dropped line is replaced on the binned grid. In Range a binned row is missing when either of its two sensor lines is missing. A missing row is a copy of the previous binned row after replacement, and a missing row 0 is zeros. ``LINES_REPLACED`` counts dropped sensor lines. A dropped line sends no IR_ROW packet, and the lines after it keep their line numbers. A short line (HSYNC falling before the last pixel), a replacement that would overlap the next live row, or a full binned FIFO cuts the frame.
+A dropped line is replaced on the binned grid. In Range a binned row is missing when either of its two sensor lines is missing. A missing row is a copy of the previous binned row after replacement, and a missing row 0 is zeros. ``LINES_REPLACED`` counts dropped sensor lines. A dropped line sends no IR_ROW packet, and the lines after it keep their line numbers. Every delivered line up to the frame's last line sends its IR_ROW, also after a replayed last row has ended the binned frame, and a dropped line there is counted as well. A short line (HSYNC falling before the last pixel), a replacement that would overlap the next live row, or a full binned FIFO cuts the frame.
 
 Clock loss and resynchronization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -147,6 +147,7 @@ module rsld_capture #(
   assign vsync_rise = vsync_in && !vsync_q;
 
   logic        frame_on;
+  logic        lines_on;
   logic [7:0]  frame_count;
   logic [7:0]  frame_id;
   logic [8:0]  row_last;
@@ -212,9 +213,9 @@ module rsld_capture #(
   assign slot_row  = 9'(line_count >> ROW_SHIFT);
 
   always_comb begin
-    slot_real          = frame_on && hsync_rise && lines_open;
-    slot_first_dropped = frame_on && !slot_real && line_zero && offset_known && first_due;
-    slot_dropped       = frame_on && !slot_real && lines_open
+    slot_real          = lines_on && hsync_rise && lines_open;
+    slot_first_dropped = lines_on && !slot_real && line_zero && offset_known && first_due;
+    slot_dropped       = lines_on && !slot_real && lines_open
                          && ((!line_zero && drop_due) || slot_first_dropped);
     slot_any           = slot_real || slot_dropped;
     slot_new_row       = RANGE ? !line_count[0] : 1'b1;
@@ -266,6 +267,7 @@ module rsld_capture #(
       alive              <= 1'b0;
       activity           <= '0;
       frame_on           <= 1'b0;
+      lines_on           <= 1'b0;
       frame_count        <= '0;
       frame_id           <= '0;
       row_last           <= 9'd15;
@@ -363,8 +365,11 @@ module rsld_capture #(
         end
       end
 
-      // frame finished after its last binned pixel
+      // Finish the binned frame at its last pixel, and the line slots once that pixel is
+      // sent and the last slot has passed. A replayed last row can end the binned frame
+      // before the last sensor line starts, and that line still owes its IR_ROW.
       if (emit_last_sent) frame_on <= 1'b0;
+      if ((emit_last_sent || !frame_on) && !lines_open) lines_on <= 1'b0;
 
       // send control words first
       if (abort_pending) begin
@@ -376,12 +381,16 @@ module rsld_capture #(
       // cut the frame
       if (cut) begin
         frame_on      <= 1'b0;
+        lines_on      <= 1'b0;
         line_bin      <= 1'b0;
         abort_pending <= 1'b1;
       end
 
       // lose lock until the next VSYNC
-      if (resync_pclk) locked <= 1'b0;
+      if (resync_pclk) begin
+        locked   <= 1'b0;
+        lines_on <= 1'b0;
+      end
 
       // frame start
       if (vsync_rise) begin
@@ -389,6 +398,7 @@ module rsld_capture #(
         frame_count  <= frame_count + 1'b1;
         frame_id     <= frame_count;
         frame_on     <= cfg_run;
+        lines_on     <= cfg_run;
         marker_pending <= 1'b1;
         marker_run   <= cfg_run;
         row_last     <= row_last_cfg;
@@ -418,14 +428,14 @@ module rsld_capture #(
 
   always_ff @(posedge pclk) begin
     if (pclk_rst_n) begin
-      if (slot_real != (frame_on && hsync_rise && (line_count < lines_needed)))
+      if (slot_real != (lines_on && hsync_rise && (line_count < lines_needed)))
         $fatal(1, "capture: early line-count compare is stale");
       if (start_first != 17'(since_vsync - first_offset))
         $fatal(1, "capture: registered VSYNC-offset difference is stale");
-      if (slot_first_dropped != (frame_on && !slot_real && (line_count == '0) && offset_known
+      if (slot_first_dropped != (lines_on && !slot_real && (line_count == '0) && offset_known
                                  && (since_vsync >= first_offset + 20'(line_period >> 1))))
         $fatal(1, "capture: early VSYNC-offset compare is stale");
-      if (slot_dropped != (frame_on && !slot_real && (line_count < lines_needed)
+      if (slot_dropped != (lines_on && !slot_real && (line_count < lines_needed)
                            && (((line_count != '0) && (since_start >= drop_limit)) || slot_first_dropped)))
         $fatal(1, "capture: early drop compare is stale");
     end
@@ -696,7 +706,7 @@ module rsld_capture #(
 
     // A cut in the cycle of a line's first pixel still sends the line's header, and the
     // packet then closes at once, because that pixel belongs to the line.
-    assign header_now  = stage_valid && stage_first && frame_on && !frame_drop;
+    assign header_now  = stage_valid && stage_first && lines_on && !frame_drop;
 
     // Judge the room one cycle early and against 384 free words rather than 321, which
     // needs no comparator after the FIFO's own pointer arithmetic. The FIFO holds
@@ -811,7 +821,7 @@ module rsld_capture #(
     logic [9:0] failed_count;
     logic [9:0] lost_count;
 
-    assign line_refused  = stage_valid && stage_first && frame_on && (frame_drop || !ir_room);
+    assign line_refused  = stage_valid && stage_first && lines_on && (frame_drop || !ir_room);
     assign packet_failed = ir_write_failed && !ir_word_vsync;
 
     // Count the two causes apart and add the counts afterwards, which keeps the adder
