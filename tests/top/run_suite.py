@@ -27,6 +27,7 @@ SUITE = [
     ("range", "line_cuts"), ("range", "flush_stall"), ("fast", "flush_stall"),
     ("range", "cut_no_depth"), ("fast", "cut_no_depth"), ("range", "one_pixel_line"),
     ("range", "depth_on"), ("fast", "depth_on"), ("range", "reference_lost"), ("fast", "reference_lost"),
+    ("range", "dropped_last_lines"),
     ("range", "stream", "host_stalls", HOST_STALLS),
     ("fast", "stream", "top_steps", ["--case", "top_steps"]),
     ("range", "stream", "top_plane_tilted", ["--case", "top_plane_tilted"]),

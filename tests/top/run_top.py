@@ -23,12 +23,16 @@ BUILD = ROOT / "build" / "top"
 VARIANTS = {"range": 0, "fast": 1}
 TESTS = ["stream", "overflow", "pclk_stop", "osc_stop", "vsync_stop", "resets", "bad_crc", "erased", "i2c",
          "watchdog", "calibration_reload", "frame_rows", "line_cuts", "flush_stall", "cut_no_depth",
-         "one_pixel_line", "depth_on", "reference_lost"]
+         "one_pixel_line", "depth_on", "reference_lost", "dropped_last_lines"]
 FRAMES = {"stream": 2, "overflow": 3, "pclk_stop": 6, "osc_stop": 5, "vsync_stop": 6, "resets": 11,
-          "bad_crc": 2, "erased": 2, "i2c": 4, "watchdog": 12, "line_cuts": 7, "flush_stall": 3}
+          "bad_crc": 2, "erased": 2, "i2c": 4, "watchdog": 12, "line_cuts": 7, "flush_stall": 3,
+          "dropped_last_lines": 6}
 
 # Shorter frames and reference for the tests that need many frames of no particular size
-ROWS = {"i2c": 16, "watchdog": 16, "line_cuts": 16, "flush_stall": 16}
+ROWS = {"i2c": 16, "watchdog": 16, "line_cuts": 16, "flush_stall": 16, "dropped_last_lines": 16}
+
+# Tests whose case drops lines by number, so that the lines are the last of a frame only at these rows
+ROWS_FIXED = {"dropped_last_lines": 16}
 
 # Frames as model segments of (rows, frames, depth disabled), for tests whose frames differ in rows or
 # depth. Their case has no dropped line, because every segment renders its first frame from frame 0.
@@ -41,7 +45,8 @@ SEGMENTS = {
     "reference_lost": [(16, 2, False), (16, 1, True), (16, 2, False), (16, 1, True)],
 }
 CASES = {"calibration_reload": "plane_tilted", "frame_rows": "plane_tilted", "cut_no_depth": "plane_tilted",
-         "one_pixel_line": "plane_tilted", "depth_on": "plane_tilted", "reference_lost": "plane_tilted"}
+         "one_pixel_line": "plane_tilted", "depth_on": "plane_tilted", "reference_lost": "plane_tilted",
+         "dropped_last_lines": "dropped_last_lines"}
 
 # Tests whose segments all take the row count of --rows
 ROWS_FREE = {"depth_on", "reference_lost"}
@@ -264,6 +269,8 @@ def main():
     segments = SEGMENTS.get(args.test)
     if segments and (args.frames or (args.rows and args.test not in ROWS_FREE)):
         fail(f"the {args.test} test sets its own rows and frames")
+    if args.test in ROWS_FIXED and args.rows not in (None, ROWS_FIXED[args.test]):
+        fail(f"the {args.test} test runs {ROWS_FIXED[args.test]} rows only")
     if segments and args.rows:
         segments = [(args.rows, count, disabled) for _, count, disabled in segments]
     args.case = args.case or CASES.get(args.test, "short_tilted")

@@ -400,6 +400,7 @@ module tb_top #(
   `include "tb_setting_tests.svh"
   `include "tb_cut_tests.svh"
   `include "tb_reference_tests.svh"
+  `include "tb_drop_tests.svh"
 
   // Tests
   initial begin
@@ -592,6 +593,8 @@ module tb_top #(
       "depth_on": depth_on();
 
       "reference_lost": reference_lost();
+
+      "dropped_last_lines": dropped_last_lines();
 
       default: check($sformatf("test %s", test_name), 1'b0, "is not known");
     endcase

@@ -16,8 +16,8 @@ The runner calls `python3 -m rsld.run` for the case, converts its sensor frames,
 | Option | Default | Meaning |
 |---|---|---|
 | `--variant` | | `range` or `fast` |
-| `--case` | `short_tilted`, `plane_tilted` for `calibration_reload`, `frame_rows`, `cut_no_depth` and `one_pixel_line` | scene in `tests/cases/` |
-| `--rows` | 24, 16 for `i2c`, `watchdog`, `calibration_reload`, `line_cuts`, `flush_stall`, `cut_no_depth` and `one_pixel_line` | matching rows per frame, 16 to 480, fixed by `calibration_reload`, `frame_rows`, `cut_no_depth` and `one_pixel_line` |
+| `--case` | `short_tilted`, `plane_tilted` for `calibration_reload`, `frame_rows`, `cut_no_depth` and `one_pixel_line`, `dropped_last_lines` for the test of that name | scene in `tests/cases/` |
+| `--rows` | 24, 16 for `i2c`, `watchdog`, `calibration_reload`, `line_cuts`, `flush_stall`, `cut_no_depth`, `one_pixel_line` and `dropped_last_lines` | matching rows per frame, 16 to 480, fixed by `calibration_reload`, `frame_rows`, `cut_no_depth`, `one_pixel_line` and `dropped_last_lines` |
 | `--frames` | per test | frames streamed back to back |
 | `--test` | `stream` | test from the table under Directed tests |
 | `--tckd-ns` | 1.0 | HyperRAM CK-to-data delay, 1 to 7 ns |
@@ -84,6 +84,7 @@ The first register read (ID) is queued at time 0, so the bridge must take it in 
 | `one_pixel_line` | 3 | Range only, calibration mode, HSYNC high for one PCLK in line 10 of frame 1 | the IR_ROW packets of lines 0 to 9 match exactly, the IR_ROW of line 10 holds the model's pixel 0 and zeros from pixel 1, and the depth packets, FRAME_END and counters are judged as in `cut_no_depth`, with any number of rows sent |
 | `depth_on` | 8 | CONTROL 0x7 (calibration mode) from the start and 0x3 written at sensor line 20 in Range or 10 in Fast of frame 2, then REF_RELOAD at the same line of frame 5, with the sensor held after frame 5 and released so that the load ends half way between FRAME_START and the last sensor line of frame 6. STATUS is read every 100 us from the CONTROL write to FRAME_END of frame 3 and from the end of the load to FRAME_END of frame 7 | STATUS bit 9 is clear and bit 0 set in every read, PASS_OVERRUNS does not change in either case, frames 2 and 6 match the model with depth disabled, frames 3, 4 and 7 match it with depth, frame 5 follows the reload rule of `calibration_reload`, and the last depth word of every frame is within 2 ms of its last sensor line |
 | `reference_lost` | 6 | CONTROL 0x7 written at sensor line 12 in Range or 6 in Fast of frame 1 and REF_RELOAD at line 18 or 9 of the same frame, the sensor held after frame 2 until the reference is loaded again and CONTROL set back to 0x3, then CONTROL 0x7 and SOFT_RESET bit 2 (hram) at the same lines of frame 4 | frames 1 and 4 match the model up to one pixel, no later than row 4 column 4, and read 0x00000090 from there to their end with FRAME_END 0x0011 and all their rows, frames 0, 2, 3 and 5 match exactly, STATUS bit 0 is clear after each loss, and the core's request port takes no reference row from 1 us after the reference-loaded flag falls until it rises again |
+| `dropped_last_lines` | 6 | Range only, case `dropped_last_lines`, whose sensor leaves the slot of line 30 of frame 2 without HSYNC, then lines 9 and 30 of frame 3 and lines 30 and 31 of frame 4, with frames 0, 1 and 5 whole. LINES_REPLACED is read half way through the vertical blanking of frames 1 to 5 and after the stream | every word matches the model, so every delivered line has its IR_ROW with the model's pixels (line 31 of frames 2 and 3 included), no dropped line has one, and frames 2 to 4 end with FRAME_END 0x0003, bits 15:5 clear. Each read of LINES_REPLACED equals the lines dropped in the frames before it, 5 after the stream, and every packet arrives within 2 ms of the last sensor line |
 
 In `line_cuts` the 30 us after the PCLK stop are the 2.8 us in which capture declares the clock lost and the time to send what can be queued ahead of the cut frame's FRAME_END: the DEPTH_ROW on the bus, the rest of the open IR_ROW and the last DEPTH_ROW, which the filter completes, with a third more for the host's random stalls. The cut at pixel 160 comes a few microseconds after the frame's first binned rows, before the sequencer has started the frame, so that frame may send no depth packet at all. In `flush_stall` the host raises TXE# within the edge at which it takes the row's last word, and it prints how many words the bridge offered into the stall, which is 0 when nothing was queued.
 
@@ -102,6 +103,8 @@ The `calibration_reload` and `frame_rows` tests judge the depth packets of some 
 These two tests need frames that differ in rows or depth setting. The runner runs the model once for each group of frames that share both (`SEGMENTS` in `run_top.py`), numbers the frames on with `--first-frame` and joins the sensor frames and the expected packets. The reference comes from the first group. Each group renders its frames from the case's frame 0, so the tests use `plane_tilted`, which has no dropped line. `+rows_write_us` moves the FRAME_ROWS write of `frame_rows`.
 
 `depth_on` and `reference_lost` run `plane_tilted` with 16 rows and segments of the same kind, and `--rows` sets the rows of all their frames, such as 64 for the form of `depth_on` in which the delay of a frame that turns depth on overruns the scene store. With 16 rows the store absorbs such a delay, so only STATUS bit 9 and PASS_OVERRUNS show it. Every write that the peak stage must take at its next frame start comes after the frame's FRAME_START has reached the host, and the test checks this, because the units take their settings at their own frame starts and the host sees only the output unit's. `depth_on` aims the end of the load from the flash bytes read since the reload, and fails when the reference-loaded flag rises before frame 6's FRAME_START or after its last sensor line. `reference_lost` counts the requests that `rsld_top` takes on `ref_req_valid` and `ref_req_ready` while the shell's `ref_loaded` is low. Both tests read nets inside the design, so they run on the RTL only.
+
+`dropped_last_lines` runs 16 rows only, because its case drops lines by number, and lines 30 and 31 are the last two of a 16-row Range frame. The first two frames are whole so that capture has learned where line 0 sits before the first drop. Each read of LINES_REPLACED comes seven line periods after the VSYNC rise, half way through the 15 blanking lines. Capture declares a drop 1.5 x LINE_PCLK after the previous line start, so by then the drops of the frame before are at least seven line periods old, and line 9 of the next frame is still 17 line periods away.
 
 ## Reset test
 
@@ -136,5 +139,7 @@ The `i2c` and `watchdog` tests run 16 rows, whose reference (40,992 bytes) loads
 `line_cuts` and `flush_stall` run 16 rows as well. With three runs side by side and the build not cached, `line_cuts` took 237 s in all (91 s build, 143 s simulation), and `flush_stall` 223 s in Range and 218 s in Fast (84 s build and about 135 s simulation each). A failing run of either waits out the stream timeout, which adds about 50 s.
 
 `cut_no_depth` and `one_pixel_line` stream three 16-row frames. With three runs side by side and the build not cached, `cut_no_depth` took 243 s in Range (138 s build on one core, 104 s simulation) and 194 s in Fast (89 s build on two cores, 104 s simulation), and `one_pixel_line` 104 s of simulation on the cached Range build. The runs were on the RTL of 53f8406, where both tests fail. A failing run of either still ends with the stream, because the cut frame is judged by the test and its missing packets are not waited for.
+
+`dropped_last_lines` loads the 16-row reference and streams six frames. In Range it took 288 s in all (176 s build on two cores with the build not cached, 111 s simulation) on the RTL of 30b19c5, where it fails. A failing run waits 2 ms of simulated time after the last sensor line for the packets that are missing, which adds about 10 s.
 
 `depth_on` and `reference_lost` load the 16-row reference twice, about 36 ms of simulated time in all. With up to three runs side by side and the build cached, `depth_on` took 222 s of simulation in Range and 234 s in Fast, and `reference_lost` 210 s and 220 s. A build on one core added 159 s to 186 s. A failing run of `depth_on` in Fast waits out the stream timeout, which adds about 40 s. The 64-row form of `depth_on` in Range (`--rows 64 --plusarg +clear_line=40 --plusarg +load_timeout_us=200000`) loads a 163,872-byte reference in 61 ms and took 837 s of simulation, so it runs outside CI.
