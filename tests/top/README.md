@@ -140,6 +140,6 @@ The `i2c` and `watchdog` tests run 16 rows, whose reference (40,992 bytes) loads
 
 `cut_no_depth` and `one_pixel_line` stream three 16-row frames. With three runs side by side and the build not cached, `cut_no_depth` took 243 s in Range (138 s build on one core, 104 s simulation) and 194 s in Fast (89 s build on two cores, 104 s simulation), and `one_pixel_line` 104 s of simulation on the cached Range build. The runs were on the RTL of 53f8406, where both tests fail. A failing run of either still ends with the stream, because the cut frame is judged by the test and its missing packets are not waited for.
 
-`dropped_last_lines` loads the 16-row reference and streams six frames. In Range it took 288 s in all (176 s build on two cores with the build not cached, 111 s simulation) on the RTL of 30b19c5, where it fails. A failing run waits 2 ms of simulated time after the last sensor line for the packets that are missing, which adds about 10 s.
+`dropped_last_lines` loads the 16-row reference and streams six frames. It took 223 s in all (126 s build with the build not cached, 95 s simulation). A failing run waits 2 ms of simulated time after the last sensor line for the packets that are missing, which adds about 10 s.
 
 `depth_on` and `reference_lost` load the 16-row reference twice, about 36 ms of simulated time in all. With up to three runs side by side and the build cached, `depth_on` took 222 s of simulation in Range and 234 s in Fast, and `reference_lost` 210 s and 220 s. A build on one core added 159 s to 186 s. A failing run of `depth_on` in Fast waits out the stream timeout, which adds about 40 s. The 64-row form of `depth_on` in Range (`--rows 64 --plusarg +clear_line=40 --plusarg +load_timeout_us=200000`) loads a 163,872-byte reference in 61 ms and took 837 s of simulation, so it runs outside CI.
