@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed against the requirements before design work. Each finding below came with a concrete failing case, and each changed the plan as stated. No requirement was eased. Rows R1 to R11 are the findings of that review. Rows C1 to C5 come from a later reading of the plan, and each of them held. Rows T1 to T10 come from the review of the changes made for timing closure and the full-rate bridge, rows T11 to T18 from the review of the core retiming, rows T19 to T27 from the review of the changes that closed Range, rows F1 to F10 from the review of Fast at 120 positions and of its two retiming changes, rows S1 to S17 from the review of the shell revision, rows V1 to V10 from the verification of release 1.2 against the requirements and the documents, and rows W1 to W5 from the verification of the repairs of rows V1 to V10.
+The architecture was reviewed against the requirements before design work. Each finding below came with a concrete failing case, and each changed the plan as stated. No requirement was eased. Rows R1 to R11 are the findings of that review. Rows C1 to C5 come from a later reading of the plan, and each of them held. Rows T1 to T10 come from the review of the changes made for timing closure and the full-rate bridge, rows T11 to T18 from the review of the core retiming, rows T19 to T27 from the review of the changes that closed Range, rows F1 to F10 from the review of Fast at 120 positions and of its two retiming changes, rows S1 to S17 from the review of the shell revision, rows V1 to V10 from the verification of release 1.2 against the requirements and the documents, rows W1 to W5 from the verification of the repairs of rows V1 to V10, and row X1 from the verification of release 1.3.
 
 Architecture review
 -------------------
@@ -558,3 +558,23 @@ The repairs of rows V1 to V10 were checked in the same way. Each row below gave 
      - Out of context the Range correlator reached 116.5 MHz on the sequencer's group-load decision and the Fast output unit 119.5 MHz on the fill test of its input queue, against 120 MHz.
      - Changed in the RTL, with the same behaviour in every cycle. The sequencer forms the register half of its slot test a cycle ahead and loads the lane control tree from a copy of the decision, and the output unit's queue keeps its free count in a register.
      - ``make ooc``, and simulation assertions that compare the new registers with the old expressions in every test. Formal comparisons of the old and new sequencer and FIFO under sby passed once and are not part of the project.
+
+Verification of release 1.3
+---------------------------
+
+Release 1.3 was checked against the requirements and the documents in the same way. The row below gave a wrong result on the RTL of that release, and the test named in the last column failed there and passes now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 27 30 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - X1
+     - major
+     - Range. The sensor drops line 2 x rows - 2, so the last binned row is replayed and its last pixel is sent before the last sensor line starts. That pixel ended the line slots as well, so the last line sent no IR_ROW and FRAME_END counted no lost packet, and a drop of the last line as well was not counted in LINES_REPLACED.
+     - Changed in the RTL. Capture keeps the line slots open after the binned frame ends, until the last slot has passed, so the IR_ROW header and the drop count no longer depend on the binned frame.
+     - ``--test dropped_last_lines`` (Range), lines 30, 9 and 30, and 30 and 31 dropped in three frames, with LINES_REPLACED read in every blanking
