@@ -575,6 +575,6 @@ Release 1.3 was checked against the requirements and the documents in the same w
      - Covered by
    * - X1
      - major
-     - Range. The sensor drops line 2 x rows - 2, so the last binned row is replayed and its last pixel is sent before the last sensor line starts. That pixel ended the line slots as well, so the last line sent no IR_ROW and FRAME_END counted no lost packet, and a drop of the last line as well was not counted in LINES_REPLACED.
+     - Range. The sensor drops line 2 x rows - 2, so the last binned row is replayed and its last pixel is sent before the last sensor line starts. That pixel ended the line slots as well, so the last line sent no IR_ROW and FRAME_END counted no lost packet. When the last line was dropped too, LINES_REPLACED did not count it.
      - Changed in the RTL. Capture keeps the line slots open after the binned frame ends, until the last slot has passed, so the IR_ROW header and the drop count no longer depend on the binned frame.
      - ``--test dropped_last_lines`` (Range), lines 30, 9 and 30, and 30 and 31 dropped in three frames, with LINES_REPLACED read in every blanking
