@@ -105,7 +105,7 @@ In Range the capture unit's PCLK logic is held in a region of tiles (80,40) to (
 
 Up to release 1.0 the region started at column 96. With the 34 lanes of the present Range it held about 14,000 placed cells of the output, scene, capture and peak units and of the shell in about 19,000 LUT and flip-flop sites, and the heap legaliser, which places the small region-held cells last and may not rip up clustered or locked cells, ran without end on three of four seeds (runs/release-2335ce7 had one such seed). The region therefore reaches column 80.
 
-``flow/pnr.py`` builds the region in the pre-place script from the clock net. Every flip-flop of the capture unit clocked by PCLK joins it, except the first two input stages, which stay free so that the long hop falls between registers. A LUT joins when every cell that it drives has joined, and a LUT with the flip-flop on its DI, or a carry chain, joins as a whole. A chain is followed through its carry ports to the carry cells that the packer renamed, because a chain held in part cannot be placed. The block RAMs stay out. In the Range netlist of commit 4e74d69 the region holds 1,444 of the unit's 2,618 cells. Fast does not use it (``--capture-region none``), because its PCLK met on every routed seed without it. ``--capture-region X0,Y0,X1,Y1`` sets another rectangle.
+``flow/pnr.py`` builds the region in the pre-place script from the clock net. Every flip-flop of the capture unit clocked by PCLK joins it, except the first two input stages, which stay free so that the long hop falls between registers. A LUT joins when every cell that it drives has joined, and a LUT with the flip-flop on its DI, or a carry chain, joins as a whole. A chain is followed through its carry ports to the carry cells that the packer renamed, because a chain held in part cannot be placed. The block RAMs stay out. In the Range netlist of commit 4e74d69 the region holds 1,444 of the unit's 2,618 cells. Fast does not use it (``--capture-region none``). Its PCLK met without it on every routed Fast image up to release 1.3, but on the netlist of commit d5d9e36 one routed Fast image of five missed PCLK at 94.9 MHz, with the slot decision spread over rows 47 to 77 (runs/pnr-d5d9e36). ``--capture-region X0,Y0,X1,Y1`` sets another rectangle.
 
 Streamer region
 ---------------

@@ -95,7 +95,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--root", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3, 4])
+    parser.add_argument("--seeds", nargs="+", default=["1", "2", "3", "4"],
+                        help="seeds of every image, or VARIANT:SEED,SEED,... for one image, e.g. range:1,2 fast:5,6")
     parser.add_argument("--shell", help="synthesized shell netlist, whose input delay steps every image must "
                                         "carry (default build/synth/shell/shell.json under the root)")
     parser.add_argument("--committed", default="range:1,fast:1",
@@ -117,10 +118,17 @@ def main():
         sys.exit(f"seeds: FAIL, no bridge input delay to compare: {error}")
     say(f"bridge input delay: {cells} DELAYG cells of {steps} steps in {args.shell}")
 
-    # place and route every image
-    jobs = [] if args.check_only else [(variant, seed) for seed in args.seeds for variant in args.variants]
-    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        exits = {(v, s): code for v, s, code in pool.map(lambda job: place(args, *job), jobs)}
+    # seeds of each image
+    seeds_of = {variant: [] for variant in VARIANTS}
+    for item in args.seeds:
+        variant, _, listed = item.rpartition(":")
+        if variant and variant not in VARIANTS:
+            sys.exit(f"seeds: --seeds names an unknown image in {item!r}")
+        if not all(seed.isdigit() for seed in listed.split(",")):
+            sys.exit(f"seeds: --seeds needs SEED or VARIANT:SEED,SEED,..., got {item!r}")
+        for name in [variant] if variant else VARIANTS:
+            seeds_of[name] += [int(seed) for seed in listed.split(",") if int(seed) not in seeds_of[name]]
+    all_seeds = sorted({seed for seeds in seeds_of.values() for seed in seeds})
 
     committed = {}
     for item in args.committed.split(","):
@@ -130,6 +138,16 @@ def main():
         committed[variant] = int(seed)
     if sorted(committed) != sorted(VARIANTS):
         sys.exit(f"seeds: --committed names {sorted(committed)}, expected {VARIANTS}")
+    for variant in VARIANTS:
+        if committed[variant] not in seeds_of[variant]:
+            sys.exit(f"seeds: FAIL, committed {variant} seed {committed[variant]} is not among its seeds "
+                     f"{seeds_of[variant]}")
+
+    # place and route every image
+    jobs = [] if args.check_only else [(variant, seed) for seed in all_seeds for variant in args.variants
+                                       if seed in seeds_of[variant]]
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        exits = {(v, s): code for v, s, code in pool.map(lambda job: place(args, *job), jobs)}
 
     # Compare the shell sites of every routed image with the committed image of the other variant,
     # or with its first routed seed when the committed one did not route, so that an image does not
@@ -141,9 +159,9 @@ def main():
     site_jobs = {}
     for variant in VARIANTS:
         other = VARIANTS[1 - VARIANTS.index(variant)]
-        order = [committed[other]] + [seed for seed in args.seeds if seed != committed[other]]
+        order = [committed[other]] + [seed for seed in seeds_of[other] if seed != committed[other]]
         partner = next(((seed, routed_path(other, seed)) for seed in order if routed_path(other, seed)), None)
-        for seed in args.seeds:
+        for seed in seeds_of[variant]:
             if routed_path(variant, seed) and partner:
                 site_jobs[(variant, seed)] = (partner[0], [sys.executable, os.path.join(args.root, "flow", "check_sites.py"),
                                                           routed_path(variant, seed), partner[1]],
@@ -157,8 +175,8 @@ def main():
     # check every routed image
     rows, problems = [], []
     met = {}
-    for seed in args.seeds:
-        for variant in VARIANTS:
+    for seed in all_seeds:
+        for variant in [name for name in VARIANTS if seed in seeds_of[name]]:
             sites = site_results.get((variant, seed))
             out = os.path.join(args.out, variant, f"seed{seed}")
             summary_path = os.path.join(out, "summary.json")
@@ -226,7 +244,7 @@ def main():
     verdicts = []
     for variant in VARIANTS:
         named = met.get((variant, committed[variant]), False)
-        others = any(met.get((variant, seed), False) for seed in args.seeds if seed != committed[variant])
+        others = any(met.get((variant, seed), False) for seed in seeds_of[variant] if seed != committed[variant])
         verdicts.append(named and others)
         say(f"{variant}: committed seed {committed[variant]} {'met' if named else 'not met'}, "
             f"another seed {'met' if others else 'not met'}")

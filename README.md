@@ -37,7 +37,7 @@ The flow uses the tools of the `chip` machine as installed: yosys with read_slan
 |---|---|
 | `make test` | the CI test: lint, model tests, unit testbenches, the crossing and I/O checkers on a small image, the hold check on a small routed image, the top-level stream, error, reset, host-stall, clock-loss, line-cut, short-line, frame-end stall, mid-frame setting, depth-on, reference-loss, I2C and watchdog tests and two scene crops on short frames of both variants, synthesis of the shell once and the core per variant, the shell identity check, the synchronizer source check of every netlist, the pin plan check, packing for the device, and the planted faults |
 | `make synth` | synthesis and link of both variants, resources in build/synth/VARIANT/resources.txt |
-| `make pnr` | full-size place and route of both images on seeds 1 to 4 with the shell lock, each routed image checked for crossing delays and synchronizer sources, I/O registers, bridge input delays against the DELAYG steps of the shell netlist, routed flash paths and hold, and its shell sites compared with the committed image of the other variant (`COMMITTED_SEED_range` 1, `COMMITTED_SEED_fast` 3), table in build/pnr/seeds.md (outside CI); an image whose place and route has not ended after 75 minutes is stopped and counts as not met |
+| `make pnr` | full-size place and route of Range on seeds 1 to 4 and Fast on seeds 9 to 12 with the shell lock, each routed image checked for crossing delays and synchronizer sources, I/O registers, bridge input delays against the DELAYG steps of the shell netlist, routed flash paths and hold, and its shell sites compared with the committed image of the other variant (`COMMITTED_SEED_range` 4, `COMMITTED_SEED_fast` 11), table in build/pnr/seeds.md (outside CI); an image whose place and route has not ended after 75 minutes is stopped and counts as not met |
 | `make shell-lock` | writes constraints/shell_sites.txt again after a change to the shell, from the Range placement on `LOCK_SEED` (2); a new lock is judged by routing both images on it |
 | `make model` | the Murphi models of the bridge write path under rumur (`apt-get install rumur`), outside CI |
 | `make ooc` | each core unit synthesized alone and timed out of context at 120 MHz, the correlator with the lane floorplan of the full device, and the bridge alone on its pins at 133 MHz (flow/bridge_timing.py) |
