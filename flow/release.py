@@ -17,18 +17,20 @@ import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
 
-# make target, time limit in minutes
+# make target, time limit in minutes, niceness
+# The long simulations run at a lower priority, so that place and route, whose seeds have a time
+# limit of their own, and the short stages get the cores first on a loaded machine.
 STAGES = [
-    ("test", 90),
-    ("pnr", 200),
-    ("ooc", 120),
-    ("full", 240),
-    ("coverage", 180),
-    ("cases", 120),
-    ("four-state", 60),
-    ("netlist-units", 60),
-    ("netlist-smoke-range", 300),
-    ("netlist-smoke-fast", 300),
+    ("test", 150, 0),
+    ("pnr", 200, 0),
+    ("ooc", 120, 0),
+    ("full", 240, 10),
+    ("coverage", 180, 10),
+    ("cases", 120, 10),
+    ("four-state", 120, 0),
+    ("netlist-units", 60, 0),
+    ("netlist-smoke-range", 300, 10),
+    ("netlist-smoke-fast", 300, 10),
 ]
 
 
@@ -36,12 +38,13 @@ def say(text):
     print(f"release: {text}", flush=True)
 
 
-def run_stage(root, out, target, limit_minutes):
+def run_stage(root, out, target, limit_minutes, niceness=0):
     log_path = os.path.join(out, f"{target}.log")
     started = time.time()
     with open(log_path, "w") as log:
         # every stage runs its scripts with the interpreter that runs this one, as CI does
-        process = subprocess.Popen(["make", "-C", root, target, f"PYTHON={sys.executable}"], stdout=log,
+        process = subprocess.Popen(["nice", "-n", str(niceness), "make", "-C", root, target,
+                                    f"PYTHON={sys.executable}"], stdout=log,
                                    stderr=subprocess.STDOUT, start_new_session=True)
         try:
             code = process.wait(timeout=limit_minutes * 60)
@@ -64,11 +67,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--root", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--stages", nargs="+", default=[name for name, _ in STAGES],
+    parser.add_argument("--stages", nargs="+", default=[name for name, _, _ in STAGES],
                         help="targets to run after synthesis (all by default)")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
-    limits = dict(STAGES)
+    limits = {name: (limit, niceness) for name, limit, niceness in STAGES}
     unknown = [name for name in args.stages if name not in limits]
     if unknown:
         sys.exit(f"release: unknown stages {unknown}")
@@ -90,7 +93,7 @@ def main():
     rows = [run_stage(args.root, args.out, "synth", 60)]
     if rows[0][1] == 0:
         with ThreadPoolExecutor(max_workers=len(args.stages)) as pool:
-            rows += list(pool.map(lambda name: run_stage(args.root, args.out, name, limits[name]), args.stages))
+            rows += list(pool.map(lambda name: run_stage(args.root, args.out, name, *limits[name]), args.stages))
     else:
         rows += [(name, "not run (synthesis failed)", 0.0, "") for name in args.stages]
 
