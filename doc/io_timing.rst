@@ -273,7 +273,7 @@ nextpnr has no timing model for the paths from the pads to the IOLOGIC, the DQSI
    * - DQSBUFM RDPNTR and WRPNTR to the eight DQ IOLOGIC sites
      - 0 ns, dedicated wires
 
-That image predates the DELAYG inputs and the UDDCNTLN control. In the routed images of the release run of cf61599, ``flow/io_delays.py`` finds every DQ input, output and output enable registered in the IOLOGIC of its pin, and the nets of the table above were not read again from those images.
+That image predates the DELAYG inputs and the UDDCNTLN control. In the routed images of the release run of 859e2bb, ``flow/io_delays.py`` finds every DQ input, output and output enable registered in the IOLOGIC of its pin, and the nets of the table above were not read again from those images.
 
 The DQSBUFM model of the simulation takes only the RWDS edges inside its read pulse, and the behavioural capture samples DQ 2.5 ns after each of them and checks a 0.3 ns setup and hold time there. A byte that breaks either is stored inverted, so the error reaches the compare. The HyperRAM models take the RWDS to DQ skew as a parameter of the unit testbench (``RWDS_TO_DQ``) and as a plusarg of the top-level model (``+hram_dqs_skew_ps``). The refpath unit test loads and reads the reference at -0.8 ns and +0.8 ns, the ends of the device range, and must fail at +2.4 ns, outside the 2.2 ns that the capture allows on either side. At +2.4 ns every training read has wrong data, so the training fails and the reference is not loaded. The simulation has no duty-cycle distortion, jitter or DLL error, so its window is wider than the one above.
 
@@ -427,20 +427,20 @@ The flash is a typical 3.3 V SPI NOR flash, read with command 0x03 in mode 0. CC
      - not timed
    * - ctrl register to the CCLK ball through USRMCLK
      - 6.15
-     - 9.83
-     - 5.152 to 5.826
+     - 9.60
+     - 5.152 to 5.597
    * - ctrl register to the CS# ball
-     - 6.06
-     - 10.56
-     - 5.062 to 6.555
+     - 5.91
+     - 9.42
+     - 4.906 to 5.423
    * - ctrl register to the MOSI ball
-     - 6.25
-     - 9.73
-     - 5.249 to 5.728
+     - 6.46
+     - 10.00
+     - 5.455 to 6.002
    * - MISO ball to the ctrl register
-     - 5.65
-     - 7.50
-     - 5.145 to 5.999
+     - 5.61
+     - 7.14
+     - 5.111 to 5.638
    * - ctrl register setup and hold (assumed)
      - 0.2 setup
      - 0.0 hold
@@ -449,16 +449,16 @@ The flash is a typical 3.3 V SPI NOR flash, read with command 0x03 in mode 0. CC
 ===========================  ============================================  ==========
 Check                        Arithmetic                                    Margin
 ===========================  ============================================  ==========
-MISO setup                   40.0 - 9.83 - 8.0 - 7.50 - 0.2                14.5 ns
-MISO hold                    6.15 + 0.0 + 5.65 - 0.0                       11.8 ns
-MOSI setup                   20.0 + 6.15 - 9.73 - 2.0                      14.4 ns
-MOSI hold                    20.0 + 6.25 - 9.83 - 3.0                      13.4 ns
-CS# setup                    20.0 + 6.15 - 10.56 - 5.0                     10.6 ns
-CS# hold                     20.0 + 6.06 - 9.83 - 5.0                      11.2 ns
-CS# high                     80.0 - 4.50 - 50.0                            25.5 ns
+MISO setup                   40.0 - 9.60 - 8.0 - 7.14 - 0.2                15.1 ns
+MISO hold                    6.15 + 0.0 + 5.61 - 0.0                       11.8 ns
+MOSI setup                   20.0 + 6.15 - 10.00 - 2.0                     14.2 ns
+MOSI hold                    20.0 + 6.46 - 9.60 - 3.0                      13.9 ns
+CS# setup                    20.0 + 6.15 - 9.42 - 5.0                      11.7 ns
+CS# hold                     20.0 + 5.91 - 9.60 - 5.0                      11.3 ns
+CS# high                     80.0 - 3.51 - 50.0                            26.5 ns
 ===========================  ============================================  ==========
 
-Each path to or from a ball is the routed fabric path, shortest and longest over the four routed images of the release run of cf61599, plus the assumed buffer. MISO setup runs from the falling CCLK at the ball (at most 9.83 ns after the ctrl edge) through the flash's output delay and the MISO path to the ctrl edge 40 ns later. MISO hold compares the earliest change after the sampling edge with the register's hold, and its margin is 11.8 ns. MOSI and CS# change one ctrl cycle (20 ns) before and after each CCLK rise. CS# stays high for at least four ctrl cycles (80 ns), less the spread of its path (4.50 ns). Every check closes, with the smallest margin on CS# setup (10.6 ns).
+Each path to or from a ball is the routed fabric path, shortest and longest over the four images of the release run of 859e2bb that met every clock, plus the assumed buffer. MISO setup runs from the falling CCLK at the ball (at most 9.60 ns after the ctrl edge) through the flash's output delay and the MISO path to the ctrl edge 40 ns later. MISO hold compares the earliest change after the sampling edge with the register's hold, and its margin is 11.8 ns. MOSI and CS# change one ctrl cycle (20 ns) before and after each CCLK rise. CS# stays high for at least four ctrl cycles (80 ns), less the spread of its path (3.51 ns). Every check closes, with the smallest margin on CS# hold (11.3 ns).
 
 The routed paths are printed by ``flow/io_delays.py --flash``, which ``make pnr`` runs on every image and whose figures ``seeds.md`` tabulates, shortest and longest. Each runs from the ctrl clock edge at the register to the input of the I/O cell or of USRMCLK, or from the output of the MISO I/O cell to its register. nextpnr does not time the pad buffers or the path from USRMCLK to the CCLK ball, so these must be added to the routed figures before they are compared with the rows above.
 

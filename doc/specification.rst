@@ -655,7 +655,7 @@ In ``make test``, ``flow/check_sync_sources.py`` reads the synthesized shell, co
 
 The flash MISO line is sampled in ctrl against the CCLK that ctrl itself generates, the bridge signals are synchronous to the usb clock through the zero-delay PLL, and the sensor signals are synchronous to PCLK. Their timing is in the I/O timing budgets.
 
-nextpnr-ecp5 times only paths inside one clock domain, and between clocks that one PLL or divider relates. It has no constraint for a path between unrelated clocks and reports no bound for it. ``flow/check_crossings.py`` found every row of the table within its bound on the routed images of release 1.0 (runs/release-2335ce7). In the release run of cf61599 it found every row of the table within its bound, and every level and pulse synchronizer sampling a flip-flop, an I/O cell or a lock output, in each of the four routed images (runs/release-cf61599).
+nextpnr-ecp5 times only paths inside one clock domain, and between clocks that one PLL or divider relates. It has no constraint for a path between unrelated clocks and reports no bound for it. ``flow/check_crossings.py`` found every row of the table within its bound on the routed images of release 1.0 (runs/release-2335ce7). In the release run of 859e2bb it found every row of the table within its bound, and every level and pulse synchronizer sampling a flip-flop, an I/O cell or a lock output, in each of the five routed images (runs/release-859e2bb).
 
 Resets
 ------

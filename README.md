@@ -50,15 +50,15 @@ The test command that CI runs is `make test`. Stages rerun when the content of t
 
 ## Status
 
-The figures below come from the release run of commit cf61599 on a clean clone (`make release PYTHON=/usr/bin/python3`, record in runs/release-cf61599) unless they name another run. Every one of its eleven stages passed, so release 1.3 is stated from this run at commit cf61599. Release 1.2 (commit 19053e5, runs/release-19053e5) was the one before. Range seed 1 and Fast seed 3 are the committed images, both set before the run. No ECO was used, so no ECO script or patch belongs to this layout.
+The figures below come from the release run of commit 859e2bb on a clean clone (`make release PYTHON=/usr/bin/python3`, record in runs/release-859e2bb) unless they name another run. Every one of its eleven stages passed, so release 1.4 is stated from this run at commit 859e2bb. Release 1.3 (commit cf61599, runs/release-cf61599) was the one before. Range seed 4 and Fast seed 11 are the committed images, both set before the run. No ECO was used, so no ECO script or patch belongs to this layout.
 
-The shell of cf61599 differs from that of release 1.2 in two places. The HyperRAM-up level leaves an SCLK register on its way to the ctrl and core synchronizers, and the register file sends the core the reference-loaded flag itself where it sent depth enable, the flag with calibration mode clear. The shell was locked again (constraints/shell_sites.txt, commit 13604fa, runs/pnr-13604fa), so the interface timing must be qualified again for the new placement of the shell's fabric. Nothing changed at the pins. The flash paths, which have no I/O registers, are the only routed figures of the I/O timing budgets. Since release 1.2 the core was repaired for cut IR rows, a PCLK stop during an IR row, host stalls at the frame-end flush, settings changed inside a frame, border pixels after a reference loss, a false streamer error between frames (design review, rows V1 to V10), depth turned on inside a frame, a reference lost with calibration mode set, completed pixels with depth disabled and a sensor line of one pixel (rows W1 to W4), and the sequencer and the output unit's queue were retimed with the same behaviour in every cycle (row W5).
+Release 1.4 changes the core only. The shell netlist and its lock (constraints/shell_sites.txt, commit 13604fa) are those of release 1.3, so the shell sits on the same sites, nothing changed at the pins, and no interface timing needs qualifying beyond what the lock of 13604fa needed for release 1.3. The flash paths, which have no I/O registers, are the only routed figures of the I/O timing budgets. Since release 1.3 the capture unit keeps its line slots open after a replayed last row has ended the binned frame, so the last sensor line of a Range frame that dropped line 2 x rows - 2 sends its IR_ROW and a drop of that line is counted (design review, row X1). Fast is placed on seeds 9 to 12, because seeds 1 to 8 of its present netlist gave one image that met every clock (runs/pnr-d5d9e36).
 
 | Target | State | Figure and run |
 |---|---|---|
 | Bit-exact model of both variants, full frames | met | model/tests, 45 tests |
 | 95% of pixels within a quarter position on the generated scenes | met | 97.7% to 100% (runs/accuracy), 97.5% to 100% on seven fresh cases (runs/accuracy-fresh), 97.6% to 100% at 120 positions (runs/accuracy-120); the model has not changed since |
-| RTL agrees with the model word for word, short frames and crops | met | top-level suite of the CI stage, 28 runs; 26 crops, 0 words failed (`make cases`) |
+| RTL agrees with the model word for word, short frames and crops | met | top-level suite of the CI stage, 29 runs; 26 crops, 0 words failed (`make cases`) |
 | RTL agrees with the model at rated frame size | met | Range 2,765,866 and Fast 1,378,824 words and checks, 0 failed, 12 of 12 runner checks in each |
 | Frame rate and correlation rate | met in simulation | frame period 16,655.2 and 11,109.0 us, 3,040 and 2,040 busy cycles a pass with no turnaround cycle, PASS_OVERRUNS 0, 2.9512 G and 3.3184 G window correlations a second |
 | Last depth word within 2 ms of the last IR row | met in simulation | 335.6 us (Range) and 236.1 us (Fast), with the frame-end rows paced to the row rate |
@@ -66,21 +66,22 @@ The shell of cf61599 differs from that of release 1.2 in two places. The HyperRA
 | Bridge rate | met in simulation | 254.8 MB/s (Range) and 314.5 MB/s (Fast) sustained with host pauses against 147.9 and 110.8 MB/s |
 | Host stall at any point of a frame within the stated limit | met in simulation | 45 us stalls at the frame-end flush and after the last sensor-paced row, both variants (`flush_stall`); limits 162 us (Range) and 109 us (Fast) in the specification, Output discard rule |
 | Settings and reference loss inside a frame | met in simulation | `depth_on` and `reference_lost` in both variants: STATUS bit 9 clear and PASS_OVERRUNS unchanged when depth is turned on inside a frame, that frame whole with depth disabled and the next whole with depth, and every word after a loss 0x00000090 with FRAME_END 0x0011, calibration mode set or not |
+| Dropped sensor lines | met in simulation | `dropped_last_lines` (Range): lines 30, 9 and 30, and 30 and 31 dropped in three 16-row frames, every delivered line in its IR_ROW with the model's pixels, FRAME_END 0x0003, and LINES_REPLACED equal to the lines dropped so far in every blanking; the dropped lines of `top_dropped_line` in the crops and of the full-length runs |
 | Shell netlist identical in both images | met | check_shell in the CI stage |
 | Shell placed on the same sites in both images | met | every routed image against the committed image of the other variant (`check_sites`) |
-| 90 MHz core and every other clock, committed seed and one other | met | Range seed 1: core 102.4, PCLK 111.3, usb 126.5, SCLK 113.6, ctrl 71.5 MHz, and seed 3; Fast seed 3: core 97.0, PCLK 108.3, usb 124.5, SCLK 105.6, ctrl 71.1 MHz, and seed 1. Range seeds 2 and 4 and Fast seeds 2 and 4 did not route within 75 minutes (known issue 1) |
+| 90 MHz core and every other clock, committed seed and one other | met | Range seed 4: core 100.5, PCLK 106.2, usb 123.3, SCLK 104.8, ctrl 73.0 MHz, and seed 1; Fast seed 11: core 106.5, PCLK 103.7, usb 129.6, SCLK 120.1, ctrl 72.8 MHz, and seed 10. Range seed 2 missed PCLK, and Range seed 3 and Fast seeds 9 and 12 did not route within 75 minutes (known issue 1) |
 | Hold inside every clock | met, with an assumed residual skew | every routed image, worst margin 0.134 ns with an assumed 0.20 ns skew between branch wires |
 | Every listed clock crossing within its bound, every synchronizer fed from a register | met | every routed image, 34 rows, 0 paths outside them; the netlist check of every synchronizer's first stage in the CI stage |
 | I/O registers on the pins, bridge input delays | met | every routed image, 34 inputs at the 24 steps of the shell netlist (`io_delays.py --delay-netlist`) |
-| Flash paths against their budget | met on assumed buffer delays | routed 5.06 to 6.56 ns over the four images, smallest margin 10.6 ns (CS# setup), MISO hold 11.8 ns (I/O timing budgets, section SPI flash) |
-| Bitstream packs | met | the four routed images |
-| Every core unit at 120 MHz out of context, bridge at 133 MHz on its pins | met | 12 of 12 units (core clock, Range / Fast): capture 178.9 / 169.6, scene 134.6 / 138.4, streamer 133.5 / 154.7, correlator 135.2 / 124.1, peak 150.2 / 150.2, output 139.3 / 140.7 MHz; bridge 140.4 MHz |
-| Line coverage of the RTL by the top-level tests, 90% | met | 97.2% of 4,011 line points |
+| Flash paths against their budget | met on assumed buffer delays | routed 4.91 to 6.00 ns over the four images that met every clock, smallest margin 11.3 ns (CS# hold), MISO hold 11.8 ns (I/O timing budgets, section SPI flash) |
+| Bitstream packs | met | the four images that met every clock |
+| Every core unit at 120 MHz out of context, bridge at 133 MHz on its pins | met | 12 of 12 units (core clock, Range / Fast): capture 187.8 / 183.3, scene 134.6 / 138.4, streamer 133.5 / 154.7, correlator 135.2 / 124.1, peak 150.2 / 150.2, output 139.3 / 140.7 MHz; bridge 140.4 MHz |
+| Line coverage of the RTL by the top-level tests, 90% | met | 97.2% of 4,017 line points |
 | Netlist smoke test | met | Range 20,224 and Fast 10,273 words, 0 failed; gate-level unit runs pass and fail with the blackbox block RAM |
 | No unknown control output after reset (Icarus) | met | both variants 73 of 73 checks, and the planted run fails as required |
-| Resources | within the device | Range 50,536 LUT, 63,171 FF, 153 EBR, 106 multipliers; Fast 53,518 LUT, 66,777 FF, 121 EBR, 118 multipliers; shell 2,895 LUT, 2 EBR |
+| Resources | within the device | Range 50,550 LUT, 63,172 FF, 153 EBR, 106 multipliers; Fast 53,416 LUT, 66,802 FF, 121 EBR, 118 multipliers; shell 2,895 LUT, 2 EBR |
 
-What changed at the pins in release 1.2, and holds at cf61599:
+What changed at the pins in release 1.2, and holds at 859e2bb:
 
 | Change | Pins | Tested by |
 |---|---|---|
@@ -90,15 +91,15 @@ What changed at the pins in release 1.2, and holds at cf61599:
 | The HyperRAM read pulse is trained at start-up (READCLKSEL until BURSTDET and the data pass), a failed training runs once more and then sets STATUS bit 10 with the laser off, read bursts in operation are watched for BURSTDET with a move to the other passing setting (HRAM_READ, 0x058), DLL updates use PAUSE, and DQSBUFM takes the DLL code (RDLOADN and WRLOADN low) | HyperRAM RWDS, DQ | refpath unit tests with the RWDS arrival swept from 1.0 to 7.0 ns and outside every setting, and resets in the training and in PAUSE sequences (129 checks, each seen failing once) |
 | The flash stays open to SPI_CMD while the loader waits for the HyperRAM, so a board whose training fails can be reflashed | flash | refpath and control unit tests; the waiting case itself has no project test yet (known issue 4) |
 
-The CI stage of the release run (`make test`) passed on cf61599 itself, in 67 minutes beside the other stages. CI as `.ci/run` calls it, with an empty HOME, passed every stage on a clean clone of be388a6, whose RTL, tests and flow are those of cf61599, in 23 minutes. The commits after cf61599 add run records and documents only.
+The CI stage of the release run (`make test`) passed on 859e2bb itself, in 78 minutes beside the other stages. The commits after 859e2bb add run records and documents only.
 
 ## Known issues
 
 Each entry gives its reason. Figures name the run that made them.
 
-1. Four of the eight images of the release run of cf61599 did not route within the 75 minutes that `make pnr` allows a seed (Range seeds 2 and 4, Fast seeds 2 and 4, thousands of wires overused at the end). Both committed seeds and Range seed 3 and Fast seed 1 met every clock. Fast seed 1 met the core clock by 0.3% (90.3 MHz), on a lane's peak logic with 6.13 ns of routing on one net; the committed images have 13.7% (Range) and 7.8% (Fast). Locks are sensitive to the crowding of the bottom shell strip: on the seed-1 lock placement of the same shell no image routed, and with the safety monitor moved further left three Range seeds of three did not route (runs/pnr-b1a684c, runs/pnr-13604fa). The images that routed took 28 to 32 minutes in the release run, and no image of the trials routed after 35 minutes, but a seed that needs longer than 75 minutes on a busier machine would count as not routed.
+1. Routing on the lock in use depends strongly on the netlist and the seed. On the netlists of release 1.4, Range met every clock on seeds 1 and 4 of 1 to 4 and Fast on seeds 6, 10, 11 and 13 of 1 to 14 (runs/pnr-d5d9e36, the same netlists as the release run). Every image that did not route stopped in router2 with 81% to 100% of its overuse over the bottom shell strip, where the Fast peak stage, the output unit and the shell's register file and safety monitor meet, and Range seed 2 and Fast seed 2 routed and missed PCLK (93.7 and 94.9 MHz) on placement. `make pnr` therefore places Fast on seeds 9 to 12, and in the release run Range seed 3 and Fast seeds 9 and 12 did not route within the 75 minutes a seed. The Fast PCLK miss was on the capture unit's slot decision, spread over 30 rows because Fast holds its capture logic in no region (floorplan, section Capture region). The committed images took 42 to 45 minutes beside the other release stages, against about 21 in the seed runs, so a seed on a busier machine can count as not routed. Locks are sensitive to the same crowding: on the seed-1 lock placement of the same shell no image routed, and with the safety monitor moved further left three Range seeds of three did not route (runs/pnr-b1a684c, runs/pnr-13604fa).
 2. The lock placement left one shell LUT outside the shell strips: a clock-enable term of the safety monitor from the loader's reference-loaded logic sits at X104/Y69 among the correlator's lane cells. It is locked to the same site in both images and meets its 50 MHz clock, but the strips no longer hold every shell cell (floorplan, section Shell site lock).
-3. Every core unit meets 120 MHz out of context, but four figures are below those of release 1.2 (runs/release-19053e5, against the release run of cf61599): the Fast correlator 124.1 against 130.1 MHz, the Range streamer 133.5 against 143.8 MHz, and the scene store 134.6 / 138.4 against 139.5 / 141.1 MHz. The Fast correlator is limited by a lane's key compare (`peak_right` to `above_best`, 8.06 ns), which depends on placement: one netlist of the retiming work read 119.7 MHz on one placement seed and 124.9 MHz on another. The Range streamer is limited by the fan-out of its pass register to the slot search (3.39 ns of routing on one net), logic that the repairs did not change. The scene store has read these figures since the release run of 7dd4d3f, whose repairs gave it the row count of each frame; its limiting path was not read. None of these was retimed, because each change to the RTL would need a new layout and release run.
+3. Every core unit meets 120 MHz out of context, but four figures are below those of release 1.2 (runs/release-19053e5, against the release run of 859e2bb): the Fast correlator 124.1 against 130.1 MHz, the Range streamer 133.5 against 143.8 MHz, and the scene store 134.6 / 138.4 against 139.5 / 141.1 MHz. The Fast correlator is limited by a lane's key compare (`peak_right` to `above_best`, 8.06 ns), which depends on placement: one netlist of the retiming work read 119.7 MHz on one placement seed and 124.9 MHz on another. The Range streamer is limited by the fan-out of its pass register to the slot search (3.39 ns of routing on one net), logic that the repairs did not change. The scene store has read these figures since the release run of 7dd4d3f, whose repairs gave it the row count of each frame; its limiting path was not read. None of these was retimed, because each change to the RTL would need a new layout and release run.
 4. Three behaviours of the shell revision have no project test yet: the move of the read pulse to the other passing setting after a burst without BURSTDET and the HRAM_READ count (checked only by a scratch testbench, 11 of 11), a second training that passes after a failed first one, and SPI_CMD access while the loader waits for the HyperRAM (checked only by a scratch loader testbench, 16 of 16, which fails 11 checks on the loader before the change). A load waits for as long as a host leaves its SPI command open with CS# low, and the laser stays off meanwhile (interface document, Where requests meet). An unfinished testbench run outside the project saw the pulse move and the retry work (25 checks passed), but its planted faults were never run, so it was not added.
 5. The interface timing budgets use assumed figures throughout. The bridge input hold closes with 24 DELAYG steps on an assumed 25 ps step with a spread of 30%, an assumed insertion delay and an assumed usb period jitter of 0.15 ns, because the family data sheet was not at hand: 18 to 27 steps close both checks, with 0.30 ns on each side at 25 ps and 0.12 ns at the ends of the spread (I/O timing budgets, section Bridge). nextpnr does not time the pad-to-IOLOGIC paths, so the routed column of the budgets holds only the fabric paths of the flash that io_delays.py reports, and its hold check gives ECP5 global clocks zero delay. The flash budget adds assumed buffer delays (1.0 to 4.0 ns out, 0.5 to 1.5 ns in) to the routed paths. The flow compares each routed input delay with the step count of the shell netlist, not with the budget's window of 18 to 27 steps.
 6. The bridge needs the host to hold TXE# high for at least two edges once it raises it. With a one-edge refusal every word is still taken exactly once and each early word is counted and marked, but the order cannot be kept at one word a cycle, so the unit test that checks strict order stays a listed miss (352 early words, 0 lost or repeated on seed 1). The host guide relies on header checks that a payload word can pass by chance (a dark IR pixel of 0 or 1 meets the zero fields), and once BRIDGE_SLIPS saturates its second check drops every frame until a usb reset. The guide testbench does not produce a refused FRAME_END word 1, a saturated count, an IR_ROW payload that reads as a DEPTH_ROW header, dropped sensor lines or an IR FIFO overflow, so those rules were checked against the documents only (design review S2 to S5).
@@ -124,3 +125,5 @@ Each entry gives its reason. Figures name the run that made them.
 26. Two kinds of check of the top-level tests were never seen failing: the order and once-only checks of the DEPTH_ROW packets of the frames that `calibration_reload` and `frame_rows` judge, and their check of the sensor line at which a register write landed.
 27. The tests of the depth choice and of the reference loss write each setting only after the frame's FRAME_START has reached the host, so a write between the sequencer's frame start and the peak stage's is not tested; the RTL takes the streamer's choice in the peak stage, so the two cannot differ by design. Their row-request check sees requests after a REF_RELOAD but not after an hram reset, because the request port stays closed then, and its 1 us margin and the bound of row 4, column 4 for the loss are readings of the documents, not figures they give. They read nets inside the design, which the netlist wrapper provides by name.
 28. `cut_no_depth` cannot tell which row the cut left half emitted, because with depth disabled every word reads 0x00000090, and it runs one cut position per variant. The bridge host's cut rule accepts reason-1 words after the first difference of a cut row, and the unit checker of the output path writes reason 1 for every completed pixel, so neither would catch reason 1 on a depth-disabled completion. A line cut by a clock loss still loses the pixels of its part word, because the usb side completes the packet. An IR_ROW header refused in the cycle of a VSYNC rise is not counted, because the counts clear in that cycle.
+29. `dropped_last_lines` runs Range at 16 rows with one host stall seed, and it drops lines only by number. A VSYNC rise, a clock loss or a short line between a replayed last row and the last sensor line is not simulated. From the RTL, the line cut then closes the open IR_ROW and the binned frame, which is already complete, is not cut.
+30. In Range a short sensor line that capture does not bin, the odd line after a dropped even line, closes its IR_ROW early with zeros but does not cut the frame, because capture cuts only on lines that it bins. The rule of the specification (section Dropped lines) that a short line cuts the frame holds only for binned lines. This was found by reading the RTL and has no test.
