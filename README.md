@@ -91,7 +91,7 @@ What changed at the pins in release 1.2, and holds at 859e2bb:
 | The HyperRAM read pulse is trained at start-up (READCLKSEL until BURSTDET and the data pass), a failed training runs once more and then sets STATUS bit 10 with the laser off, read bursts in operation are watched for BURSTDET with a move to the other passing setting (HRAM_READ, 0x058), DLL updates use PAUSE, and DQSBUFM takes the DLL code (RDLOADN and WRLOADN low) | HyperRAM RWDS, DQ | refpath unit tests with the RWDS arrival swept from 1.0 to 7.0 ns and outside every setting, and resets in the training and in PAUSE sequences (129 checks, each seen failing once) |
 | The flash stays open to SPI_CMD while the loader waits for the HyperRAM, so a board whose training fails can be reflashed | flash | refpath and control unit tests; the waiting case itself has no project test yet (known issue 4) |
 
-The CI stage of the release run (`make test`) passed on 859e2bb itself, in 78 minutes beside the other stages. The commits after 859e2bb add run records and documents only.
+The CI stage of the release run (`make test`) passed on 859e2bb itself, in 78 minutes beside the other stages. CI as `.ci/run` calls it, with an empty HOME, passed every stage on a clean clone of 01b5434, whose RTL, tests and flow are those of 859e2bb, in 24 minutes. The commits after 859e2bb add run records and documents only.
 
 ## Known issues
 
